@@ -1,0 +1,440 @@
+.. ===========================================================================
+.. interface.rst : OXBLOOD-FB ports, formats and registers
+.. ===========================================================================
+
+==============================
+OXBLOOD-FB Interface Datasheet
+==============================
+
+1 Overview
+==========
+
+OXBLOOD-FB stores express and preemptable Ethernet frames from eight
+802.3br MAC Merge client ports, queues them by descriptors from the
+forwarding engine, and sends them to the eight transmit ports under
+per-port 802.1Qbv gate schedules with 802.1Qbu preemption, hold and
+release. This document defines everything that is seen at the ports and
+registers. The frame at the ports excludes preamble, SMD and FCS, which
+the MAC handles. A frame holds 60 to 2,048 bytes.
+
+The clocks and their relations are given in the plan (section 2 of the
+OXBLOOD-FB Design Plan). All MAC ports are sampled and driven on clk_port,
+the forwarding, time and phase ports on clk_core, and the management port
+on clk_apb.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The table below lists every top-level port. Per-port signals are packed
+with port p at bits [p*W +: W], where W is the per-port width.
+
+======================  =====  =====  ==========  ===================================================
+Port                    Dir    Width  Clock       Function
+======================  =====  =====  ==========  ===================================================
+clk_core                in     1      \-          1.25 GHz root of the synchronous clocks
+rst_core_n              in     1      async       core group reset, active low
+phase_sync              in     1      clk_core    one-cycle pulse in the core cycle ending at a clk_port edge of the chip's divide-by-4 copy
+clk_apb                 in     1      \-          100 MHz management clock
+rst_apb_n               in     1      async       management reset, active low
+clk_scan                in     1      \-          scan shift clock
+mac_rx_valid            in     8      clk_port    receive beat valid
+mac_rx_data             in     256    clk_port    receive beat, 4 bytes, first byte in bits [7:0]
+mac_rx_start            in     8      clk_port    first beat of a fragment
+mac_rx_cont             in     8      clk_port    with start: continuation fragment
+mac_rx_frag             in     16     clk_port    with start and cont: SMD-C fragment count
+mac_rx_end              in     8      clk_port    last beat of a fragment
+mac_rx_final            in     8      clk_port    with end: last fragment of the frame
+mac_rx_bytes            in     16     clk_port    with end: valid bytes of the beat minus one
+mac_rx_express          in     8      clk_port    beat belongs to an express frame
+mac_rx_error            in     8      clk_port    MAC error on this frame
+mac_tx_valid            out    8      clk_port    transmit beat offered
+mac_tx_ready            in     8      clk_port    MAC takes the beat in this cycle
+mac_tx_data             out    256    clk_port    transmit beat
+mac_tx_start            out    8      clk_port    first beat of a fragment
+mac_tx_cont             out    8      clk_port    with start: continuation fragment
+mac_tx_frag             out    16     clk_port    with start and cont: SMD-C fragment count
+mac_tx_end              out    8      clk_port    last beat of a fragment
+mac_tx_final            out    8      clk_port    with end: last fragment of the frame
+mac_tx_bytes            out    16     clk_port    with end: valid bytes minus one
+mac_tx_express          out    8      clk_port    beat belongs to an express frame
+fwd_valid               in     1      clk_core    descriptor valid
+fwd_ready               out    1      clk_core    descriptor accepted when valid and ready
+fwd_desc                in     40     clk_core    descriptor
+time_ns                 in     64     clk_core    802.1AS time in nanoseconds
+apb_psel ... apb_pstrb  in     \-     clk_apb     APB requester signals, paddr 16 bits
+apb_prdata              out    32     clk_apb     read data
+apb_pready              out    1      clk_apb     transfer complete
+apb_pslverr             out    1      clk_apb     transfer failed, no effect
+apb_irq                 out    1      clk_apb     interrupt, level, active high
+scan_mode               in     1      static      1 in scan test
+scan_en                 in     1      clk_scan    1 while shifting
+scan_in                 in     8      clk_scan    scan chain inputs
+scan_out                out    8      clk_scan    scan chain outputs
+======================  =====  =====  ==========  ===================================================
+
+Every MAC, forwarding, time and phase output comes straight from a
+register, and every such input reaches a register through at most that
+register's enable. mac_tx_ready is the exception: it drives the hold
+enable of its port's transmit registers directly.
+
+2.2 Receive beats
+-----------------
+
+A receive beat is taken at every clk_port edge where mac_rx_valid is 1.
+Every beat of a frame carries the same mac_rx_express value. A beat with
+start and not cont begins a frame. A beat with start and cont begins a
+continuation fragment of the open preemptable frame, and frag then holds
+its SMD-C fragment count. A beat with end closes a fragment, and final
+tells whether it also closes the frame. A single-beat fragment has start
+and end together.
+
+Express frames are never fragmented: an express frame ends with final 1
+on its only fragment. Preemptable frames arrive as one or more fragments,
+and whole express frames may arrive between two fragments of a
+preemptable frame. A port therefore has at most one open express frame
+and one open preemptable frame.
+
+The receive rules are given below. Each violation discards the frame
+concerned (its cells are freed, no descriptor is paired with it) and
+counts in RX_DISCARDS of that port.
+
+=========================================  ==============================================================
+Case                                       Outcome
+=========================================  ==============================================================
+mac_rx_error on any beat of a frame        frame discarded when its last beat (or the error beat's fragment end) arrives
+non-final fragment shorter than 60 bytes   frame discarded
+non-final fragment not a whole number      frame discarded
+of beats (bytes not 3 at end, final 0)
+continuation with frag not equal to the    open preemptable frame discarded, the continuation is dropped
+expected count
+continuation with no open preemptable      fragment dropped
+frame
+frame start while a frame of the same      the open frame is discarded, the new one starts
+class is open
+beat with neither start nor an open        beat dropped
+fragment of its class
+frame over 2,048 bytes                     frame discarded at the first excess beat, the rest dropped
+frame under 60 bytes                       frame discarded
+no free cell when a cell is needed         frame discarded (buffer full), BUFFER_FULL interrupt
+port disabled (RX_ENABLE 0) at frame start frame dropped, not counted as a frame
+=========================================  ==============================================================
+
+The expected fragment count of a frame's first continuation is 0, and it
+increases by one, modulo 4, with each further continuation. Beats taken
+while the core group is in reset are dropped.
+
+2.3 Frame sequence numbers
+--------------------------
+
+Each port numbers the frames that start on it, separately for express and
+preemptable frames, with a 16-bit count that wraps. A frame takes its
+number at its first beat, whether it completes or is discarded later. The
+forwarding engine numbers the same frames in the same way, so a
+descriptor names its frame by (ingress port, class, sequence number). A
+frame start dropped because RX_ENABLE is 0 takes no number.
+
+After a core reset, both counts of every port restart at 0 with the first
+frame whose first beat comes after the release, and the forwarding engine
+must restart its own counts at that point (see section 5).
+
+2.4 Descriptors
+---------------
+
+A descriptor is taken at every clk_core edge where fwd_valid and
+fwd_ready are both 1. fwd_ready comes from a register, and is 0 while the
+core group is in reset. The 40 bits are laid out as below, and every bit
+is used.
+
+=======  ===============  ====================================================
+Bits     Field            Meaning
+=======  ===============  ====================================================
+39:37    ingress_port     port on which the frame was received
+36       ingress_express  class of the frame at ingress (1 express)
+35:20    seq              frame sequence number (section 2.3)
+19:17    egress_port      transmit port
+16:14    queue            transmit queue, 0 lowest priority
+13       drop             1: free the frame without sending it
+12:0     length           frame length in bytes
+=======  ===============  ====================================================
+
+Descriptors and frames of one (ingress port, class) are paired in order.
+For the oldest frame and the oldest descriptor of a pair of queues:
+
+=====================================  ==============================================================
+Condition                              Outcome
+=====================================  ==============================================================
+seq equal, length equal, drop 0        frame enqueued on (egress_port, queue)
+seq equal, drop 1                      frame freed, counted in DESC_DROPS
+seq equal, length differs              frame freed, counted in LENGTH_MISMATCH
+descriptor seq older than frame seq    descriptor discarded (its frame was discarded at ingress), DESC_STALE
+frame seq older than descriptor seq    frame freed (it had no descriptor), DESC_MISSING
+=====================================  ==============================================================
+
+"Older" is decided by the sign of the 16-bit difference. A queue index
+at or above QUEUES_PER_PORT is taken modulo QUEUES_PER_PORT. The block
+holds up to two descriptors for each (ingress port, class) that has not
+yet completed the frames they name. A descriptor for a full pair of
+queues holds fwd_ready at 0 until it is taken, so the forwarding engine
+must not run more than two descriptors ahead of any (port, class).
+
+2.5 Transmit beats
+------------------
+
+A transmit beat is offered while mac_tx_valid is 1 and is taken at the
+clk_port edge where mac_tx_ready is also 1. While mac_tx_ready is 0 the
+offered beat and all its flags hold. The flags have the same meaning as
+on the receive side. Express frames go out whole. Preemptable frames go
+out as one fragment, or as several when express frames or a hold cut
+them. Every non-final fragment is a whole number of beats.
+
+mac_tx_valid may fall between frames and, when the buffer is slow to
+deliver, inside a fragment. The sustained workload shows no such gap
+(section 6).
+
+2.6 802.1AS time
+----------------
+
+time_ns is sampled at every clk_core edge. Between two samples it
+normally advances by 0, 1 or 2. Any other difference, backward steps
+included, is a time step. A time step takes effect in each gate schedule
+only at the end of the list cycle that is running when the step arrives,
+as section 4.4 states.
+
+2.7 APB
+-------
+
+The management port is APB with PREADY and PSLVERR. Addresses are byte
+addresses of 32-bit registers. A write must have every PSTRB bit set, and
+any other write ends with PSLVERR and no effect. An access to an address
+that the map below does not name also ends with PSLVERR. PREADY stays low
+while the access is carried out on the core side, which takes a few
+clk_apb cycles, or longer while a gate-list copy runs (section 4.5).
+
+3 Registers
+===========
+
+3.1 Register map
+----------------
+
+Configuration registers are held on clk_apb and copied to the core group
+whenever they change and again after a core reset. A configuration write
+completes once the core group has taken the new value, or at once while
+the core group is in reset. Core-side registers (status, counters, the
+gate lists and CONFIG_CHANGE) are reached through a handshake into the
+core group, and an access to them while the core group is in reset ends
+with PSLVERR and no effect.
+
+The table below lists the global registers. Reset values are 0 unless
+stated.
+
+======  =================  ====  ======  =================================================================
+Offset  Name               Type  Side    Fields
+======  =================  ====  ======  =================================================================
+0x000   ID                 RO    apb     0x0B1F_0001
+0x004   STATUS             RO    core    [0] always 0 when readable, [15:8] COPY_BUSY per port, [25:16] FREE_CELLS
+0x008   IRQ_STATUS         W1C   apb     [0] PHASE_ERROR, [1] RX_DISCARD, [2] BUFFER_FULL, [3] DESC_ERROR, [4] CORE_RESET
+0x00C   IRQ_ENABLE         RW    apb     same bits as IRQ_STATUS
+0x010   PORT_CONTROL       RW    apb     [7:0] RX_ENABLE, [15:8] TX_ENABLE, reset 0xFFFF
+0x014   FRAG_SIZE          RW    apb     [2p+1:2p] addFragSize of port p
+0x018   EXPRESS_QUEUES_LO  RW    apb     [8p+q] queue q of port p (p = 0..3) is express
+0x01C   EXPRESS_QUEUES_HI  RW    apb     [8(p-4)+q] for p = 4..7
+0x020   HOLD_ADVANCE       RW    apb     [15:0] ns
+0x024   RELEASE_ADVANCE    RW    apb     [15:0] ns
+0x030   DESC_DROPS         RO    core    frames freed by the drop flag
+0x034   DESC_MISSING       RO    core    frames freed without a descriptor
+0x038   DESC_STALE         RO    core    descriptors discarded
+0x03C   LENGTH_MISMATCH    RO    core    frames freed for a length mismatch
+======  =================  ====  ======  =================================================================
+
+apb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE. PHASE_ERROR is set when
+phase_sync disagrees with the divider phase outside reset. CORE_RESET is
+set when the core group enters reset. Counters are 32 bits, wrap, and are
+cleared by a core reset.
+
+Each port p has the registers below at 0x100 + 0x40 * p.
+
+======  =================  ====  ======  =================================================================
+Offset  Name               Type  Side    Fields
+======  =================  ====  ======  =================================================================
+0x00    ADMIN_BASE_LO      RW    apb     AdminBaseTime [31:0], ns
+0x04    ADMIN_BASE_HI      RW    apb     AdminBaseTime [63:32]
+0x08    ADMIN_CYCLE        RW    apb     AdminCycleTime, ns, at least 64
+0x0C    ADMIN_LENGTH       RW    apb     [6:0] AdminControlListLength, 1 to 64
+0x10    GATE_CONTROL       RW    core    [0] GATE_ENABLE, [1] CONFIG_CHANGE (write 1, reads 1 while pending), [2] RUNNING (RO)
+0x14    OPER_STATUS        RO    core    [5:0] current entry, [8] operational bank, [9] COPY_BUSY, [10] STEP_PENDING
+0x18    RX_FRAMES          RO    core    frames completed at ingress
+0x1C    RX_DISCARDS        RO    core    frames discarded at ingress
+0x20    TX_FRAMES          RO    core    frames sent
+0x24    TX_PREEMPTIONS     RO    core    preemptable fragments cut
+======  =================  ====  ======  =================================================================
+
+The administrative gate list of port p lies at 0x1000 + 0x200 * p, one
+entry of 8 bytes each, entry e at offset 8 * e.
+
+======  =============  =========================================================================
+Offset  Word           Fields
+======  =============  =========================================================================
++0      INTERVAL       TimeIntervalValue in ns, [31:0]
++4      STATES         [7:0] gate states (bit q opens queue q), [9:8] operation
+======  =============  =========================================================================
+
+The operations are SetGateStates (0), Set-And-Hold-MAC (1) and
+Set-And-Release-MAC (2); 3 acts as SetGateStates. A write to INTERVAL is
+held in the engine, and the entry is written to the list at the next
+write to STATES of the same port. A read returns the stored word. An
+interval under the minimum gate interval of 32 ns is run as 32 ns.
+
+4 Gate schedules
+================
+
+4.1 Normal operation
+--------------------
+
+While a port's schedule is not running, all its gates are open and no
+hold is asserted. A write of 1 to CONFIG_CHANGE (with GATE_ENABLE 1)
+starts a configuration change. Its change time is AdminBaseTime when that
+lies in the future, otherwise the first AdminBaseTime + N * AdminCycleTime
+that does. At the change time the administrative bank becomes the
+operational one, the operational values are taken from the administrative
+registers, and a list cycle starts with entry 0. Each entry sets the gate
+states for its interval. The cycle ends after AdminControlListLength
+entries or after the cycle time, whichever comes first. An entry still
+running at the cycle end is cut, and after the last entry the last states
+hold until the cycle end. The next cycle starts at the previous start plus
+the cycle time. Writing CONFIG_CHANGE with GATE_ENABLE 0 stops the
+schedule at once, with all gates open.
+
+4.2 Transmission overrun and guard band
+---------------------------------------
+
+A frame of queue q starts only when its gate is open and its whole
+transmission, counted as length + 24 bytes (FCS, preamble, SMD and
+inter-packet gap) at 0.8 ns per byte, ends before the gate closes. The
+block looks one entry ahead: when the next entry also opens gate q, the
+window extends to the end of that entry. A frame that has started is
+never cut by a gate closing. A preemptable frame is cut only by an
+express frame or a hold.
+
+4.3 Hold and release
+--------------------
+
+Hold is asserted HOLD_ADVANCE ns before the start of an entry whose
+operation is Set-And-Hold-MAC, and released RELEASE_ADVANCE ns before the
+start of an entry whose operation is Set-And-Release-MAC. While hold is
+asserted, no preemptable frame or continuation starts, and a preemptable
+fragment in progress is cut at the first beat at which 802.3br allows a
+cut (section 5.2). A hold or release whose advance reaches back past the
+start of the current entry acts at once.
+
+4.4 Time steps
+--------------
+
+The cycle that is running when a time step arrives is completed on the
+time base from before the step. At its end the schedule starts a new
+cycle at the first OperBaseTime + N * OperCycleTime that is not earlier
+than the new time. While that time is searched for (one cycle time is
+added or subtracted per clk_port cycle), the gates keep the states of the
+last entry. A step that arrives while no schedule runs has no effect.
+
+4.5 Gate-list banks and the copy
+--------------------------------
+
+Each port has two banks of 64 entries. APB reaches only the
+administrative bank, and the schedule reads only the operational one. At
+a configuration change the two banks swap roles, and the new operational
+bank is then copied into the new administrative bank, so the
+administrative list reads back as written and a change with no list writes
+installs the same list again. While the copy runs (COPY_BUSY), APB
+accesses to that port's list and writes of CONFIG_CHANGE wait with PREADY
+low. A configuration change whose change time falls during a copy waits
+for the copy to end.
+
+5 Resets, modes and ordering
+============================
+
+5.1 Resets
+----------
+
+The core group (clk_core, clk_buf and clk_port) and the management domain
+(clk_apb) are reset separately. A reset input is sampled by a
+synchronizer, so its assertion and release both take effect on clock
+edges. The outcome of each reset alone is given below.
+
+==========================  ==================================================================================
+Event                       Outcome
+==========================  ==================================================================================
+rst_core_n asserted alone   within two port cycles: mac_tx_valid and fwd_ready fall, no beat is taken from
+                            receive or offered to transmit, every frame and descriptor held is lost, counters
+                            clear, schedules stop with all gates open; the gate lists, the operational bank
+                            and a pending copy are kept; APB accesses to core-side registers end with PSLVERR,
+                            configuration writes complete on the APB side
+rst_core_n released         the core group leaves reset on a clk_port edge, after a phase_sync pulse has
+                            aligned the divided clocks and one full port period has followed; a pending copy
+                            restarts from entry 0; configuration is taken up again from the APB side;
+                            schedules stay stopped until the next CONFIG_CHANGE
+rst_apb_n asserted alone    no APB transfer is accepted (PREADY low); configuration registers return to their
+                            reset values on the APB side only; traffic and schedules go on with the last
+                            configuration that reached the core group
+rst_apb_n released          the configuration registers are copied to the core group, so the reset values
+                            then take effect
+both asserted (power-up)    as both rows, and the operational bank and copy flags of every port are reset
+==========================  ==================================================================================
+
+After release, the first receive beat, descriptor and APB access are
+handled normally in the first cycle.
+
+5.2 Preemption
+--------------
+
+An express frame is eligible when its first word is staged, its gate is
+open and it fits (section 4.2). When an express frame is eligible while a
+preemptable fragment is being sent, the fragment is cut at the first beat
+at which all of the following hold: at least 64 * (1 + addFragSize) - 4
+bytes of the fragment have been sent including that beat, and at least 60
+bytes of the frame remain after it. The cut beat carries end 1, final 0.
+The express frame follows, and the preemptable frame resumes afterwards
+with a continuation fragment. When the remaining tail is too short to
+cut, the preemptable frame runs to its end and the express frame starts
+right after it.
+
+The preemption latency is the number of clk_port cycles from the later of
+(a) the express frame becoming eligible and (b) the first beat at which a
+cut is allowed, to the last beat of the cut fragment. It is at most 8
+cycles when mac_tx_ready stays 1.
+
+5.3 Requests that meet on one resource
+--------------------------------------
+
+The outcomes below hold wherever two requests meet.
+
+===============================================  ==============================================================
+Requests                                         Outcome
+===============================================  ==============================================================
+APB access and schedule reads on one gate-list   schedule reads first; APB waits at most 8 clk_port cycles
+macro (two ports share a macro)                  because of the minimum gate interval
+APB list write during the bank copy              waits until the copy ends, then writes the administrative bank
+enqueue and dequeue of one queue-table entry     both take effect in arrival order; a frame enqueued on an
+                                                 empty queue can be staged in the next cycle
+two crossbar accesses to one bank                never issued together; a read goes first unless a write
+                                                 queue has room for fewer than two words
+descriptor and frame of one sequence number      paired whichever comes first
+time step and list-cycle boundary in one cycle   the step applies at that boundary
+configuration change and running cycle           the running cycle is cut at the change time
+configuration write during a core reset          kept on the APB side and taken up at release
+two staged frames of one class                   only one is staged per class and port; an unstarted staged
+                                                 frame is dropped from staging (not from its queue) when
+                                                 another queue of its class becomes the best choice or it
+                                                 no longer fits
+===============================================  ==============================================================
+
+6 Performance
+=============
+
+With all eight ports backlogged with back-to-back 64-byte frames and
+mac_tx_ready at 1, every port sends a beat in every cycle of a frame, and
+line rate (beats taken over cycles with ready at 1, inside frames and
+between them) is at least 99% of what the MAC allows, that is, one beat
+per cycle while frames are queued.
