@@ -63,6 +63,7 @@ mac_tx_express          out    8      clk_port    beat belongs to an express fra
 fwd_valid               in     1      clk_core    descriptor valid
 fwd_ready               out    1      clk_core    descriptor accepted when valid and ready
 fwd_desc                in     40     clk_core    descriptor
+fwd_reset               out    1      clk_core    1 while the core group is in reset (a clk_port register)
 time_ns                 in     64     clk_core    802.1AS time in nanoseconds
 apb_psel ... apb_pstrb  in     \-     clk_apb     APB requester signals, paddr 16 bits
 apb_prdata              out    32     clk_apb     read data
@@ -137,8 +138,12 @@ descriptor names its frame by (ingress port, class, sequence number). A
 frame start dropped because RX_ENABLE is 0 takes no number.
 
 After a core reset, both counts of every port restart at 0 with the first
-frame whose first beat comes after the release, and the forwarding engine
-must restart its own counts at that point (see section 5).
+frame whose first beat is taken after the release. fwd_reset is 1 from
+the second port cycle of a core reset, and falls at the first clk_port
+edge at which receive beats are taken again. The forwarding engine must
+then drop the descriptors it still holds for the block and restart its
+own counts with the first frame whose first beat is taken at or after
+that edge.
 
 2.4 Descriptors
 ---------------

@@ -43,6 +43,7 @@ module oxblood_fb
   input  logic         fwd_valid,
   output logic         fwd_ready,
   input  logic [39:0]  fwd_desc,
+  output logic         fwd_reset,
 
   // ---------------------------------------------------------------- 802.1AS time
   input  logic [63:0]  time_ns,
@@ -501,6 +502,12 @@ module oxblood_fb
     .step        (time_step),
     .step_amount (time_step_amount)
   );
+
+  // Falls at the first clk_port edge at which ingress takes beats again,
+  // so the forwarding engine can restart its sequence counts there
+  always_ff @(posedge clk_port_g) begin
+    fwd_reset <= rst_port | rst_port_pre;
+  end
 
   // ---------------------------------------------------------------- management
   oxb_apb_regs u_apb_regs (
