@@ -60,8 +60,8 @@ No.   Failing case                                                Severity  Fix 
 S1    A staged frame that no longer fits before its gate closes   high      An unstarted staged frame is dropped from staging, not     gates
       blocks the other queue of its class whose window opens                from its queue; cells are freed only after its start
 S2    After a core reset alone, descriptor sequence numbers and   high      Counts restart with the first frame whose first beat       reset_core
-      frames no longer pair                                                 follows the release; the forwarding engine restarts at
-                                                                            the release, which fwd_ready rising shows
+      frames no longer pair                                                 is taken after the release; a new output, fwd_reset,
+                                                                            tells the forwarding engine that edge
 S3    Rotating allocation leaves free cells in one group, whose   medium    Spare cells from the group with the most free cells, and   hot_spot
       link memory then needs more than one access per cycle                 a free-cell cache per group in registers
 S4    Reset assertion reaches synchronous logic untimed and can   high      Assertion synchronized too; handshakes and macro write     reset_core; sign-off crossings
