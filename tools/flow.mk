@@ -1,0 +1,12 @@
+# ============================================================================
+# flow.mk : tool commands and options of the build
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null | head -n 1)
+SYNTH_RUN       = TMPDIR=/tmp gatesyn tools/synth.tcl
+SYNTH_INPUTS    = tools/synth.tcl
+
+# ---------------------------------------------------------------- layout
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+LAYOUT_RUN      = laypnr -exit -no_init -no_splash -threads $(THREADS)
