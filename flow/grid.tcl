@@ -1,0 +1,51 @@
+# ============================================================================
+# grid.tcl : power grid and supply connections
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+read_db $build_dir/floorplan.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays put cuts 34 nm apart, under the 45 nm rule of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# ---------------------------------------------------------------- macro grid
+# The macros carry VDD and VSS as M4 bars along their width. M5 straps of
+# their own cross the bars and join the core grid's M6 above.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# ---------------------------------------------------------------- checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
+}
+
+check_supply_pins
+
+save_stage grid

@@ -1,0 +1,88 @@
+# ============================================================================
+# scan.tcl : swap plain flops for their scan twins
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+read_db $build_dir/grid.odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ---------------------------------------------------------------- scan enable
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+  fail "no scan_en port with a net"
+}
+set scan_en_net [$scan_en_port getNet]
+
+# ---------------------------------------------------------------- swap
+# The twins have two more pins, which the database refuses in a plain
+# master swap, so each flop is made anew under its own name. D, CLK and QN
+# keep their nets and SE joins scan_en. Until the chains are stitched after
+# global placement, SI takes the flop's own QN, so that it is a timed
+# endpoint and no open input.
+set swapped  0
+set excluded 0
+set plain    {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF[HL]QNx[1-3])(_ASAP7_75t_(R|L|SL))$} $master -> kind suffix]} {
+    if {[string match DFF* $master]} {
+      lappend plain "[$inst getName] ($master)"
+    }
+    continue
+  }
+  set name [$inst getName]
+  set skip 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set skip 1
+      break
+    }
+  }
+  if {$skip} {
+    incr excluded
+    continue
+  }
+  set twin [$db findMaster "[dict get $scan_twins $kind]$suffix"]
+  if {$twin eq "NULL"} {
+    fail "no scan twin for $master"
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  if {[dict get $nets QN] eq "NULL"} {
+    fail "flop $name drives nothing"
+  }
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_en_net
+  [$inst findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+global_connect
+
+# Flops of another kind must be asynchronously cleared ones, which no
+# scan flop can replace.
+set unexpected {}
+foreach item $plain {
+  if {![string match *DFFASRHQNx1* $item]} {
+    lappend unexpected $item
+  }
+}
+if {[llength $unexpected] > 0} {
+  fail "flops with no scan twin: [lrange $unexpected 0 9]"
+}
+
+set handle [open $report_dir/scan.rpt w]
+puts $handle [format "%-40s %8d" "flops swapped to scan flops" $swapped]
+puts $handle [format "%-40s %8d" "flops left out by name" $excluded]
+puts $handle [format "%-40s %8d" "asynchronously cleared flops" [llength $plain]]
+close $handle
+puts "Scan: $swapped swapped, $excluded left out by name, [llength $plain] asynchronously cleared"
+
+save_stage scan

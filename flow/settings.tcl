@@ -1,0 +1,146 @@
+# ============================================================================
+# settings.tcl : layout settings by stage, shared procedures
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+set design      $::env(DESIGN)
+set build_dir   $::env(BUILD_DIR)
+set report_dir  $build_dir/reports
+set platform    $::env(PLATFORM_DIR)
+file mkdir $report_dir
+
+# ---------------------------------------------------------------- libraries
+set vt_tags     {R L SL}
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set macro_lefs    {}
+set macro_libs    {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend macro_libs $platform/lib/NLDM/$master.lib
+}
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+
+# DFFHQx4 and DFFLQx4 have Q, and no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ---------------------------------------------------------------- floorplan
+set aspect          1.6
+set utilization     0.52
+set core_margin     1.08
+set row_height      0.270
+set site_width      0.054
+set keepout_size    18.0
+set keepout_layers  {M1 M2 M3 M4}
+set channel_min     14.0
+set macro_halo      2.0
+set north_gap       14.0
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set signal_layers   M2-M7
+set pin_layer_ns    M5
+set pin_layers_east {M4 M6}
+
+# ---------------------------------------------------------------- power grid
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_width        0.120
+set m5_spacing      0.072
+set m5_pitch        5.40
+set m5_offset       0.300
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.40
+set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      0.128
+set m7_pitch        10.80
+set m7_offset       2.000
+
+# ---------------------------------------------------------------- scan
+# Flops kept out of the chains: reset synchronizers, the divider's phase
+# counter, and the asynchronously cleared registers (which have no twin).
+set scan_exclude    {*u_clock_reset*sync* *u_cold_sync* *phase_count*}
+set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+                     DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# ---------------------------------------------------------------- placement
+set place_density   0.62
+# Cells that layout adds are never SLVT, so that repair never raises the
+# SLVT share that synthesis left.
+set repair_dont_use {*_ASAP7_75t_SL}
+set ocv_early       0.95
+set ocv_late        1.05
+set macro_early     0.90
+set macro_late      1.10
+
+# ---------------------------------------------------------------- procedures
+proc fail {message} {
+  puts stderr "FLOW-FAIL: $message"
+  exit 1
+}
+
+proc read_slow_corner {} {
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Derates apply after the SDC, because a later read_sdc may set its own.
+proc read_constraints {sdc} {
+  set log $::report_dir/sdc_[file rootname [file tail $sdc]].log
+  log_begin $log
+  read_sdc $sdc
+  log_end
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $text]
+  if {[llength $unmatched] > 0} {
+    fail "constraints that match nothing in $sdc:\n[join $unmatched \n]"
+  }
+  set_timing_derate -early $::ocv_early
+  set_timing_derate -late  $::ocv_late
+  foreach master $::macro_masters {
+    set cells [get_lib_cells */$master]
+    set_timing_derate -early -cell_delay $::macro_early $cells
+    set_timing_derate -late  -cell_delay $::macro_late  $cells
+  }
+  source $::platform/setRC.tcl
+}
+
+proc check_supply_pins {} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [dict get {POWER VDD GROUND VSS} $kind]} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected] > 0} {
+    fail "[llength $unconnected] supply pins off their net, first [lrange $unconnected 0 9]"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
