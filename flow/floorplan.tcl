@@ -19,11 +19,18 @@ set dbu   [$block getDefUnits]
 
 # ---------------------------------------------------------------- outline
 # The core holds the synthesized cells and the macros at the starting
-# utilization, and the die keeps the aspect ratio around it.
+# utilization, and the die keeps the aspect ratio around it. Flops count
+# at the size of the scan twins that replace them after the floorplan, so
+# the scan step does not raise the utilization.
+set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin   [scan_twin [$master getName]]
+  if {$twin ne "" && ![scan_excluded $inst]} {
+    set master [$db findMaster $twin]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

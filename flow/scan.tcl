@@ -23,30 +23,24 @@ set scan_en_net [$scan_en_port getNet]
 # endpoint and no open input.
 set swapped  0
 set excluded 0
-set plain    {}
+set cleared  0
 foreach inst [$block getInsts] {
+  set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(DFF[HL]QNx[1-3])(_ASAP7_75t_(R|L|SL))$} $master -> kind suffix]} {
-    if {[string match DFF* $master]} {
-      lappend plain "[$inst getName] ($master)"
-    }
+  if {![string match DFF* $master]} {
     continue
   }
-  set name [$inst getName]
-  set skip 0
-  foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} {
-      set skip 1
-      break
-    }
+  if {[string match DFFASR* $master]} {
+    incr cleared
+    continue
   }
-  if {$skip} {
+  if {[scan_excluded $inst]} {
     incr excluded
     continue
   }
-  set twin [$db findMaster "[dict get $scan_twins $kind]$suffix"]
+  set twin [$db findMaster [scan_twin $master]]
   if {$twin eq "NULL"} {
-    fail "no scan twin for $master"
+    fail "flop $name ($master) has no scan twin"
   }
   set nets {}
   foreach pin {D CLK QN} {
@@ -66,23 +60,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Flops of another kind must be asynchronously cleared ones, which no
-# scan flop can replace.
-set unexpected {}
-foreach item $plain {
-  if {![string match *DFFASRHQNx1* $item]} {
-    lappend unexpected $item
-  }
-}
-if {[llength $unexpected] > 0} {
-  fail "flops with no scan twin: [lrange $unexpected 0 9]"
-}
-
 set handle [open $report_dir/scan.rpt w]
 puts $handle [format "%-40s %8d" "flops swapped to scan flops" $swapped]
 puts $handle [format "%-40s %8d" "flops left out by name" $excluded]
-puts $handle [format "%-40s %8d" "asynchronously cleared flops" [llength $plain]]
+puts $handle [format "%-40s %8d" "asynchronously cleared flops" $cleared]
 close $handle
-puts "Scan: $swapped swapped, $excluded left out by name, [llength $plain] asynchronously cleared"
+puts "Scan: $swapped swapped, $excluded left out by name, $cleared asynchronously cleared"
 
 save_stage scan

@@ -141,6 +141,23 @@ proc check_supply_pins {} {
   }
 }
 
+proc scan_excluded {inst} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan twin of a plain flop, or nothing for any other cell
+proc scan_twin {master} {
+  if {![regexp {^(DFF[HL]QNx[1-3])(_ASAP7_75t_(R|L|SL))$} $master -> kind suffix]} {
+    return ""
+  }
+  return [dict get $::scan_twins $kind]$suffix
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }
