@@ -31,9 +31,9 @@ check_supply_pins
 
 # ---------------------------------------------------------------- timing
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $report_dir/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/place_hold.rpt
 
 proc worst_to {clock delay} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -to $clock]
