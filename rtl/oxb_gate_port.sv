@@ -1,0 +1,430 @@
+// ============================================================================
+// oxb_gate_port.sv : gate schedule of one port
+// ============================================================================
+
+module oxb_gate_port (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_cold,
+
+  // ---------------------------------------------------------------- time
+  input  logic [63:0] now,
+  input  logic [33:0] elapsed_base,
+  input  logic        step,
+
+  // ---------------------------------------------------------------- configuration
+  input  logic [63:0] admin_base,
+  input  logic [31:0] admin_cycle,
+  input  logic [5:0]  admin_last,
+  input  logic [15:0] hold_advance,
+  input  logic [15:0] release_advance,
+
+  // ---------------------------------------------------------------- register access
+  input  logic        control_write,
+  input  logic        control_enable,
+  input  logic        control_change,
+  input  logic        list_write,
+  output logic        gate_enable,
+  output logic        running,
+  output logic        change_pending,
+  output logic        step_pending,
+  output logic        oper_bank,
+  output logic [5:0]  entry,
+
+  // ---------------------------------------------------------------- start time search
+  output logic        search_request,
+  output logic        search_restart,
+  output logic [63:0] search_base,
+  output logic [31:0] search_cycle,
+  output logic        search_from_end,
+  output logic [33:0] search_entry_left,
+  output logic [31:0] search_cycle_left,
+  input  logic        search_done,
+  input  logic [63:0] search_time,
+
+  // ---------------------------------------------------------------- list fetch
+  output logic        fetch_request,
+  output logic [6:0]  fetch_address,
+  input  logic        fetch_grant,
+  input  logic [41:0] fetch_data,
+
+  // ---------------------------------------------------------------- bank copy
+  input  logic        copy_busy,
+  output logic        copy_start,
+
+  // ---------------------------------------------------------------- gate state
+  output logic [7:0]  gate_open,
+  output logic [15:0] gate_bytes_left,
+  output logic [7:0]  gate_next_open,
+  output logic [15:0] gate_next_bytes,
+  output logic        hold
+);
+
+  localparam logic [33:0] LEFT_MAX     = 34'h1_ffff_ffff;
+  localparam logic [33:0] LEFT_MIN     = 34'h2_0000_0000;
+  localparam logic [31:0] MIN_INTERVAL = 32'd32;
+
+  localparam logic [1:0] OP_HOLD    = 2'd1;
+  localparam logic [1:0] OP_RELEASE = 2'd2;
+
+  typedef enum logic [1:0] {
+    CHANGE_NONE,
+    CHANGE_SEARCH,
+    CHANGE_READY,
+    CHANGE_CUT
+  } change_state_t;
+
+  typedef enum logic [1:0] {
+    CYCLE_RUN,
+    CYCLE_SEARCH,
+    CYCLE_WAIT
+  } cycle_state_t;
+
+  // Byte times of a span in ns (1.25 per ns), saturated at 16 bits
+  function automatic logic [15:0] byte_times(input logic [33:0] span);
+    logic [17:0] scaled;
+    logic [15:0] value;
+    scaled = {2'b00, span[15:0]} + {4'b0000, span[15:2]};
+    if (span[33]) begin
+      value = 16'h0000;
+    end else if ((|span[32:16]) || (|scaled[17:16])) begin
+      value = 16'hffff;
+    end else begin
+      value = scaled[15:0];
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------- state
+  change_state_t change_state;
+  cycle_state_t  cycle_state;
+  logic          step_seen;
+  logic          restart_wanted;
+  logic          restart_ready;
+  logic [63:0]   target_time;
+  logic [63:0]   oper_base;
+  logic [31:0]   oper_cycle;
+  logic [5:0]    oper_last;
+  logic [33:0]   remaining;
+  logic [31:0]   cycle_left;
+  logic [5:0]    entry_index;
+  logic          entry_last;
+  logic          next_valid;
+  logic          next_last;
+  logic [7:0]    next_states;
+  logic [1:0]    next_op;
+  logic [31:0]   next_length;
+  logic          fetch_wait;
+
+  // ---------------------------------------------------------------- time left
+  logic [64:0] target_difference;
+  logic [33:0] target_left;
+  logic [33:0] entry_left;
+  logic [33:0] boundary_left;
+  logic        cut;
+  logic        use_target;
+  logic        reached;
+
+  // Change and restart times are held early by the lead of the search, so
+  // they compare straight with the time input
+  assign target_difference = {1'b0, target_time} - {1'b0, now};
+
+  always_comb begin
+    if (target_difference[64]) begin
+      target_left = (&target_difference[63:33]) ? target_difference[33:0] : LEFT_MIN;
+    end else begin
+      target_left = (|target_difference[63:33]) ? LEFT_MAX : target_difference[33:0];
+    end
+  end
+
+  // The running cycle counts down on the time base it started on, so a
+  // time step reaches it only at its end. Change and restart times are
+  // absolute.
+  assign entry_left    = remaining - elapsed_base;
+  assign cut           = (change_state == CHANGE_CUT);
+  assign use_target    = cut || (cycle_state == CYCLE_WAIT);
+  assign boundary_left = use_target ? target_left : entry_left;
+  assign reached       = boundary_left[33] || (boundary_left == '0);
+
+  // ---------------------------------------------------------------- events
+  logic stop;
+  logic restart;
+  logic redirect;
+  logic flush;
+  logic take_new;
+  logic at_end;
+  logic to_search;
+  logic take_next;
+  logic take_restart;
+  logic take;
+  logic new_cycle;
+  logic step_applies;
+  logic holding;
+  logic active;
+  logic change_done;
+  logic restart_done;
+
+  assign stop    = control_write && control_change && !control_enable;
+  assign restart = control_write && control_change && control_enable;
+
+  // A change cuts the running entry once its time falls inside it
+  assign redirect = (change_state == CHANGE_READY) && !copy_busy && !control_write &&
+                    (!running || (cycle_state != CYCLE_RUN) ||
+                     ($signed(target_left) <= $signed(entry_left)));
+
+  assign flush = stop || redirect || ((restart || list_write) && cut);
+
+  assign take_new     = cut && reached && next_valid && !copy_busy && !control_write;
+  assign at_end       = running && !cut && (cycle_state == CYCLE_RUN) && reached && !control_write && !redirect;
+  assign to_search    = at_end && entry_last && (step_seen || step);
+  assign take_next    = at_end && !to_search && next_valid;
+  assign take_restart = running && !cut && (cycle_state == CYCLE_WAIT) && reached && next_valid && !control_write;
+  assign take         = take_new || take_next || take_restart;
+  assign new_cycle    = take_new || take_restart || (take_next && entry_last);
+  assign step_applies = step && running && (cycle_state == CYCLE_RUN);
+
+  assign holding      = running && !cut && (cycle_state == CYCLE_SEARCH);
+  assign active       = running || cut;
+  assign change_done  = search_done && (change_state == CHANGE_SEARCH);
+  assign restart_done = search_done && (change_state != CHANGE_SEARCH);
+  assign copy_start   = take_new;
+
+  // ---------------------------------------------------------------- search requests
+  // The restart after a step is searched as soon as the step arrives, from
+  // the end of the running cycle carried over to the new time base, so it
+  // is mostly known before that end is reached
+  assign search_request    = (change_state == CHANGE_SEARCH) ||
+                             (restart_wanted && running && (change_state == CHANGE_NONE));
+  assign search_restart    = (change_state != CHANGE_SEARCH);
+  assign search_base       = search_restart ? oper_base : admin_base;
+  assign search_cycle      = search_restart ? oper_cycle : admin_cycle;
+  assign search_from_end   = search_restart && (cycle_state == CYCLE_RUN);
+  assign search_entry_left = entry_left;
+  assign search_cycle_left = cycle_left;
+
+  // ---------------------------------------------------------------- list fetch
+  logic [5:0]  fetch_index;
+  logic [31:0] interval;
+  logic [31:0] interval_run;
+  logic [31:0] available;
+  logic [5:0]  last_index;
+  logic        fetched_last;
+  logic        capture;
+
+  assign fetch_index   = (cut || entry_last) ? 6'd0 : entry_index + 6'd1;
+  assign fetch_address = {cut ? !oper_bank : oper_bank, fetch_index};
+  assign fetch_request = !next_valid && !fetch_wait && active;
+
+  assign interval     = fetch_data[31:0];
+  assign interval_run = (interval < MIN_INTERVAL) ? MIN_INTERVAL : interval;
+  assign available    = cut ? admin_cycle : (entry_last ? oper_cycle : cycle_left);
+  assign last_index   = cut ? admin_last : oper_last;
+  assign fetched_last = (fetch_index == last_index) || (interval_run >= available);
+  assign capture      = fetch_wait && !flush;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_wait <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      fetch_wait <= fetch_grant && !flush;
+      if (flush || take) begin
+        next_valid <= 1'b0;
+      end else if (capture) begin
+        next_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      next_states <= fetch_data[39:32];
+      next_op     <= fetch_data[41:40];
+      next_last   <= fetched_last;
+      next_length <= fetched_last ? available : interval_run;
+    end
+  end
+
+  // ---------------------------------------------------------------- schedule
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_enable <= 1'b0;
+    end else if (control_write) begin
+      gate_enable <= control_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      running <= 1'b0;
+    end else if (take_new) begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      change_state <= CHANGE_NONE;
+    end else if (restart) begin
+      change_state <= CHANGE_SEARCH;
+    end else if (take_new) begin
+      change_state <= CHANGE_NONE;
+    end else if (redirect) begin
+      change_state <= CHANGE_CUT;
+    end else if (change_done) begin
+      change_state <= CHANGE_READY;
+    end
+  end
+
+  // A change result takes the target, so a waiting restart searches again
+  always_ff @(posedge clk) begin
+    if (rst || stop || take_new || take_restart) begin
+      cycle_state <= CYCLE_RUN;
+    end else if (to_search) begin
+      cycle_state <= ((restart_ready || restart_done) && !step) ? CYCLE_WAIT : CYCLE_SEARCH;
+    end else if (restart_done && (cycle_state == CYCLE_SEARCH)) begin
+      cycle_state <= CYCLE_WAIT;
+    end else if ((change_done || step) && (cycle_state == CYCLE_WAIT)) begin
+      cycle_state <= CYCLE_SEARCH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop || take_new) begin
+      restart_wanted <= 1'b0;
+    end else if (step && running) begin
+      restart_wanted <= 1'b1;
+    end else if (restart_done) begin
+      restart_wanted <= 1'b0;
+    end else if (change_done && (restart_ready || (cycle_state == CYCLE_WAIT))) begin
+      restart_wanted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop || take_new || take_restart || step || change_done) begin
+      restart_ready <= 1'b0;
+    end else if (restart_done && (cycle_state == CYCLE_RUN) && !to_search) begin
+      restart_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop || take_new || to_search) begin
+      step_seen <= 1'b0;
+    end else if (step_applies || (step && take_restart)) begin
+      step_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      entry_index <= 6'd0;
+    end else if (take) begin
+      entry_index <= new_cycle ? 6'd0 : entry_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_done) begin
+      target_time <= search_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      entry_last <= next_last;
+      remaining  <= boundary_left + {2'b00, next_length};
+      cycle_left <= (new_cycle ? (take_new ? admin_cycle : oper_cycle) : cycle_left) - next_length;
+    end else if (running && (cycle_state == CYCLE_RUN)) begin
+      remaining <= entry_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_new) begin
+      oper_base  <= admin_base;
+      oper_cycle <= admin_cycle;
+      oper_last  <= admin_last;
+    end
+  end
+
+  // Kept through a core reset, so the lists keep their roles
+  always_ff @(posedge clk) begin
+    if (rst_cold) begin
+      oper_bank <= 1'b0;
+    end else if (take_new) begin
+      oper_bank <= !oper_bank;
+    end
+  end
+
+  // ---------------------------------------------------------------- hold and release
+  logic [15:0] advance;
+  logic        advance_due;
+
+  assign advance     = (next_op == OP_HOLD) ? hold_advance : release_advance;
+  assign advance_due = $signed(boundary_left) <= $signed({18'd0, advance});
+
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      hold <= 1'b0;
+    end else if (take_new) begin
+      hold <= (next_op == OP_HOLD);
+    end else if (take) begin
+      if (next_op == OP_HOLD) begin
+        hold <= 1'b1;
+      end else if (next_op == OP_RELEASE) begin
+        hold <= 1'b0;
+      end
+    end else if (running && !holding && next_valid && !flush) begin
+      if ((next_op == OP_HOLD) && advance_due) begin
+        hold <= 1'b1;
+      end else if ((next_op == OP_RELEASE) && advance_due) begin
+        hold <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- gate outputs
+  // All gates stay open while no schedule runs. Around a change of entry
+  // the window reads empty for one cycle rather than stale.
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      gate_open       <= 8'hff;
+      gate_bytes_left <= 16'hffff;
+      gate_next_open  <= 8'hff;
+      gate_next_bytes <= 16'hffff;
+    end else begin
+      if (take) begin
+        gate_open <= next_states;
+      end
+
+      if (!active) begin
+        gate_bytes_left <= 16'hffff;
+      end else if (holding || take) begin
+        gate_bytes_left <= 16'h0000;
+      end else if (redirect) begin
+        gate_bytes_left <= byte_times(target_left);
+      end else begin
+        gate_bytes_left <= byte_times(boundary_left);
+      end
+
+      if (!active) begin
+        gate_next_open  <= 8'hff;
+        gate_next_bytes <= 16'hffff;
+      end else if (holding || take || flush || !next_valid) begin
+        gate_next_open  <= 8'h00;
+        gate_next_bytes <= 16'h0000;
+      end else begin
+        gate_next_open  <= next_states;
+        gate_next_bytes <= byte_times({2'b00, next_length});
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- status
+  assign change_pending = (change_state != CHANGE_NONE);
+  assign step_pending   = step_seen || (running && (cycle_state != CYCLE_RUN));
+  assign entry          = entry_index;
+
+endmodule
