@@ -3,12 +3,12 @@
 -- ============================================================================
 --
 -- The sizes are scaled down: words of two beats, cells of two words, three
--- cells, frames of at most eight beats (two cells), and two beats as the
--- shortest frame and the shortest non-final fragment. The model works on
--- whole beats and leaves out the cycle timing of the unit, RX_ENABLE
--- changing inside a frame, a core reset, and the write queues behind the
--- word and link writes. The queue manager side frees reported cells one at
--- a time in any order.
+-- cells, frames of at most eight beats (two cells), two beats as the
+-- shortest frame and the shortest non-final fragment, and frame numbers
+-- modulo 2. The model works on whole beats and leaves out the cycle timing
+-- of the unit, RX_ENABLE changing inside a frame, a core reset, and the
+-- write queues behind the word and link writes. The queue manager side
+-- frees reported cells one at a time in any order.
 
 const
   CELLS : 3;
@@ -17,7 +17,7 @@ const
   MAXB  : 8;
   MINB  : 2;
   MAXC  : 2;
-  TAGS  : 4;
+  TAGS  : 2;
   FRAGS : 4;
 
 type
@@ -78,6 +78,7 @@ type
 
 var
   ctx     : array [Cls] of Context;
+  tookprev: array [Cls] of boolean;
   seq     : array [Cls] of Tag;
   decided : array [Cls] of boolean;
   mac     : array [Cls] of Sender;
@@ -91,6 +92,7 @@ var
   verdict : Verdict;
   good    : boolean;
   ruled   : boolean;
+  took    : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -286,28 +288,28 @@ begin
     endif;
   endif;
 
-  -- next cell
-  if b % BPC = 0 then
-    if !spare[c].valid then
-      Discard(c, BY_FULL);
-      return;
-    endif;
-    x := spare[c].cell;
-    assert cells[x].state = SPARE & cells[x].owner = c "spare cell not held for this class";
-    spare[c].valid := false;
-    undefine spare[c].cell;
-    cells[x].state := TAKEN;
-    if ctx[c].ncells > 0 then
-      LinkWrite(c, ctx[c].cur, x);
-    else
-      ctx[c].head := x;
-    endif;
-    ctx[c].cur := x;
-    ctx[c].ncells := ctx[c].ncells + 1;
-  endif;
-
-  -- word assembly
+  -- word assembly, with a new cell taken by the first word that goes into it
   if b % BPW = BPW - 1 | (last & final) then
+    if b % BPC < BPW then
+      if !spare[c].valid then
+        Discard(c, BY_FULL);
+        return;
+      endif;
+      x := spare[c].cell;
+      assert cells[x].state = SPARE & cells[x].owner = c "spare cell not held for this class";
+      assert !tookprev[c] "cells taken in two beats in a row";
+      took := true;
+      spare[c].valid := false;
+      undefine spare[c].cell;
+      cells[x].state := TAKEN;
+      if ctx[c].ncells > 0 then
+        LinkWrite(c, ctx[c].cur, x);
+      else
+        ctx[c].head := x;
+      endif;
+      ctx[c].cur := x;
+      ctx[c].ncells := ctx[c].ncells + 1;
+    endif;
     if b % BPW = 0 then
       lane0 := data;
       undefine lane1;
@@ -444,6 +446,7 @@ ruleset c : Cls; start : boolean; cont : boolean; frag : Frag; last : boolean;
     verdict := NONE;
     good := false;
     ruled := false;
+    took := false;
     StampBeat(c, start, cont, frag, last, final, partial, rxerr, enable, data);
     before := decided[c] & !(start & !cont & enable);
 
@@ -486,6 +489,7 @@ ruleset c : Cls; start : boolean; cont : boolean; frag : Frag; last : boolean;
     -- every outcome the rules give has happened, unless the frame was gone
     assert verdict != DOOMED | ruled | before "frame kept that the rules discard";
     assert verdict != COMPLETE | good | before | discards > 0 "complete frame neither reported nor discarded";
+    tookprev[c] := took;
 
     words := 0;
     links := 0;
@@ -494,6 +498,7 @@ ruleset c : Cls; start : boolean; cont : boolean; frag : Frag; last : boolean;
     verdict := NONE;
     good := false;
     ruled := false;
+    took := false;
   end;
 end;
 
@@ -533,6 +538,7 @@ begin
     decided[c] := true;
     CloseSender(c);
     macseq[c] := 0;
+    tookprev[c] := false;
     spare[c].valid := false;
     undefine spare[c].cell;
   endfor;
@@ -549,6 +555,7 @@ begin
   verdict := NONE;
   good := false;
   ruled := false;
+  took := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -562,7 +569,7 @@ invariant "every taken cell lies in the chain of its class"
 
 invariant "chain length matches the cells taken"
   forall c : Cls do
-    ctx[c].open -> (ctx[c].ncells = TakenBy(c) & ctx[c].ncells > 0)
+    ctx[c].open -> ctx[c].ncells = TakenBy(c)
   endforall;
 
 invariant "frame numbers agree with the sender"
