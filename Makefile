@@ -95,7 +95,7 @@ $(BUILD_DIR)/scan.odb: $(STAMP_DIR)/scan.md5
 $(STAMP_DIR)/place.md5: $(BUILD_DIR)/scan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def &: $(STAMP_DIR)/place.md5
+$(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(STAMP_DIR)/place.md5
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
 	python3 scripts/unit_cells.py $(NETLIST) $(BUILD_DIR)/placed.def > $(REPORT_DIR)/cells.rpt
 	@cat $(REPORT_DIR)/cells.rpt $(REPORT_DIR)/place_summary.rpt

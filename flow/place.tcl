@@ -54,3 +54,4 @@ close $handle
 
 save_stage placed
 write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
