@@ -17,6 +17,7 @@ module oxb_apb_port (
   // ---------------------------------------------------------------- request, held on clk_apb
   input  logic             request_access,
   input  logic             request_write,
+  input  logic             request_all,
   input  logic [1:0]       request_target,
   input  logic [2:0]       request_port,
   input  logic [1:0]       request_select,
@@ -29,9 +30,6 @@ module oxb_apb_port (
   input  logic [63:0]      express_queues,
   input  logic [15:0]      hold_advance,
   input  logic [15:0]      release_advance,
-  input  logic [7:0][63:0] admin_base,
-  input  logic [7:0][31:0] admin_cycle,
-  input  logic [7:0][6:0]  admin_length,
 
   // ---------------------------------------------------------------- configuration in the core group
   output logic [7:0]       cfg_rx_enable,
@@ -40,9 +38,6 @@ module oxb_apb_port (
   output logic [7:0][7:0]  cfg_express_queues,
   output logic [15:0]      cfg_hold_advance,
   output logic [15:0]      cfg_release_advance,
-  output logic [7:0][63:0] cfg_admin_base,
-  output logic [7:0][31:0] cfg_admin_cycle,
-  output logic [7:0][6:0]  cfg_admin_length,
 
   // ---------------------------------------------------------------- gate engines
   output logic [3:0]       gate_acc_valid,
@@ -69,6 +64,7 @@ module oxb_apb_port (
   localparam logic [1:0] TARGET_STATUS  = 2'd0;
   localparam logic [1:0] TARGET_DESC    = 2'd1;
   localparam logic [1:0] TARGET_COUNTER = 2'd2;
+  localparam logic [1:0] TARGET_GATE    = 2'd3;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -121,28 +117,28 @@ module oxb_apb_port (
   logic        start;
   logic        cancelled;
   logic        access;
-  logic        write;
+  logic        all;
   logic [1:0]  target;
   logic [2:0]  port_index;
   logic [1:0]  select;
-  logic [9:0]  offset;
-  logic [31:0] wdata;
 
   assign start = (state == PORT_IDLE) && request_sync && !reset_flag && !rst;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      access     <= request_access;
-      write      <= request_write;
-      target     <= request_target;
-      port_index <= request_port;
-      select     <= request_select;
-      offset     <= request_offset;
-      wdata      <= request_wdata;
+      access          <= request_access;
+      gate_acc_write  <= request_write;
+      all             <= request_all;
+      target          <= request_target;
+      port_index      <= request_port;
+      select          <= request_select;
+      gate_acc_offset <= request_offset;
+      gate_acc_wdata  <= request_wdata;
     end
   end
 
-  // Every request carries a snapshot of the whole configuration
+  // Every request carries a snapshot of the global configuration. The
+  // administrative times go to the gate engines as register writes.
   always_ff @(posedge clk) begin
     if (cold) begin
       cfg_rx_enable       <= 8'hff;
@@ -151,9 +147,6 @@ module oxb_apb_port (
       cfg_express_queues  <= '0;
       cfg_hold_advance    <= '0;
       cfg_release_advance <= '0;
-      cfg_admin_base      <= '0;
-      cfg_admin_cycle     <= '0;
-      cfg_admin_length    <= '0;
     end else if (start) begin
       cfg_rx_enable       <= port_control[7:0];
       cfg_tx_enable       <= port_control[15:8];
@@ -161,16 +154,15 @@ module oxb_apb_port (
       cfg_express_queues  <= express_queues;
       cfg_hold_advance    <= hold_advance;
       cfg_release_advance <= release_advance;
-      cfg_admin_base      <= admin_base;
-      cfg_admin_cycle     <= admin_cycle;
-      cfg_admin_length    <= admin_length;
     end
   end
 
   // ---------------------------------------------------------------- sequence
-  logic gate_finished;
+  logic [3:0] gate_waiting;
+  logic       gate_finished;
 
-  assign gate_finished = |(gate_acc_done & gate_acc_valid);
+  assign gate_waiting  = gate_acc_valid & ~gate_acc_done;
+  assign gate_finished = (gate_waiting == 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,7 +180,7 @@ module oxb_apb_port (
         PORT_DECODE: begin
           if (!access) begin
             state <= PORT_ANSWER;
-          end else if (target == 2'd3) begin
+          end else if (target == TARGET_GATE) begin
             state <= PORT_GATE;
           end else begin
             state <= PORT_GATHER;
@@ -226,58 +218,41 @@ module oxb_apb_port (
   end
 
   // ---------------------------------------------------------------- gate engine access
+  // A clear of the administrative times goes to every engine
   always_ff @(posedge clk) begin
     if (rst) begin
       gate_acc_valid <= 4'd0;
-    end else if ((state == PORT_DECODE) && access && (target == 2'd3)) begin
-      gate_acc_valid <= 4'd1 << port_index[2:1];
+    end else if ((state == PORT_DECODE) && access && (target == TARGET_GATE)) begin
+      gate_acc_valid <= all ? 4'hf : 4'd1 << port_index[2:1];
     end else begin
-      gate_acc_valid <= gate_acc_valid & ~gate_acc_done;
+      gate_acc_valid <= gate_waiting;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PORT_DECODE) begin
-      gate_acc_write  <= write;
-      gate_acc_port   <= port_index[0];
-      gate_acc_offset <= offset;
-      gate_acc_wdata  <= wdata;
-    end
-  end
+  assign gate_acc_port = port_index[0];
 
   // ---------------------------------------------------------------- read data
   // Sources on clk_core and clk_buf reach the gather register through one
-  // AND-OR level under selects registered in the decode cycle
+  // AND-OR level under selects decoded from the captured request
   logic [7:0]  select_rx_frames;
   logic [7:0]  select_rx_discards;
   logic [7:0]  select_tx_frames;
   logic [7:0]  select_tx_preemptions;
   logic [3:0]  select_desc;
   logic        select_status;
+  logic [7:0]  select_port;
+  logic        select_counter;
   logic [31:0] gathered;
   logic [3:0]  gate_selected;
 
-  always_ff @(posedge clk) begin
-    if (state == PORT_DECODE) begin
-      select_rx_frames      <= '0;
-      select_rx_discards    <= '0;
-      select_tx_frames      <= '0;
-      select_tx_preemptions <= '0;
-      select_desc           <= '0;
-      select_status         <= (target == TARGET_STATUS);
-      if (target == TARGET_DESC) begin
-        select_desc[select] <= 1'b1;
-      end
-      if (target == TARGET_COUNTER) begin
-        case (select)
-          2'd0:    select_rx_frames[port_index]      <= 1'b1;
-          2'd1:    select_rx_discards[port_index]    <= 1'b1;
-          2'd2:    select_tx_frames[port_index]      <= 1'b1;
-          default: select_tx_preemptions[port_index] <= 1'b1;
-        endcase
-      end
-    end
-  end
+  assign select_port           = 8'd1 << port_index;
+  assign select_counter        = (target == TARGET_COUNTER);
+  assign select_rx_frames      = select_port & {8{select_counter && (select == 2'd0)}};
+  assign select_rx_discards    = select_port & {8{select_counter && (select == 2'd1)}};
+  assign select_tx_frames      = select_port & {8{select_counter && (select == 2'd2)}};
+  assign select_tx_preemptions = select_port & {8{select_counter && (select == 2'd3)}};
+  assign select_desc           = (4'd1 << select) & {4{target == TARGET_DESC}};
+  assign select_status         = (target == TARGET_STATUS);
 
   always_comb begin
     gathered = '0;
@@ -300,7 +275,7 @@ module oxb_apb_port (
   always_ff @(posedge clk) begin
     if (state == PORT_GATHER) begin
       response <= gathered;
-    end else if ((state == PORT_GATE) && gate_finished) begin
+    end else if ((state == PORT_GATE) && (|gate_selected)) begin
       response <= gate_acc_rdata[0] & {32{gate_selected[0]}} |
                   gate_acc_rdata[1] & {32{gate_selected[1]}} |
                   gate_acc_rdata[2] & {32{gate_selected[2]}} |

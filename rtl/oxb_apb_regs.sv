@@ -67,6 +67,8 @@ module oxb_apb_regs (
   localparam logic [1:0] TARGET_COUNTER = 2'd2;
   localparam logic [1:0] TARGET_GATE    = 2'd3;
 
+  localparam logic [9:0] OFFSET_ADMIN_CLEAR = {1'b0, 3'd0, 4'd8, 2'b00};
+
   // ==========================================================================
   // Events
   // ==========================================================================
@@ -250,7 +252,6 @@ module oxb_apb_regs (
   logic [15:0]      release_advance;
   logic [7:0][31:0] admin_base_low;
   logic [7:0][31:0] admin_base_high;
-  logic [7:0][63:0] admin_base;
   logic [7:0][31:0] admin_cycle;
   logic [7:0][6:0]  admin_length;
   logic             config_write;
@@ -293,9 +294,14 @@ module oxb_apb_regs (
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : gen_base
-    assign admin_base[p] = {admin_base_high[p], admin_base_low[p]};
+  // The gate engines take the administrative times as register writes, so
+  // these outputs only show the APB-side values
+  for (genvar p = 0; p < 8; p++) begin : gen_admin
+    assign cfg_admin_base[p] = {admin_base_high[p], admin_base_low[p]};
   end
+
+  assign cfg_admin_cycle  = admin_cycle;
+  assign cfg_admin_length = admin_length;
 
   // IRQ_STATUS is write-one-to-clear, and a new event wins over the clear
   always_ff @(posedge clk_apb) begin
@@ -317,17 +323,30 @@ module oxb_apb_regs (
   end
 
   // ---------------------------------------------------------------- local read data
+  // The administrative registers are also read to send them again, at an
+  // index of their own whenever no transfer is being answered
+  logic [2:0]  admin_read_port;
+  logic [1:0]  admin_read_word;
+  logic [31:0] admin_rdata;
   logic [31:0] local_rdata;
+  logic [4:0]  resend_index;
+  logic        transfer;
+
+  assign admin_read_port = transfer ? port_index : resend_index[4:2];
+  assign admin_read_word = transfer ? word[1:0] : resend_index[1:0];
 
   always_comb begin
-    local_rdata = '0;
+    case (admin_read_word)
+      2'd0:    admin_rdata = admin_base_low[admin_read_port];
+      2'd1:    admin_rdata = admin_base_high[admin_read_port];
+      2'd2:    admin_rdata = admin_cycle[admin_read_port];
+      default: admin_rdata = {25'd0, admin_length[admin_read_port]};
+    endcase
+  end
+
+  always_comb begin
     if (in_port) begin
-      case (word[1:0])
-        2'd0:    local_rdata = admin_base_low[port_index];
-        2'd1:    local_rdata = admin_base_high[port_index];
-        2'd2:    local_rdata = admin_cycle[port_index];
-        default: local_rdata = {25'd0, admin_length[port_index]};
-      endcase
+      local_rdata = admin_rdata;
     end else begin
       case (word)
         4'd0:    local_rdata = ID_VALUE;
@@ -367,8 +386,12 @@ module oxb_apb_regs (
   logic        request;
   logic        reset_ack;
   logic        config_pending;
+  logic        clear_pending;
+  logic [31:0] resend_pending;
+  logic        request_resend;
   logic        request_access;
   logic        request_write;
+  logic        request_all;
   logic [1:0]  request_target;
   logic [2:0]  request_port;
   logic [1:0]  request_select;
@@ -376,19 +399,22 @@ module oxb_apb_regs (
   logic [31:0] request_wdata;
   logic [31:0] response;
 
-  logic transfer;
   logic refused;
+  logic admin_register;
   logic hs_ready;
   logic hs_answered;
   logic hs_aborted;
+  logic hs_start_resend;
   logic hs_start_config;
   logic hs_start_core;
   logic hs_start_snapshot;
+  logic hs_start;
   logic config_at_once;
 
   // An access phase not yet answered
-  assign transfer = apb_psel && apb_penable && !apb_pready && (xfer_state == XFER_IDLE) && settled;
-  assign refused  = !mapped || (apb_pwrite && (apb_pstrb != 4'hf));
+  assign transfer       = apb_psel && apb_penable && !apb_pready && (xfer_state == XFER_IDLE) && settled;
+  assign refused        = !mapped || (apb_pwrite && (apb_pstrb != 4'hf));
+  assign admin_register = in_port && config_register;
 
   assign hs_ready    = (hs_state == HS_IDLE) && !acknowledge_sync && !core_down && settled;
   assign hs_answered = (hs_state == HS_REQUEST) && acknowledge_sync;
@@ -397,12 +423,29 @@ module oxb_apb_regs (
   // While the core group is in reset and no request is up, configuration
   // is written at once and sent after the release
   assign config_at_once    = (xfer_state == XFER_CONFIG) && core_down && !request && (hs_state != HS_SETUP);
-  assign hs_start_config   = (xfer_state == XFER_CONFIG) && hs_ready;
-  assign hs_start_core     = (xfer_state == XFER_CORE) && hs_ready;
-  assign hs_start_snapshot = (xfer_state != XFER_CONFIG) && (xfer_state != XFER_CORE) && hs_ready && config_pending;
+
+  // The gate engines hold the administrative times, so times that have not
+  // reached them go first: all of them after an APB reset, and those
+  // written in a core reset or cut off by one
+  assign hs_start_resend   = hs_ready && !transfer && (clear_pending || (|resend_pending));
+  assign hs_start_config   = (xfer_state == XFER_CONFIG) && hs_ready && !hs_start_resend;
+  assign hs_start_core     = (xfer_state == XFER_CORE) && hs_ready && !hs_start_resend;
+  assign hs_start_snapshot = (xfer_state != XFER_CONFIG) && (xfer_state != XFER_CORE) && hs_ready &&
+                             config_pending && !hs_start_resend;
+  assign hs_start          = hs_start_resend || hs_start_config || hs_start_core || hs_start_snapshot;
 
   assign local_write  = transfer && !refused && local_register && !config_register && apb_pwrite;
   assign config_write = config_at_once || hs_start_config;
+
+  // Lowest administrative register still to send, as {port, word}
+  always_comb begin
+    resend_index = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (resend_pending[i]) begin
+        resend_index = 5'(i);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- transfer sequence
   always_ff @(posedge clk_apb) begin
@@ -478,7 +521,7 @@ module oxb_apb_regs (
     end else begin
       case (hs_state)
         HS_IDLE: begin
-          if (hs_start_config || hs_start_core || hs_start_snapshot) begin
+          if (hs_start) begin
             hs_state <= HS_SETUP;
           end
         end
@@ -508,31 +551,76 @@ module oxb_apb_regs (
 
       if (core_down) begin
         config_pending <= 1'b1;
-      end else if (hs_start_config || hs_start_core || hs_start_snapshot) begin
+      end else if (hs_start) begin
         config_pending <= 1'b0;
       end
     end
   end
 
-  // Loaded one cycle before the request rises
+  // ---------------------------------------------------------------- administrative times to send
+  // A time is marked when it is written while the core group is in reset,
+  // or when its request is cut off, and unmarked once a request sending it
+  // is answered
+  logic [4:0] config_index;
+  logic [4:0] request_index;
+
+  assign config_index  = {port_index, word[1:0]};
+  assign request_index = {request_port, request_offset[3:2]};
+
+  always_ff @(posedge clk_apb) begin
+    if (rst_apb) begin
+      clear_pending  <= 1'b1;
+      resend_pending <= '0;
+    end else begin
+      if (hs_answered && request_resend && request_all) begin
+        clear_pending <= 1'b0;
+      end
+      for (int i = 0; i < 32; i++) begin
+        if ((config_at_once || (hs_aborted && (xfer_state == XFER_CONFIG_SYNC))) && admin_register &&
+            (config_index == 5'(i))) begin
+          resend_pending[i] <= 1'b1;
+        end else if (hs_answered && request_resend && !request_all && (request_index == 5'(i))) begin
+          resend_pending[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Loaded one cycle before the request rises. An administrative time goes
+  // to its gate engine as a write of the register at its own port offset,
+  // and a clear goes to every engine.
   always_ff @(posedge clk_apb) begin
     if (data_reset) begin
+      request_resend <= 1'b0;
       request_access <= 1'b0;
       request_write  <= 1'b0;
+      request_all    <= 1'b0;
       request_target <= TARGET_STATUS;
       request_port   <= '0;
       request_select <= '0;
       request_offset <= '0;
       request_wdata  <= '0;
-    end else if (hs_start_core) begin
+    end else if (hs_start_resend) begin
+      request_resend <= 1'b1;
+      request_access <= 1'b1;
+      request_write  <= 1'b1;
+      request_all    <= clear_pending;
+      request_target <= TARGET_GATE;
+      request_port   <= resend_index[4:2];
+      request_offset <= clear_pending ? OFFSET_ADMIN_CLEAR : {1'b0, 3'd0, 2'd0, resend_index[1:0], 2'b00};
+      request_wdata  <= admin_rdata;
+    end else if (hs_start_core || (hs_start_config && admin_register)) begin
+      request_resend <= 1'b0;
       request_access <= 1'b1;
       request_write  <= apb_pwrite;
-      request_target <= core_target;
+      request_all    <= 1'b0;
+      request_target <= hs_start_core ? core_target : TARGET_GATE;
       request_port   <= core_port;
       request_select <= core_select;
       request_offset <= core_offset;
       request_wdata  <= apb_pwdata;
     end else if (hs_start_config || hs_start_snapshot) begin
+      request_resend <= 1'b0;
       request_access <= 1'b0;
     end
   end
@@ -552,6 +640,7 @@ module oxb_apb_regs (
     .response            (response),
     .request_access      (request_access),
     .request_write       (request_write),
+    .request_all         (request_all),
     .request_target      (request_target),
     .request_port        (request_port),
     .request_select      (request_select),
@@ -562,18 +651,12 @@ module oxb_apb_regs (
     .express_queues      (express_queues),
     .hold_advance        (hold_advance),
     .release_advance     (release_advance),
-    .admin_base          (admin_base),
-    .admin_cycle         (admin_cycle),
-    .admin_length        (admin_length),
     .cfg_rx_enable       (cfg_rx_enable),
     .cfg_tx_enable       (cfg_tx_enable),
     .cfg_frag_size       (cfg_frag_size),
     .cfg_express_queues  (cfg_express_queues),
     .cfg_hold_advance    (cfg_hold_advance),
     .cfg_release_advance (cfg_release_advance),
-    .cfg_admin_base      (cfg_admin_base),
-    .cfg_admin_cycle     (cfg_admin_cycle),
-    .cfg_admin_length    (cfg_admin_length),
     .gate_acc_valid      (gate_acc_valid),
     .gate_acc_write      (gate_acc_write),
     .gate_acc_port       (gate_acc_port),

@@ -9,11 +9,10 @@ module oxb_gate_port (
 
   // ---------------------------------------------------------------- time
   input  logic [63:0] now,
-  input  logic [33:0] elapsed_base,
+  input  logic [3:0]  elapsed,
   input  logic        step,
 
   // ---------------------------------------------------------------- configuration
-  input  logic [63:0] admin_base,
   input  logic [31:0] admin_cycle,
   input  logic [5:0]  admin_last,
   input  logic [15:0] hold_advance,
@@ -23,7 +22,8 @@ module oxb_gate_port (
   input  logic        control_write,
   input  logic        control_enable,
   input  logic        control_change,
-  input  logic        list_write,
+  input  logic        admin_write,
+  input  logic        admin_busy,
   output logic        gate_enable,
   output logic        running,
   output logic        change_pending,
@@ -34,7 +34,6 @@ module oxb_gate_port (
   // ---------------------------------------------------------------- start time search
   output logic        search_request,
   output logic        search_restart,
-  output logic [63:0] search_base,
   output logic [31:0] search_cycle,
   output logic        search_from_end,
   output logic [33:0] search_entry_left,
@@ -102,7 +101,6 @@ module oxb_gate_port (
   logic          restart_wanted;
   logic          restart_ready;
   logic [63:0]   target_time;
-  logic [63:0]   oper_base;
   logic [31:0]   oper_cycle;
   logic [5:0]    oper_last;
   logic [33:0]   remaining;
@@ -140,7 +138,7 @@ module oxb_gate_port (
   // The running cycle counts down on the time base it started on, so a
   // time step reaches it only at its end. Change and restart times are
   // absolute.
-  assign entry_left    = remaining - elapsed_base;
+  assign entry_left    = remaining - {30'd0, elapsed};
   assign cut           = (change_state == CHANGE_CUT);
   assign use_target    = cut || (cycle_state == CYCLE_WAIT);
   assign boundary_left = use_target ? target_left : entry_left;
@@ -172,9 +170,10 @@ module oxb_gate_port (
                     (!running || (cycle_state != CYCLE_RUN) ||
                      ($signed(target_left) <= $signed(entry_left)));
 
-  assign flush = stop || redirect || ((restart || list_write) && cut);
+  assign flush = stop || redirect || ((restart || admin_write) && cut);
 
-  assign take_new     = cut && reached && next_valid && !copy_busy && !control_write;
+  // A base time is written in two halves, so a change waits for both
+  assign take_new     = cut && reached && next_valid && !copy_busy && !control_write && !admin_busy;
   assign at_end       = running && !cut && (cycle_state == CYCLE_RUN) && reached && !control_write && !redirect;
   assign to_search    = at_end && entry_last && (step_seen || step);
   assign take_next    = at_end && !to_search && next_valid;
@@ -196,7 +195,6 @@ module oxb_gate_port (
   assign search_request    = (change_state == CHANGE_SEARCH) ||
                              (restart_wanted && running && (change_state == CHANGE_NONE));
   assign search_restart    = (change_state != CHANGE_SEARCH);
-  assign search_base       = search_restart ? oper_base : admin_base;
   assign search_cycle      = search_restart ? oper_cycle : admin_cycle;
   assign search_from_end   = search_restart && (cycle_state == CYCLE_RUN);
   assign search_entry_left = entry_left;
@@ -343,7 +341,6 @@ module oxb_gate_port (
 
   always_ff @(posedge clk) begin
     if (take_new) begin
-      oper_base  <= admin_base;
       oper_cycle <= admin_cycle;
       oper_last  <= admin_last;
     end
@@ -388,6 +385,10 @@ module oxb_gate_port (
   // ---------------------------------------------------------------- gate outputs
   // All gates stay open while no schedule runs. Around a change of entry
   // the window reads empty for one cycle rather than stale.
+  logic [33:0] window_left;
+
+  assign window_left = (use_target || redirect) ? target_left : entry_left;
+
   always_ff @(posedge clk) begin
     if (rst || stop) begin
       gate_open       <= 8'hff;
@@ -403,10 +404,8 @@ module oxb_gate_port (
         gate_bytes_left <= 16'hffff;
       end else if (holding || take) begin
         gate_bytes_left <= 16'h0000;
-      end else if (redirect) begin
-        gate_bytes_left <= byte_times(target_left);
       end else begin
-        gate_bytes_left <= byte_times(boundary_left);
+        gate_bytes_left <= byte_times(window_left);
       end
 
       if (!active) begin
