@@ -139,11 +139,11 @@ frame start dropped because RX_ENABLE is 0 takes no number.
 
 After a core reset, both counts of every port restart at 0 with the first
 frame whose first beat is taken after the release. fwd_reset is 1 from
-the second port cycle of a core reset, and falls at the first clk_port
-edge at which receive beats are taken again. The forwarding engine must
-then drop the descriptors it still holds for the block and restart its
-own counts with the first frame whose first beat is taken at or after
-that edge.
+the first port cycle of a core reset and falls at the clk_port edge that
+ends it, so a receive beat presented while fwd_reset is 0 is taken. The
+forwarding engine must then drop the descriptors it still holds for the
+block and restart its own counts with the first frame whose first beat is
+presented while fwd_reset is 0.
 
 2.4 Descriptors
 ---------------

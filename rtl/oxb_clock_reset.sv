@@ -21,6 +21,7 @@ module oxb_clock_reset (
   output logic       rst_buf,
   output logic       rst_port,
   output logic       rst_port_pre,
+  output logic       fwd_reset,
   output logic       rst_apb,
   output logic [1:0] core_phase,
   output logic       buf_phase,
@@ -197,6 +198,7 @@ module oxb_clock_reset (
   always_ff @(posedge clk_port_g) begin
     rst_port     <= group_next;
     rst_port_pre <= pre_next;
+    fwd_reset    <= group_next | pre_next;
   end
 
   // --------------------------------------------------------------------------

@@ -100,6 +100,7 @@ module oxblood_fb
     .rst_buf      (rst_buf),
     .rst_port     (rst_port),
     .rst_port_pre (rst_port_pre),
+    .fwd_reset    (fwd_reset),
     .rst_apb      (rst_apb),
     .core_phase   (core_phase),
     .buf_phase    (buf_phase),
@@ -502,12 +503,6 @@ module oxblood_fb
     .step        (time_step),
     .step_amount (time_step_amount)
   );
-
-  // Falls at the first clk_port edge at which ingress takes beats again,
-  // so the forwarding engine can restart its sequence counts there
-  always_ff @(posedge clk_port_g) begin
-    fwd_reset <= rst_port | rst_port_pre;
-  end
 
   // ---------------------------------------------------------------- management
   oxb_apb_regs u_apb_regs (
