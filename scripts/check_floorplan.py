@@ -16,6 +16,7 @@ KEEPOUT_SIZE    = 18.0
 KEEPOUT_TOL     = 0.5
 KEEPOUT_LAYERS  = {"M1", "M2", "M3", "M4"}
 TOP_LAYER       = 7
+SUPPLY_PIN_LAYER = "M7"
 MACRO_ORIENTS   = {"N", "FN"}
 NORTH_PORTS     = ("fwd_", "time_", "phase_sync", "clk_core", "rst_core_n")
 EAST_PORTS      = ("apb_", "scan_", "clk_apb", "rst_apb_n", "clk_scan")
@@ -61,7 +62,7 @@ def read_def(path):
         raise Failure(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
     design = {"die": tuple(int(v) / scale for v in die.groups()),
-              "components": [], "pins": [], "blockages": [], "rows": [],
+              "components": [], "pins": [], "supply_pins": [], "blockages": [], "rows": [],
               "special_layers": set()}
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -89,9 +90,11 @@ def read_def(path):
         name = match.group(1).replace("\\", "")
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        supply = "+ USE POWER" in entry or "+ USE GROUND" in entry
+        if supply:
+            design["supply_pins"].extend((name, found) for found in re.findall(r"\+ LAYER (\S+)", entry))
+            continue
         if not layer or not place:
-            if "+ USE POWER" in entry or "+ USE GROUND" in entry:
-                continue
             raise Failure(f"{path}: pin {name} has no placed shape")
         design["pins"].append((name, layer.group(1),
                                int(place.group(1)) / scale, int(place.group(2)) / scale))
@@ -166,6 +169,8 @@ def check(design, sizes, floorplan_util, problems):
             problems.append(f"component {name}: master {master} not in the LEF files")
             continue
         w, h = sizes[master]
+        if x < wanted[2] and x + w > wanted[0] and y < wanted[3] and y + h > wanted[1]:
+            problems.append(f"{name} ({master}) overlaps the keep-out")
         if master.startswith("TAPCELL") or master.startswith("FILLER") or master.startswith("DECAP"):
             continue
         if master in MACROS:
@@ -175,8 +180,6 @@ def check(design, sizes, floorplan_util, problems):
                 problems.append(f"macro {name} has orientation {orient}")
         else:
             cell_area += w * h
-        if x < wanted[2] and x + w > wanted[0] and y < wanted[3] and y + h > wanted[1]:
-            problems.append(f"{name} ({master}) overlaps the keep-out")
         if re.match(r"(DFF|SDF)", master):
             flops += 1
             if master.startswith("DFF") and not master.startswith("DFFASR"):
@@ -223,6 +226,13 @@ def check(design, sizes, floorplan_util, problems):
                 problems.append(f"MAC port {port} pins reach east of port {port + 1}")
     if len(mac_spans) != 8:
         problems.append(f"MAC pins of {len(mac_spans)} ports found, plan has 8")
+
+    # supply pins
+    if not design["supply_pins"]:
+        problems.append("no supply pins")
+    for name, layer in design["supply_pins"]:
+        if layer != SUPPLY_PIN_LAYER:
+            problems.append(f"supply pin {name} on {layer}, plan has {SUPPLY_PIN_LAYER}")
 
     # layers
     for layer in design["special_layers"]:
