@@ -5,7 +5,7 @@
 module oxblood_fb
   import oxb_pkg::*;
 #(
-  parameter int QUEUES_PER_PORT = 8
+  parameter int QUEUES_PER_PORT = 4
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic         clk_core,
