@@ -136,6 +136,7 @@ foreach {side channel} [list west $west_channel east $east_channel] {
     fail [format "the %s bank pairs get %.2f um channels, under %.1f um" $side $channel $channel_min]
   }
 }
+puts [format "Bank channels: %.3f um west of the keep-out, %.3f um east" $west_channel $east_channel]
 
 set pair_x [list $core_x0 [expr {$core_x0 + 2 * $bank_w + $west_channel}]]
 set pair_w [list [expr {2 * $bank_w + $west_channel}] [expr {2 * $bank_w + $west_channel}]]
