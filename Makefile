@@ -31,7 +31,7 @@ export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place picture early clean FORCE
+.PHONY: all synth floorplan grid scan place picture check-floorplan early ci clean FORCE
 
 all: place
 
@@ -111,8 +111,21 @@ $(PICTURE): $(STAMP_DIR)/picture.md5
 	$(PICTURE_SHRINK) $(BUILD_DIR)/placed_full.png -resize $(PICTURE_WIDTH)x $@
 
 # ---------------------------------------------------------------- checks
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
+              $(PLATFORM_DIR)/lef/$(macro).lef)
+
+check-floorplan: $(BUILD_DIR)/placed.def
+	python3 scripts/check_floorplan.py $< $(addprefix --lef ,$(CELL_LEFS)) --settings $(FLOW_COMMON)
+
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD_DIR)
