@@ -117,7 +117,7 @@ module oxb_gate_engine (
   logic [63:0]      list_rdata;
 
   for (genvar p = 0; p < 2; p++) begin : gen_port
-    oxb_gate_port u_port (
+    oxb_gate_port #(.LEAD_NS(LEAD_NS)) u_port (
       .clk               (clk),
       .rst               (rst),
       .rst_cold          (rst_cold),

@@ -2,7 +2,9 @@
 // oxb_gate_port.sv : gate schedule of one port
 // ============================================================================
 
-module oxb_gate_port (
+module oxb_gate_port #(
+  parameter logic [15:0] LEAD_NS = 16'd5
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_cold,
@@ -113,6 +115,9 @@ module oxb_gate_port (
   logic [1:0]    next_op;
   logic [31:0]   next_length;
   logic          fetch_wait;
+  logic [3:0]    cycle_age;
+  logic [7:0]    prior_states;
+  logic [5:0]    prior_index;
 
   // ---------------------------------------------------------------- time left
   logic [64:0] target_difference;
@@ -151,6 +156,7 @@ module oxb_gate_port (
   logic flush;
   logic take_new;
   logic at_end;
+  logic late_step;
   logic to_search;
   logic take_next;
   logic take_restart;
@@ -170,14 +176,20 @@ module oxb_gate_port (
                     (!running || (cycle_state != CYCLE_RUN) ||
                      ($signed(target_left) <= $signed(entry_left)));
 
-  assign flush = stop || redirect || ((restart || admin_write) && cut);
+  // A cycle start is taken LEAD_NS early, before a step that lands on it
+  // can show. A step whose port cycle began before that start is moved
+  // back to it: the new cycle is dropped, the last entry's states return
+  // and the start is searched for again. A restart is treated the same.
+  assign late_step = step && running && !cut && (cycle_state == CYCLE_RUN) && ({12'd0, cycle_age} < LEAD_NS);
+
+  assign flush = stop || redirect || late_step || ((restart || admin_write) && cut);
 
   // A base time is written in two halves, so a change waits for both
   assign take_new     = cut && reached && next_valid && !copy_busy && !control_write && !admin_busy;
   assign at_end       = running && !cut && (cycle_state == CYCLE_RUN) && reached && !control_write && !redirect;
-  assign to_search    = at_end && entry_last && (step_seen || step);
+  assign to_search    = (at_end && entry_last && (step_seen || step)) || late_step;
   assign take_next    = at_end && !to_search && next_valid;
-  assign take_restart = running && !cut && (cycle_state == CYCLE_WAIT) && reached && next_valid && !control_write;
+  assign take_restart = running && !cut && (cycle_state == CYCLE_WAIT) && reached && next_valid && !control_write && !step;
   assign take         = take_new || take_next || take_restart;
   assign new_cycle    = take_new || take_restart || (take_next && entry_last);
   assign step_applies = step && running && (cycle_state == CYCLE_RUN);
@@ -310,7 +322,7 @@ module oxb_gate_port (
   always_ff @(posedge clk) begin
     if (rst || stop || take_new || to_search) begin
       step_seen <= 1'b0;
-    end else if (step_applies || (step && take_restart)) begin
+    end else if (step_applies) begin
       step_seen <= 1'b1;
     end
   end
@@ -320,6 +332,8 @@ module oxb_gate_port (
       entry_index <= 6'd0;
     end else if (take) begin
       entry_index <= new_cycle ? 6'd0 : entry_index + 6'd1;
+    end else if (late_step) begin
+      entry_index <= prior_index;
     end
   end
 
@@ -331,11 +345,43 @@ module oxb_gate_port (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      entry_last <= next_last;
       remaining  <= boundary_left + {2'b00, next_length};
       cycle_left <= (new_cycle ? (take_new ? admin_cycle : oper_cycle) : cycle_left) - next_length;
     end else if (running && (cycle_state == CYCLE_RUN)) begin
       remaining <= entry_left;
+    end
+  end
+
+  // A dropped cycle start leaves the last entry current, so entry 0 is
+  // fetched again
+  always_ff @(posedge clk) begin
+    if (take) begin
+      entry_last <= next_last;
+    end else if (late_step) begin
+      entry_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      prior_states <= gate_open;
+      prior_index  <= entry_index;
+    end
+  end
+
+  // Time the running cycle has run, as of the last port cycle, saturating
+  logic [3:0] start_age;
+  logic [4:0] age_sum;
+
+  assign start_age = !boundary_left[33] ? 4'd0 :
+                     ((&boundary_left[32:4]) && (|boundary_left[3:0])) ? 4'd0 - boundary_left[3:0] : 4'd15;
+  assign age_sum   = {1'b0, cycle_age} + {1'b0, elapsed};
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cycle_age <= (new_cycle && !take_new) ? start_age : 4'd15;
+    end else if (running && (cycle_state == CYCLE_RUN)) begin
+      cycle_age <= age_sum[4] ? 4'd15 : age_sum[3:0];
     end
   end
 
@@ -398,11 +444,13 @@ module oxb_gate_port (
     end else begin
       if (take) begin
         gate_open <= next_states;
+      end else if (late_step) begin
+        gate_open <= prior_states;
       end
 
       if (!active) begin
         gate_bytes_left <= 16'hffff;
-      end else if (holding || take) begin
+      end else if (holding || take || late_step) begin
         gate_bytes_left <= 16'h0000;
       end else begin
         gate_bytes_left <= byte_times(window_left);
