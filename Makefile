@@ -19,7 +19,7 @@ NETLIST        ?= $(SYNTH_NETLIST)
 
 PICTURE        ?= runs/placed.png
 PICTURE_WIDTH  ?= 800
-PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 PICTURE_SHRINK  = convert
 
 include tools/flow.mk
