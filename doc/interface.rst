@@ -120,8 +120,16 @@ fragment of its class
 frame over 2,048 bytes                     frame discarded at the first excess beat, the rest dropped
 frame under 60 bytes                       frame discarded
 no free cell when a cell is needed         frame discarded (buffer full), BUFFER_FULL interrupt
-port disabled (RX_ENABLE 0) at frame start frame dropped, not counted as a frame
+RX_ENABLE 0 at a frame start               frame dropped, not counted as a frame; an open frame of
+                                           the class is discarded
+continuation while the preemptable         open frame discarded, the continuation is dropped
+fragment is still open
+express fragment ending with final 0       frame discarded at that beat
 =========================================  ==============================================================
+
+Only discarded frames count in RX_DISCARDS. A dropped beat, fragment or
+frame start that belongs to no open frame is not counted. A frame
+discarded within its first three beats holds no cell yet.
 
 The expected fragment count of a frame's first continuation is 0, and it
 increases by one, modulo 4, with each further continuation. Beats taken
@@ -150,7 +158,10 @@ presented while fwd_reset is 0.
 
 A descriptor is taken at every clk_core edge where fwd_valid and
 fwd_ready are both 1. fwd_ready comes from a register, and is 0 while the
-core group is in reset. The 40 bits are laid out as below, and every bit
+core group is in reset. After the release it may rise one core cycle
+late and may fall for one cycle after each descriptor taken, but a
+descriptor offered from the first core cycle after the release is taken
+within 4 core cycles. The 40 bits are laid out as below, and every bit
 is used.
 
 =======  ===============  ====================================================
