@@ -2,7 +2,11 @@
 # synth.tcl : gatesyn synthesis of oxblood_fb at SS
 # ============================================================================
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+
+set design     $::env(DESIGN)
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
 
 # ---------------------------------------------------------------- libraries
 set_thread_count $::env(THREADS)
