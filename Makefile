@@ -25,7 +25,8 @@ PICTURE_SHRINK  = convert
 include tools/flow.mk
 
 FLOW_DIR       := flow
-FLOW_COMMON    := flow/settings.tcl
+FLOW_LIBRARIES := flow/libraries.tcl
+FLOW_COMMON    := flow/settings.tcl $(FLOW_LIBRARIES)
 
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
@@ -62,7 +63,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- synthesis
-$(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS) $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS) $(FLOW_LIBRARIES) FORCE
 	$(call stamp,$(SYNTH_VERSION) $(RTL_FILES))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
@@ -116,7 +117,7 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
               $(PLATFORM_DIR)/lef/$(macro).lef)
 
 check-floorplan: $(BUILD_DIR)/placed.def
-	python3 scripts/check_floorplan.py $< $(addprefix --lef ,$(CELL_LEFS)) --settings $(FLOW_COMMON)
+	python3 scripts/check_floorplan.py $< $(addprefix --lef ,$(CELL_LEFS)) --settings flow/settings.tcl
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<

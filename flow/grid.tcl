@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
-  -offset $m5_offset
+  -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

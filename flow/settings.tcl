@@ -2,40 +2,13 @@
 # settings.tcl : layout settings by stage, shared procedures
 # ============================================================================
 
+source [file dirname [info script]]/libraries.tcl
+
 # ---------------------------------------------------------------- design
 set design      $::env(DESIGN)
 set build_dir   $::env(BUILD_DIR)
 set report_dir  $build_dir/reports
-set platform    $::env(PLATFORM_DIR)
 file mkdir $report_dir
-
-# ---------------------------------------------------------------- libraries
-set vt_tags     {R L SL}
-set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs   {}
-foreach vt $vt_tags {
-  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-
-set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
-set macro_lefs    {}
-set macro_libs    {}
-foreach master $macro_masters {
-  lappend macro_lefs $platform/lef/$master.lef
-  lappend macro_libs $platform/lib/NLDM/$master.lib
-}
-
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib} {
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-  }
-}
-
-# DFFHQx4 and DFFLQx4 have Q, and no scan twin
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # ---------------------------------------------------------------- floorplan
 set aspect          1.6
@@ -69,6 +42,9 @@ set m7_width        0.544
 set m7_spacing      0.128
 set m7_pitch        10.80
 set m7_offset       2.000
+# Macro straps start 0.1 um in, so that the last pair on a 16.72 um macro
+# still lies on its M4 bars (which end 0.048 um from each edge).
+set macro_m5_offset 0.100
 
 # ---------------------------------------------------------------- scan
 # Flops kept out of the chains: reset synchronizers, the divider's phase
