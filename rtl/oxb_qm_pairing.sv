@@ -55,8 +55,10 @@ module oxb_qm_pairing
 
   localparam int ENTRIES = 6;
 
+  // A 3-bit modulo, because Verilator 5.046 miscompiles the same sum in int
+  // at -O1 (queues 5 to 7 came out unchanged with four queues per port)
   function automatic logic [2:0] queue_of(input logic [2:0] queue);
-    return 3'(int'(queue) % QUEUES_PER_PORT);
+    return queue % 3'(QUEUES_PER_PORT);
   endfunction
 
   // ---------------------------------------------------------------- last cell of each class
