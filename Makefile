@@ -32,7 +32,9 @@ export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place picture check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan grid scan place picture check-floorplan check-function early ci equiv model clean FORCE
+
+.DEFAULT_GOAL := all
 
 all: place
 
@@ -89,7 +91,7 @@ $(BUILD_DIR)/grid.odb: $(STAMP_DIR)/grid.md5
 $(STAMP_DIR)/scan.md5: $(BUILD_DIR)/grid.odb $(FLOW_COMMON) flow/scan.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(BUILD_DIR)/scan.odb: $(STAMP_DIR)/scan.md5
+$(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan.def &: $(STAMP_DIR)/scan.md5
 	$(call run_stage,scan,$(LAYOUT_RUN) flow/scan.tcl)
 
 # ---------------------------------------------------------------- placement
@@ -116,17 +118,38 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
             $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
               $(PLATFORM_DIR)/lef/$(macro).lef)
 
-check-floorplan: $(BUILD_DIR)/placed.def
-	python3 scripts/check_floorplan.py $< $(addprefix --lef ,$(CELL_LEFS)) --settings flow/settings.tcl
+CHECK_ARGS = $(addprefix --lef ,$(CELL_LEFS)) --settings $(FLOW_COMMON)
+
+check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/scan.def --floorplan $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/placed.def $(CHECK_ARGS)
+	python3 scripts/test_check_floorplan.py $(BUILD_DIR)/placed.def tests/cases/floorplan_faults.tsv $(CHECK_ARGS)
+
+# ---------------------------------------------------------------- sign-off and integration
+CI_DIR = build/ci
+
+check-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
 
 early: $(BUILD_DIR)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	scripts/ci.sh function=check-function place=place floorplan=check-floorplan equiv=equiv early=early
+
+# ---------------------------------------------------------------- protocol models
+MODELS = $(wildcard model/murphi/*.m)
+
+model: $(patsubst model/murphi/%.m,build/models/%.log,$(MODELS))
+
+build/models/%.log: model/murphi/%.m
+	@mkdir -p $(@D)
+	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	rumur --threads 4 $< -o build/models/$*.c
+	gcc -O2 -mcx16 -o build/models/$* build/models/$*.c -lpthread
+	timeout 300 build/models/$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	@tail -3 $@
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -68,3 +68,6 @@ close $handle
 puts "Scan: $swapped swapped, $excluded left out by name, $cleared asynchronously cleared"
 
 save_stage scan
+
+# The floorplan check judges the starting utilization on this view
+write_def $build_dir/scan.def

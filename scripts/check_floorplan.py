@@ -74,11 +74,14 @@ def read_def(path):
             continue
         name, master, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-        if not place:
-            raise Failure(f"{path}: component {name} is not placed")
-        design["components"].append((name.replace("\\", ""), master,
-                                     int(place.group(2)) / scale,
-                                     int(place.group(3)) / scale, place.group(4)))
+        if place:
+            design["components"].append((name.replace("\\", ""), master,
+                                         int(place.group(2)) / scale,
+                                         int(place.group(3)) / scale, place.group(4)))
+        elif "UNPLACED" in rest or "+" not in rest:
+            design["components"].append((name.replace("\\", ""), master, None, None, None))
+        else:
+            raise Failure(f"{path}: component {name} has no readable placement")
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if not section:
@@ -169,7 +172,12 @@ def check(design, sizes, floorplan_util, problems):
             problems.append(f"component {name}: master {master} not in the LEF files")
             continue
         w, h = sizes[master]
-        if x < wanted[2] and x + w > wanted[0] and y < wanted[3] and y + h > wanted[1]:
+        if x is None:
+            if not floorplan_util:
+                problems.append(f"component {name} is not placed")
+            elif master in MACROS:
+                problems.append(f"macro {name} is not placed")
+        elif x < wanted[2] and x + w > wanted[0] and y < wanted[3] and y + h > wanted[1]:
             problems.append(f"{name} ({master}) overlaps the keep-out")
         if master.startswith("TAPCELL") or master.startswith("FILLER") or master.startswith("DECAP"):
             continue
