@@ -10,3 +10,10 @@ SYNTH_INPUTS    = tools/synth.tcl
 # ---------------------------------------------------------------- layout
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 LAYOUT_RUN      = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# ---------------------------------------------------------------- equivalence
+EQUIV_DIR = $(BUILD_DIR)/equiv
+
+equiv: $(BUILD_DIR)/placed.v
+	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" \
+	  tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)
