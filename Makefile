@@ -118,7 +118,7 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
             $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
               $(PLATFORM_DIR)/lef/$(macro).lef)
 
-CHECK_ARGS = $(addprefix --lef ,$(CELL_LEFS)) --settings $(FLOW_COMMON)
+CHECK_ARGS = $(addprefix --lef ,$(CELL_LEFS)) --settings flow/settings.tcl
 
 check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/scan.def --floorplan $(CHECK_ARGS)

@@ -74,6 +74,9 @@ module oxb_egress_merge
   logic [3:0][1:0]       st_epoch;
   logic [3:0][1:0]       st_seen;
   logic [3:0][1:0]       st_dropping;
+  logic [3:0][1:0]       st_skip;
+  logic [3:0][1:0][2:0]  st_drop_to;
+  logic [3:0]            st_owed;
   logic [3:0]            st_paused;
   logic [3:0][5:0]       st_frag_beats;
   logic [3:0][1:0]       st_frag_count;
@@ -98,6 +101,7 @@ module oxb_egress_merge
   logic [1:0]       mux_epoch;
   logic [1:0]       mux_seen;
   logic             mux_paused;
+  logic             mux_owed;
   logic [5:0]       mux_frag_beats;
 
   always_comb begin
@@ -117,6 +121,7 @@ module oxb_egress_merge
     mux_epoch       = '0;
     mux_seen        = '0;
     mux_paused      = 1'b0;
+    mux_owed        = 1'b0;
     mux_frag_beats  = '0;
     for (int s = 0; s < 4; s++) begin
       mux_landed      |= {6{read_hot[s]}} & landed[s];
@@ -135,6 +140,7 @@ module oxb_egress_merge
       mux_epoch       |= {2{read_hot[s]}} & st_epoch[s];
       mux_seen        |= {2{read_hot[s]}} & st_seen[s];
       mux_paused      |= read_hot[s] & st_paused[s];
+      mux_owed        |= read_hot[s] & st_owed[s];
       mux_frag_beats  |= {6{read_hot[s]}} & st_frag_beats[s];
     end
   end
@@ -155,6 +161,7 @@ module oxb_egress_merge
   logic [1:0]       cur_epoch;
   logic [1:0]       cur_seen;
   logic             cur_paused;
+  logic             cur_owed;
   logic [5:0]       cur_frag_beats;
 
   always_ff @(posedge clk) begin
@@ -174,6 +181,7 @@ module oxb_egress_merge
     cur_epoch      <= mux_epoch;
     cur_seen       <= mux_seen;
     cur_paused     <= mux_paused;
+    cur_owed       <= mux_owed;
     cur_frag_beats <= mux_frag_beats;
   end
 
@@ -194,6 +202,7 @@ module oxb_egress_merge
   // ---------------------------------------------------------------- first cycle: decide
   logic [1:0]       avail;
   logic [1:0]       fresh;
+  logic [1:0]       settled;
   logic [1:0]       decide;
   logic [1:0]       discard;
   logic [1:0][31:0] cur_data;
@@ -214,17 +223,27 @@ module oxb_egress_merge
 
   // A staged frame is decided on only in a turn after the one that first
   // saw it, so that its eligible bit comes from a port edge after staging.
+  // It starts only once no frame of its class is in progress, but it is
+  // dropped as soon as it is no longer eligible, also while a frame of its
+  // class is sent, so that the next best frame is staged in time.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       avail[c]    = in_landed[c] != cur_consumed[c];
       fresh[c]    = in_slot_valid[c] & (in_slot_epoch[c] != cur_epoch[c]);
-      decide[c]   = fresh[c] & cur_seen[c] & ~cur_active[c];
-      discard[c]  = decide[c] & ~in_eligible[c];
+      settled[c]  = fresh[c] & cur_seen[c];
+      decide[c]   = settled[c] & ~cur_active[c];
       cur_data[c] = turn_words[c][cur_consumed[c][1:0]][32*cur_beat[c] +: 32];
     end
   end
 
-  assign express_due   = decide[1] & in_eligible[1] & avail[1] & in_tx_enable;
+  // A cut made for an express frame is owed to that frame. The cut beat may
+  // already sit in the beat registers, so the frame starts in the next turn
+  // with room even when it has lost its eligibility or TX_ENABLE meanwhile,
+  // and it is never dropped.
+  assign discard[0] = settled[0] & ~in_eligible[0];
+  assign discard[1] = settled[1] & ~in_eligible[1] & ~cur_owed;
+
+  assign express_due   = decide[1] & avail[1] & ((in_eligible[1] & in_tx_enable) | cur_owed);
   assign start_preempt = decide[0] & in_eligible[0] & avail[0] & in_tx_enable & ~in_hold;
   assign resume        = cur_active[0] & cur_paused & avail[0] & ~in_hold;
 
@@ -260,6 +279,7 @@ module oxb_egress_merge
   logic             pipe_first;
   logic             pipe_resume;
   logic             pipe_cut;
+  logic             pipe_owe;
   logic             pipe_last;
   logic [1:0][31:0] pipe_data;
   logic [1:0]       pipe_discard;
@@ -285,6 +305,7 @@ module oxb_egress_merge
     pipe_first       <= pick_express_start | pick_preempt_start;
     pipe_resume      <= pick_resume;
     pipe_cut         <= pick_preempt_next & (express_due | in_hold) & cut_ok;
+    pipe_owe         <= pick_preempt_next & express_due & cut_ok;
     pipe_last        <= push_last;
     pipe_data        <= cur_data;
     pipe_landed      <= in_landed;
@@ -302,6 +323,9 @@ module oxb_egress_merge
   logic [1:0]       pipe_epoch;
   logic [1:0]       pipe_seen;
   logic [1:0]       pipe_dropping;
+  logic [1:0]       pipe_skip;
+  logic [1:0][2:0]  pipe_drop_to;
+  logic             pipe_owed;
   logic [1:0]       pipe_start_toggle;
   logic [1:0]       pipe_discard_toggle;
   logic             pipe_paused;
@@ -316,6 +340,9 @@ module oxb_egress_merge
     pipe_epoch          = '0;
     pipe_seen           = '0;
     pipe_dropping       = '0;
+    pipe_skip           = '0;
+    pipe_drop_to        = '0;
+    pipe_owed           = 1'b0;
     pipe_start_toggle   = '0;
     pipe_discard_toggle = '0;
     pipe_paused         = 1'b0;
@@ -329,6 +356,9 @@ module oxb_egress_merge
       pipe_epoch          |= {2{second_hot[s]}} & st_epoch[s];
       pipe_seen           |= {2{second_hot[s]}} & st_seen[s];
       pipe_dropping       |= {2{second_hot[s]}} & st_dropping[s];
+      pipe_skip           |= {2{second_hot[s]}} & st_skip[s];
+      pipe_drop_to        |= {6{second_hot[s]}} & st_drop_to[s];
+      pipe_owed           |= second_hot[s] & st_owed[s];
       pipe_start_toggle   |= {2{second_hot[s]}} & start_toggle[s];
       pipe_discard_toggle |= {2{second_hot[s]}} & discard_toggle[s];
       pipe_paused         |= second_hot[s] & st_paused[s];
@@ -349,6 +379,11 @@ module oxb_egress_merge
   logic [1:0]       nx_epoch;
   logic [1:0]       nx_seen;
   logic [1:0]       nx_dropping;
+  logic [1:0]       nx_skip;
+  logic [1:0][2:0]  nx_drop_to;
+  logic [1:0]       drop_due;
+  logic [1:0]       jump;
+  logic             nx_owed;
   logic [1:0]       nx_start_toggle;
   logic [1:0]       nx_discard_toggle;
   logic             nx_paused;
@@ -359,8 +394,11 @@ module oxb_egress_merge
   assign push_remaining = pipe_first ? pipe_slot_length[pipe_class] : pipe_remaining[pipe_class];
   assign nx_remaining   = push_remaining - 12'd4;
 
-  // Reads issued before a discard still land afterwards. They are dropped
-  // as they land, until the scheduler stages the next frame.
+  // Words of a dropped frame wait behind those of the frame in progress.
+  // Reads issued before the discard still land afterwards, and the next
+  // frame is staged only once they have, so the drop point follows the
+  // landed count until the next frame is seen. consumed jumps to it as soon
+  // as no frame of the class is in progress.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       pushed[c]  = pipe_push & (pipe_class == 1'(c));
@@ -373,10 +411,14 @@ module oxb_egress_merge
       end
 
       nx_dropping[c] = pipe_discard[c] | (pipe_dropping[c] & ~pipe_fresh[c]);
-      if (pushed[c]) begin
+      nx_drop_to[c]  = (pipe_discard[c] | pipe_dropping[c]) ? pipe_landed[c] : pipe_drop_to[c];
+      drop_due[c]    = pipe_discard[c] | pipe_skip[c];
+      jump[c]        = drop_due[c] & ~nx_active[c];
+      nx_skip[c]     = drop_due[c] & ~(jump[c] & ~nx_dropping[c]);
+      if (jump[c]) begin
+        nx_consumed[c] = nx_drop_to[c];
+      end else if (pushed[c]) begin
         nx_consumed[c] = pipe_consumed[c] + 3'(word_done);
-      end else if (nx_dropping[c]) begin
-        nx_consumed[c] = pipe_landed[c];
       end else begin
         nx_consumed[c] = pipe_consumed[c];
       end
@@ -387,6 +429,11 @@ module oxb_egress_merge
       nx_discard_toggle[c] = pipe_discard_toggle[c] ^ pipe_discard[c];
     end
   end
+
+  assign nx_owed = (pipe_owed | (pipe_push & pipe_owe)) & ~started[1];
+
+  // a frame starts only after the words of a dropped one are gone
+  assert property (@(posedge clk) disable iff (rst) (started & drop_due) == 2'b00);
 
   always_comb begin
     nx_paused     = pipe_paused;
@@ -416,6 +463,9 @@ module oxb_egress_merge
       st_epoch       <= '0;
       st_seen        <= '0;
       st_dropping    <= '0;
+      st_skip        <= '0;
+      st_drop_to     <= '0;
+      st_owed        <= '0;
       start_toggle   <= '0;
       discard_toggle <= '0;
       st_paused      <= '0;
@@ -430,6 +480,9 @@ module oxb_egress_merge
           st_epoch[s]       <= nx_epoch;
           st_seen[s]        <= nx_seen;
           st_dropping[s]    <= nx_dropping;
+          st_skip[s]        <= nx_skip;
+          st_drop_to[s]     <= nx_drop_to;
+          st_owed[s]        <= nx_owed;
           start_toggle[s]   <= nx_start_toggle;
           discard_toggle[s] <= nx_discard_toggle;
           st_paused[s]      <= nx_paused;

@@ -45,6 +45,17 @@ module oxb_qm_allocator
   localparam int CACHE      = 8;
   localparam int POP_BELOW  = 4;
 
+  // The spares leave reset holding the first cells of the counters, holder
+  // h the cell h/3 of group h%3, because a frame that starts in the first
+  // port cycle after reset needs its first cell four port cycles later.
+  function automatic logic [8:0] reset_counter(input int g);
+    return 9'((HOLDERS - g + GROUPS - 1) / GROUPS);
+  endfunction
+
+  function automatic logic [9:0] reset_cell(input int h);
+    return {2'(h % GROUPS), 8'(h / GROUPS)};
+  endfunction
+
   // ---------------------------------------------------------------- group state
   // counter[8] is set once every cell of the group has been handed out
   logic [GROUPS-1:0][8:0]            counter;
@@ -224,13 +235,15 @@ module oxb_qm_allocator
   // ---------------------------------------------------------------- group update
   always_ff @(posedge clk) begin
     if (rst) begin
-      counter     <= '0;
       cache_count <= '0;
       list_count  <= '0;
       list_head   <= '0;
-      free_count  <= {GROUPS{9'(CELLS_PER_GROUP)}};
       pop_return  <= '0;
       group_ptr   <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        counter[g]    <= reset_counter(g);
+        free_count[g] <= 9'(CELLS_PER_GROUP) - reset_counter(g);
+      end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         logic push;
@@ -294,7 +307,7 @@ module oxb_qm_allocator
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      holder_spare   <= '0;
+      holder_spare   <= '1;
       holder_reserve <= '0;
       holder_taken   <= '0;
     end else begin
@@ -318,7 +331,7 @@ module oxb_qm_allocator
   always_ff @(posedge clk) begin
     for (int h = 0; h < HOLDERS; h++) begin
       if (rst) begin
-        holder_spare_cell[h] <= '0;
+        holder_spare_cell[h] <= reset_cell(h);
       end else if (move[h]) begin
         holder_spare_cell[h] <= holder_reserve[h] ? holder_reserve_cell[h] : alloc_cell;
       end

@@ -130,19 +130,28 @@ module oxb_qm_slot (
                        | (enq_pending_valid[1] & (enq_pending_cell[1] == cur));
   assign forward_hit   = forward_valid & active & (forward_cell == cur);
 
-  assign word_ready = active & ~all_issued & ~issued_now & (credit_used < 3'd4) & ~discard_event
-                    & (~cell_change | (next_ok & ~pending_valid));
-  assign word_bank  = {cur[9:8], word};
-  assign word_addr  = cur[7:0];
+  logic first_now;
+
+  // The first word of a frame is offered in the cycle its fetch returns.
+  // That cycle ends at a port edge, and a read offered before the edge
+  // lands a port cycle sooner than one offered after it.
+  assign first_now  = (state == FETCH) & result_hit & result_ok & (credit_used < 3'd4);
+  assign word_ready = first_now
+                    | (active & ~all_issued & ~issued_now & (credit_used < 3'd4) & ~discard_event
+                       & (~cell_change | (next_ok & ~pending_valid)));
+  assign word_bank  = first_now ? {result_head[9:8], 2'd0} : {cur[9:8], word};
+  assign word_addr  = first_now ? result_head[7:0] : cur[7:0];
 
   assign link_need  = active & ~next_ok & ~link_busy & ~pending_write;
   assign link_cell  = cur;
 
   // ---------------------------------------------------------------- table operations
   logic fetch_req;
+  logic fetch_go;
   logic deq_req;
 
-  assign fetch_req = (state == IDLE) & buf_phase & ~sel_hold & sel_valid;
+  assign fetch_req = ((state == IDLE) | drain_clear) & buf_phase & ~sel_hold & sel_valid;
+  assign fetch_go  = fetch_req & op_ack;
   assign deq_req   = (state == STARTED) & cur_last & next_ok & ~deq_wait & ~deq_done;
   assign op_req    = fetch_req | deq_req;
   assign op_deq    = deq_req;
@@ -162,18 +171,20 @@ module oxb_qm_slot (
 
   // A dropped frame leaves the slot once its last read has been granted,
   // without waiting for the engine, which may still be sending the frame
-  // before it. A granted word lands within four cycles, and the next fetch
-  // returns at least four cycles after this one (it is issued at the port
-  // edge after IDLE and written at the one after that), so every word of
-  // the dropped frame has landed before the next frame is staged.
-  assign drain_clear  = (state == DRAIN) & ~word_held & ~link_busy;
+  // before it, and the next fetch may go out in the same cycle. The engine
+  // takes every word landed before the next frame appears as a word of the
+  // dropped one. That holds because a word granted in cycle g is landed at
+  // the port edge ending cycle g + 3 when g has buf_phase 0, and a fetch,
+  // which goes out in a cycle with buf_phase 1 after g, stages its frame at
+  // the port edge two cycles later.
+  assign drain_clear  = ((state == DRAIN) | discard_event) & ~word_held & ~link_busy;
 
   // ---------------------------------------------------------------- state
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
-        if (fetch_req & op_ack) begin
+        if (fetch_go) begin
           state_next = FETCH;
         end
       end
@@ -185,6 +196,10 @@ module oxb_qm_slot (
       STAGED: begin
         if (start_event) begin
           state_next = STARTED;
+        end else if (fetch_go) begin
+          state_next = FETCH;
+        end else if (drain_clear) begin
+          state_next = IDLE;
         end else if (discard_event) begin
           state_next = DRAIN;
         end
@@ -195,7 +210,9 @@ module oxb_qm_slot (
         end
       end
       DRAIN: begin
-        if (drain_clear) begin
+        if (fetch_go) begin
+          state_next = FETCH;
+        end else if (drain_clear) begin
           state_next = IDLE;
         end
       end
@@ -239,7 +256,7 @@ module oxb_qm_slot (
       if (buf_phase) begin
         slot_valid <= state_next == STAGED;
       end
-      if (fetch_req & op_ack) begin
+      if (fetch_go) begin
         slot_queue <= sel_queue;
       end
       if ((state == FETCH) & result_hit & result_ok) begin
@@ -313,7 +330,7 @@ module oxb_qm_slot (
   always_ff @(posedge clk) begin
     if ((state == FETCH) & result_hit) begin
       cur        <= result_head;
-      word       <= 2'd0;
+      word       <= 2'(word_pick);
       cells_left <= result_length[11:6];
     end else if (word_pick) begin
       if (cell_change) begin

@@ -34,9 +34,10 @@ const
   NO_GRANT   : 2 * PORTS;
   BUDGET     : 2;
 
-  -- both false: the plan before the fixes that this model found
+  -- all false: the plan before the fixes that this model found
   SEEN_RULE  : true;
   BEAT_QUEUE : true;
+  CUT_OWED   : true;
 
 type
   port_t  : 0..PORTS-1;
@@ -67,6 +68,7 @@ type
     frag    : 0..3;
     last    : boolean;
     final   : boolean;
+    owed    : boolean;     -- cut beat made for an express frame
   end;
 
   class_state_t : record
@@ -77,6 +79,8 @@ type
     epoch     : boolean;
     seen      : boolean;
     dropping  : boolean;
+    skip      : boolean;
+    drop_to   : count_t;
     start_t   : boolean;
     discard_t : boolean;
   end;
@@ -84,6 +88,7 @@ type
   port_state_t : record
     cls        : array [class_t] of class_state_t;
     paused     : boolean;
+    owed       : boolean;
     frag_beats : 0..MIN_FRAG;
     frag_count : 0..3;
   end;
@@ -120,6 +125,7 @@ type
     issue_frame  : frame_t;
     issue_word   : widx_t;
     draining     : boolean;
+    fetching     : boolean;
     start_seen   : boolean;
     discard_seen : boolean;
     issued_now   : boolean;
@@ -151,6 +157,7 @@ type
     frag_count : 0..3;
     wait       : array [boolean] of wait_t;
     spoiled    : boolean;
+    owed       : boolean;
   end;
 
 var
@@ -287,6 +294,7 @@ end;
 
 procedure drop_words(p : port_t; c : class_t; upto : count_t);
 begin
+  assert diff(upto, engine[p].cls[c].consumed) <= diff(snap.landed[c], engine[p].cls[c].consumed) "drop point beyond the landed words";
   while engine[p].cls[c].consumed != upto do
     undefine staging[p].words[c][engine[p].cls[c].consumed % SLOTS];
     engine[p].cls[c].consumed := (engine[p].cls[c].consumed + 1) % 8;
@@ -301,6 +309,9 @@ var
   decide      : array [class_t] of boolean;
   discard     : array [class_t] of boolean;
   decided     : array [class_t] of boolean;
+  settled     : array [class_t] of boolean;
+  was_drop    : boolean;
+  due_drop    : boolean;
   express_due : boolean;
   start_p     : boolean;
   resume_p    : boolean;
@@ -320,15 +331,24 @@ begin
     if fresh[k] then
       fresh[k] := snap.slot_epoch[k] != engine[p].cls[k].epoch;
     endif;
-    decide[k] := fresh[k] & !engine[p].cls[k].active;
+    settled[k] := fresh[k];
     if SEEN_RULE then
-      decide[k] := decide[k] & engine[p].cls[k].seen;
+      settled[k] := settled[k] & engine[p].cls[k].seen;
     endif;
-    discard[k] := decide[k] & !snap.eligible[k];
+
+    -- A staged frame starts once its class is idle, but is dropped as soon
+    -- as it is no longer eligible, also while a frame of its class is sent.
+    decide[k] := settled[k] & !engine[p].cls[k].active;
+    discard[k] := settled[k] & !snap.eligible[k];
     decided[k] := false;
   endfor;
 
-  express_due := decide[1] & snap.eligible[1] & avail[1];
+  -- an express frame that a cut was made for is never dropped
+  if engine[p].owed then
+    discard[1] := false;
+  endif;
+
+  express_due := decide[1] & avail[1] & (snap.eligible[1] | engine[p].owed);
   start_p := decide[0] & snap.eligible[0] & avail[0] & !snap.hold;
   resume_p := engine[p].cls[0].active & engine[p].paused & avail[0] & !snap.hold;
 
@@ -368,6 +388,7 @@ begin
       x.start := false;
       x.cont := false;
       x.frag := 0;
+      x.owed := false;
 
       if !k.active then
         assert w.frame = snap.slot_frame[c] & w.word = 0 & k.beat = 0 "start on a word of another frame";
@@ -380,6 +401,9 @@ begin
         k.start_t := !k.start_t;
         decided[c] := true;
         x.start := true;
+        if c = 1 then
+          engine[p].owed := false;
+        endif;
         if c = 0 then
           engine[p].frag_beats := 1;
           engine[p].frag_count := 0;
@@ -404,6 +428,10 @@ begin
       endif;
       x.last := last | cut;
       x.final := last;
+      x.owed := cut & express_due & !snap.hold;
+      if cut & express_due & CUT_OWED then
+        engine[p].owed := true;
+      endif;
 
       k.left := k.left - 1;
       if k.beat = BEATS - 1 | last then
@@ -430,25 +458,39 @@ begin
     endalias;
   endif;
 
-  -- discards and dropped words
+  -- Discards and dropped words. The words of a dropped frame wait behind
+  -- those of a frame in progress. Until the next frame is staged every
+  -- landed word may be one of them, so the drop point follows the landed
+  -- count, and consumed jumps to it once the class is idle.
   for k : class_t do
-    if discard[k] then
-      assert !isundefined(snap.elig_epoch[k]) "discard on an eligible bit of no staged frame";
-      assert snap.elig_epoch[k] = snap.slot_epoch[k] "discard on the eligible bit of an earlier frame";
-      engine[p].cls[k].epoch := snap.slot_epoch[k];
-      engine[p].cls[k].seen := false;
-      engine[p].cls[k].discard_t := !engine[p].cls[k].discard_t;
-      engine[p].cls[k].dropping := true;
-      decided[k] := true;
-    elsif engine[p].cls[k].dropping & fresh[k] then
-      engine[p].cls[k].dropping := false;
-    endif;
-    if engine[p].cls[k].dropping then
-      drop_words(p, k, snap.landed[k]);
-    endif;
-    if fresh[k] & !decided[k] then
-      engine[p].cls[k].seen := true;
-    endif;
+    alias e : engine[p].cls[k] do
+      was_drop := e.dropping;
+      due_drop := discard[k] | e.skip;
+      assert !(decided[k] & due_drop) "frame started before the words of a dropped one were gone";
+      if discard[k] then
+        assert !isundefined(snap.elig_epoch[k]) "discard on an eligible bit of no staged frame";
+        assert snap.elig_epoch[k] = snap.slot_epoch[k] "discard on the eligible bit of an earlier frame";
+        e.epoch := snap.slot_epoch[k];
+        e.seen := false;
+        e.discard_t := !e.discard_t;
+        e.dropping := true;
+        decided[k] := true;
+      elsif was_drop & fresh[k] then
+        e.dropping := false;
+      endif;
+      if discard[k] | was_drop then
+        e.drop_to := snap.landed[k];
+      endif;
+      if due_drop & !e.active then
+        drop_words(p, k, e.drop_to);
+        e.skip := e.dropping;
+      else
+        e.skip := due_drop;
+      endif;
+      if fresh[k] & !decided[k] then
+        e.seen := true;
+      endif;
+    endalias;
   endfor;
 end;
 
@@ -476,17 +518,22 @@ begin
       undefine s.issue_word;
     endif;
 
-    if s.draining & consumed = s.issued then
-      assert staging[p].landed[c] = s.issued "drained before every word landed";
+    -- A dropped frame leaves the slot once its last read is granted. A
+    -- fetch goes out at a port edge and stages its frame at the next one.
+    if s.draining & s.pending = 0 then
       s.draining := false;
     endif;
 
-    if !s.valid & !s.draining & s.issue_frame = 0 & staging[p].sel[c] & s.head <= env[p].arrived[c] then
+    if s.fetching & phase = 3 then
+      s.fetching := false;
       s.valid := true;
       s.frame := s.head;
       s.epoch := !s.epoch;
       s.issue_frame := s.head;
       s.issue_word := 0;
+    elsif !s.valid & !s.draining & !s.fetching & s.issue_frame = 0 & phase = 3 & staging[p].sel[c]
+          & s.head <= env[p].arrived[c] then
+      s.fetching := true;
     endif;
 
     if s.issue_frame != 0 & !s.issued_now & !s.draining & diff(s.issued, consumed) < SLOTS then
@@ -593,6 +640,9 @@ begin
       assert !m.in_frag "express beat inside a preemptable fragment";
       assert b.start = (b.beat = 0) & !b.cont & b.last = is_last "express flags";
       m.in_express := !is_last;
+      if b.start then
+        m.owed := false;
+      endif;
     else
       assert !m.in_express "preemptable beat inside an express frame";
       if m.in_frag then
@@ -609,6 +659,7 @@ begin
           m.frag_count := 0;
         else
           assert b.cont & b.frag = m.frag_count "continuation fragment count";
+          assert !m.owed "fragment cut for an express frame resumed before it";
           m.frag_count := (m.frag_count + 1) % 4;
         endif;
         beats := 1;
@@ -617,6 +668,7 @@ begin
       allowed := beats >= MIN_FRAG & len - 1 - b.beat >= MIN_TAIL;
       if b.last & !b.final then
         assert allowed "cut outside the allowed window";
+        m.owed := b.owed;
       endif;
 
       -- latency: port cycles with a cut due and allowed, up to the cut,
@@ -712,6 +764,7 @@ begin
   for p : port_t do
     undefine engine[p];
     engine[p].paused := false;
+    engine[p].owed := false;
     for c : class_t do
       engine[p].cls[c].active := false;
       engine[p].cls[c].beat := 0;
@@ -719,6 +772,8 @@ begin
       engine[p].cls[c].epoch := false;
       engine[p].cls[c].seen := false;
       engine[p].cls[c].dropping := false;
+      engine[p].cls[c].skip := false;
+      engine[p].cls[c].drop_to := 0;
       engine[p].cls[c].start_t := false;
       engine[p].cls[c].discard_t := false;
     endfor;
@@ -741,6 +796,7 @@ begin
       sched[p][c].issued := 0;
       sched[p][c].issue_frame := 0;
       sched[p][c].draining := false;
+      sched[p][c].fetching := false;
       sched[p][c].start_seen := false;
       sched[p][c].discard_seen := false;
       sched[p][c].issued_now := false;
@@ -765,6 +821,7 @@ begin
     mac[p].wait[false] := 0;
     mac[p].wait[true] := 0;
     mac[p].spoiled := false;
+    mac[p].owed := false;
   endfor;
   for p : port_t do
     if slot_of(p) = 0 then
