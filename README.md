@@ -18,24 +18,36 @@ macros' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS | 0.8 / 1.6 / 3.2 ns met | +5.7 / +41.8 / +244.6 ps (ideal clocks) | 001 |
-| Placed instances | about 50,000 | 177,785 (152,194 synthesized) | 001 |
-| Outline | 1.6 to 1, 52% starting utilization | 375.8 x 234.9 um, 52% | 001 |
-| Line rate, 64-byte frames | at least 99% | 98.87% (bench fails) | bench workload |
-| Preemption latency | at most 8 port cycles | 1 | bench preemption |
-| SLVT share | at most 28% | 0.3% of placed cells | 001 |
+| Clock, placed setup WNS at SS | 0.8 / 1.6 / 3.2 ns met | +5.7 / +41.8 / +244.6 ps (ideal clocks) | runs/001 |
+| Placed instances | about 50,000 | 177,785 (152,194 synthesized) | runs/001 |
+| Outline | 1.6 to 1, 52% starting utilization | 375.8 x 234.9 um, 52% | runs/001 |
+| Line rate, 64-byte frames | at least 99% | 100% | bench workload, 561446d |
+| Preemption latency | at most 8 port cycles | 1 port cycle | bench preemption, 561446d |
+| SLVT share | at most 28% | 0.3% of placed cells | runs/001 |
 | Static IR drop | at most 2% per rail | not run | |
 | Insertion delay | 350 ps core, 420 ps divided | not run (no clock tree yet) | |
 | Skew and crossing pairs | 80 ps | not run (no clock tree yet) | |
 
 ## Status
 
-The full-size design is placed and meets setup at SS before the clock
-tree. Open: the testbench does not pass yet (line rate, frame order in
-some runs), the instance count is three times the plan's estimate
-(runs/001_first_placement.rst), and everything from the clock tree on
-(routing, sign-off) is not built yet. Figures come from commit 9560ed9
-(run 001) and from the bench on the working tree of the same day.
+Closed: the full-size design (all units and all 20 macros) is placed on
+the planned floorplan and meets setup at SS before the clock tree, and
+all twelve testbench runs pass under sign-off's bench check.
+
+Open, each listed in `signoff/pending` where it is a check:
+
+- The instance count is three times the plan's estimate of 50,000
+  (runs/001_first_placement.rst gives the causes).
+- The equivalence check of the placed netlist gives no answer, because
+  synthesis drops register bits that nothing reads and the RTL reference
+  keeps them.
+- The early sign-off's exception check fails on the scan port bounds,
+  which match no path until the chains are stitched.
+- Everything from the clock tree on (stitching, routing, full sign-off)
+  is not built yet.
+
+Layout figures come from commit 9560ed9 (run 001), bench figures from
+commit 561446d.
 
 ## Layout of the repository
 
@@ -56,7 +68,8 @@ some runs), the instance count is three times the plan's estimate
 
 The installed `signoff` command is the project's sign-off; only its
 SIGNOFF PASS counts as signed off. The build also needs the tools listed
-in `tools/README.rst`.
+in `tools/README.rst`, which says which tool runs each step. The design
+is not signed off.
 
 | Command | What it does |
 |---|---|
