@@ -189,8 +189,10 @@ descriptor seq older than frame seq    descriptor discarded (its frame was disca
 frame seq older than descriptor seq    frame freed (it had no descriptor), DESC_MISSING
 =====================================  ==============================================================
 
-"Older" is decided by the sign of the 16-bit difference. A queue index
-at or above QUEUES_PER_PORT is taken modulo QUEUES_PER_PORT. The block
+"Older" is decided by the sign of the 16-bit difference. Each port has
+four transmit queues (QUEUES_PER_PORT is 4), and a queue field of 4 to 7
+is taken modulo 4. Gate-state and EXPRESS_QUEUES bits of queues 4 to 7
+have no effect. The block
 holds up to two descriptors for each (ingress port, class) that has not
 yet completed the frames they name. A descriptor for a full pair of
 queues holds fwd_ready at 0 until it is taken, so the forwarding engine
