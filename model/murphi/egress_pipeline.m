@@ -4,13 +4,14 @@
 
 -- Cut down to finish within five minutes. Two of the four ports of an
 -- engine are modelled, in the turn slots SLOT_0 and SLOT_1. Port 0 sends a
--- preemptable frame of nine beats and an express frame, port 1 one express
--- frame, each arriving at any time. Each class has one queue, whose gate
--- and fit are one input. At most BUDGET disturbances happen in a run: the
--- MAC not ready at an edge, a gate closing, hold asserted, or a read held
--- back by the arbiter. TX_ENABLE stays 1, and the counters and the byte
--- count of the last beat are left out. Sizes are scaled: a minimum
--- fragment and a minimum tail are three beats.
+-- preemptable frame of seven beats and an express frame, port 1 two
+-- preemptable frames, each arriving at any time, so that port 1 can drop a
+-- staged frame while the one before it is sent. Each class has one queue,
+-- whose gate and fit are one input. At most BUDGET disturbances happen in
+-- a run: the MAC not ready at an edge, a gate closing, hold asserted, or a
+-- read held back by the arbiter. TX_ENABLE stays 1, and the counters and
+-- the byte count of the last beat are left out. Sizes are scaled: a
+-- minimum fragment and a minimum tail are three beats.
 
 const
   PORTS      : 2;
@@ -20,13 +21,13 @@ const
   SLOTS      : 4;
   MIN_FRAG   : 3;
   MIN_TAIL   : 3;
-  MAX_LEN    : 9;
+  MAX_LEN    : 7;
   MAX_FRAMES : 2;
   P_FRAMES_0 : 1;
   E_FRAMES_0 : 1;
-  P_FRAMES_1 : 0;
-  E_FRAMES_1 : 1;
-  P_LENGTH   : 9;
+  P_FRAMES_1 : 2;
+  E_FRAMES_1 : 0;
+  P_LENGTH   : 7;
   E_LENGTH_1 : 2;
   E_LENGTH_2 : 5;
   LATENCY    : 8;
@@ -310,6 +311,7 @@ var
   discard     : array [class_t] of boolean;
   decided     : array [class_t] of boolean;
   settled     : array [class_t] of boolean;
+  busy        : array [class_t] of boolean;
   was_drop    : boolean;
   due_drop    : boolean;
   express_due : boolean;
@@ -331,6 +333,7 @@ begin
     if fresh[k] then
       fresh[k] := snap.slot_epoch[k] != engine[p].cls[k].epoch;
     endif;
+    busy[k] := engine[p].cls[k].active;
     settled[k] := fresh[k];
     if SEEN_RULE then
       settled[k] := settled[k] & engine[p].cls[k].seen;
@@ -402,6 +405,7 @@ begin
         decided[c] := true;
         x.start := true;
         if c = 1 then
+          cover "express frame started for its cut after losing eligibility" engine[p].owed & !snap.eligible[1];
           engine[p].owed := false;
         endif;
         if c = 0 then
@@ -428,6 +432,7 @@ begin
       endif;
       x.last := last | cut;
       x.final := last;
+      -- a cut made under hold needs no express frame after it
       x.owed := cut & express_due & !snap.hold;
       if cut & express_due & CUT_OWED then
         engine[p].owed := true;
@@ -468,6 +473,7 @@ begin
       due_drop := discard[k] | e.skip;
       assert !(decided[k] & due_drop) "frame started before the words of a dropped one were gone";
       if discard[k] then
+        cover "staged frame dropped while a frame of its class is sent" busy[k];
         assert !isundefined(snap.elig_epoch[k]) "discard on an eligible bit of no staged frame";
         assert snap.elig_epoch[k] = snap.slot_epoch[k] "discard on the eligible bit of an earlier frame";
         e.epoch := snap.slot_epoch[k];
@@ -525,6 +531,7 @@ begin
     endif;
 
     if s.fetching & phase = 3 then
+      assert s.pending = 0 "frame staged while a read of the slot waits";
       s.fetching := false;
       s.valid := true;
       s.frame := s.head;
