@@ -173,10 +173,10 @@ module oxb_qm_slot (
   // without waiting for the engine, which may still be sending the frame
   // before it, and the next fetch may go out in the same cycle. The engine
   // takes every word landed before the next frame appears as a word of the
-  // dropped one. That holds because a word granted in cycle g is landed at
-  // the port edge ending cycle g + 3 when g has buf_phase 0, and a fetch,
-  // which goes out in a cycle with buf_phase 1 after g, stages its frame at
-  // the port edge two cycles later.
+  // dropped one. That holds because a word granted in cycle g lands at the
+  // port edge ending cycle g + 3 (g with buf_phase 0) or g + 4 (buf_phase
+  // 1), while the fetch goes out in a later cycle with buf_phase 1 and
+  // stages its frame at the port edge two cycles after that, never earlier.
   assign drain_clear  = ((state == DRAIN) | discard_event) & ~word_held & ~link_busy;
 
   // ---------------------------------------------------------------- state
