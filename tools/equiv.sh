@@ -31,9 +31,8 @@ cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # ---------------------------------------------------------------- job
-# Registers are free (mode settled), because synthesis drops registers that
-# nothing reads, which the reference keeps. Scan is held off, so the swapped
-# flops compare in functional mode.
+# Registers pair by name. Scan is held off, so the swapped flops compare in
+# functional mode.
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -41,13 +40,12 @@ input_paths:
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [$(echo $libs | sed 's/ /, /g')]
-mode: settled
 coarse_cells: true
 clock: ['clk_core', 'clk_apb', 'clk_scan']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
-budget_wall_s: 1500
+budget_wall_s: 900
 report_json: report.json
 log_file: eqcheck.log
 YAML
