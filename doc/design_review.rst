@@ -176,5 +176,15 @@ out, with their cover.
    * - P7
      - A cut decided for an express frame that was then dropped from staging left a cut with nothing between the fragments
      - medium
-     - Open: the express frame must start once its cut is decided
-     - workload (fails today)
+     - The engine no longer drops an express frame once its cut is decided
+     - workload
+   * - P8
+     - With 32 completed frames of one ingress port and class waiting for descriptors, a frame whose descriptor then arrives is never sent, because pairing holds six completed frames per port and class
+     - medium
+     - Open: the datasheet must state the limit, and pairing must free or refuse frames beyond it instead of stalling
+     - errors (offers the descriptor first today, so the stall is not reached)
+   * - P9
+     - The simulator computed an int modulo of the queue field wrongly, so queue fields 5 to 7 were not mapped with four queues per port
+     - medium
+     - The modulo is taken in three bits
+     - workload, errors
