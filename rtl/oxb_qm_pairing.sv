@@ -55,10 +55,17 @@ module oxb_qm_pairing
 
   localparam int ENTRIES = 6;
 
-  // A 3-bit modulo, because Verilator 5.046 miscompiles the same sum in int
-  // at -O1 (queues 5 to 7 came out unchanged with four queues per port)
-  function automatic logic [2:0] queue_of(input logic [2:0] queue);
-    return queue % 3'(QUEUES_PER_PORT);
+  // One subtraction in four bits, since QUEUES_PER_PORT is 4 to 8. The
+  // same modulo written in int was miscompiled by Verilator 5.046, and in
+  // three bits it divides by zero with eight queues.
+  function automatic logic [2:0] queue_of(input logic [2:0] field);
+    logic [3:0] wrapped;
+
+    wrapped = {1'b0, field};
+    if (wrapped >= 4'(QUEUES_PER_PORT)) begin
+      wrapped = wrapped - 4'(QUEUES_PER_PORT);
+    end
+    return wrapped[2:0];
   endfunction
 
   // ---------------------------------------------------------------- last cell of each class
