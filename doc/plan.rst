@@ -171,7 +171,8 @@ offers up to two reads per cycle, read port 0 for ports 0 to 3 and read
 port 1 for ports 4 to 7. The cell buffer arbitrates per bank: a read wins
 a conflict unless the write crossbar reports urgent (some write queue has
 room for fewer than two words). A losing request holds and is offered
-again. Read data passes the read crossbar into landing registers, one per
+again. A granted request reaches its bank in the next clk_buf cycle, and
+read data lands two cycles after the grant. Read data passes the read crossbar into landing registers, one per
 read port and buf_phase, which hold their word until the next clk_port
 edge, where the staging takes it.
 
@@ -248,13 +249,16 @@ consumed                  engine       words taken from the slot, 3-bit count
 The scheduler issues a word only while issued - consumed < 4 (modulo 8),
 and at most one word per slot per port period. It stages a new frame for a
 slot only when no staged frame of the slot is waiting for its start and
-every word of earlier frames has been issued. The engine decides start or
-discard only when no frame of the class is in progress on the port. On a
-start the queue manager dequeues the frame and frees each cell once all
-its words are read. On a discard the scheduler stops issuing, waits until
-consumed equals issued (the engine drops the landed words), and the frame
-stays at the head of its queue. A frame's words are never freed before its
-start.
+every word of earlier frames has been issued. The engine decides on a
+staged frame only in a turn after the one that first saw it. It drops the
+frame as soon as it is no longer eligible, also while another frame of
+the class is being sent, and then skips the dropped frame's words once the
+current frame ends. An express frame for which a cut has been decided is
+always started. On a start the queue manager dequeues the frame and frees
+each cell once all its words are read. On a discard the scheduler stops
+issuing, the slot is free again once the dropped frame's reads have been
+granted, and the frame stays at the head of its queue. A frame's words are
+never freed before its start.
 
 3.6 Egress merge engines
 ------------------------
