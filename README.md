@@ -43,6 +43,11 @@ Open, each listed in `signoff/pending` where it is a check:
   keeps them.
 - The early sign-off's exception check fails on the scan port bounds,
   which match no path until the chains are stitched.
+- Four of thirty drawn mutants survive (the bar of 26 is met).
+- Pairing stalls when more than six completed frames of one port and
+  class wait for descriptors (doc/design_review.rst, P8).
+- CI takes about 40 minutes against its 20-minute aim: the early
+  sign-off takes about 18 and the listed equivalence step about 5.
 - Everything from the clock tree on (stitching, routing, full sign-off)
   is not built yet.
 
@@ -73,6 +78,6 @@ is not signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration checks (the test command) |
+| `make ci` | the continuous-integration checks (the test command, about 40 minutes) |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
 | `make model` | the Murphi protocol models (not in CI) |
