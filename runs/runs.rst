@@ -18,4 +18,5 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 001    9560ed9   placement  +5.7        +41.8       +244.6   0         -21.4      0.0996       not run    152,194 / 177,785, 24,253
 002    0279b50   bench      \-          \-          \-       \-        \-         \-           \-         12 of 12 runs pass, mutants 23 of 30
+003    0279b50   CI         \-          \-          \-       \-        \-         \-           \-         early sign-off: sdc, constrained pass; scan exceptions open
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
