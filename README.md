@@ -21,8 +21,8 @@ macros' typical-only timing views are estimates.
 | Clock, placed setup WNS at SS | 0.8 / 1.6 / 3.2 ns met | +5.7 / +41.8 / +244.6 ps (ideal clocks) | runs/001 |
 | Placed instances | about 50,000 | 177,785 (152,194 synthesized) | runs/001 |
 | Outline | 1.6 to 1, 52% starting utilization | 375.8 x 234.9 um, 52% | runs/001 |
-| Line rate, 64-byte frames | at least 99% | 100% | bench workload, 561446d |
-| Preemption latency | at most 8 port cycles | 1 port cycle | bench preemption, 561446d |
+| Line rate, 64-byte frames | at least 99% | 100% | bench workload, 62f05b4 |
+| Preemption latency | at most 8 port cycles | 1 port cycle | bench preemption, 62f05b4 |
 | SLVT share | at most 28% | 0.3% of placed cells | runs/001 |
 | Static IR drop | at most 2% per rail | not run | |
 | Insertion delay | 350 ps core, 420 ps divided | not run (no clock tree yet) | |
@@ -51,8 +51,8 @@ Open, each listed in `signoff/pending` where it is a check:
 - Everything from the clock tree on (stitching, routing, full sign-off)
   is not built yet.
 
-Layout figures come from commit 9560ed9 (run 001), bench figures from
-commit 561446d.
+Layout figures come from commit 9560ed9 (run 001), bench and mutant
+figures from commit 62f05b4 (run 003).
 
 ## Layout of the repository
 
