@@ -5,14 +5,18 @@
 -- The sizes are scaled down: two groups of two cells, one port with one
 -- class, two queues, a cell of one word, frames of one or two cells with
 -- their length counted in cells, a free-cell cache of one cell per group, a
--- slot of one word, three-bit sequence numbers and at most four frames
--- started between two idle points. Clock cycles are kept only where they
--- decide an order: the port edge with its spare offer and the queue-table
--- pipeline step. Each other unit moves at its own pace, and link-memory
--- priorities are left out, so every order among them is explored. The model
--- leaves out bytes and beats, the second class and its express preemption,
--- the write crossbar and bank arbitration, counters and interrupts, and a
--- core reset.
+-- report pool of two entries, one descriptor queue entry, and sequence
+-- numbers kept relative to the next descriptor. Clock cycles are kept only
+-- where they decide an order: the port edge with its spare offer and the
+-- queue-table pipeline step. Every other unit moves at its own pace, and
+-- link-memory priorities are left out, so every order among them is
+-- explored. The model leaves out bytes and beats, the second class and its
+-- preemption, the ingress link write queue (a link entry is written at the
+-- edge that reports it), the write crossbar and bank arbitration, the drop
+-- flag and length checks (one descriptor kind), counters and interrupts, the
+-- rotation among equal groups, and a core reset. A dropped frame leaves its
+-- slot after the engine has dropped its landed words, and a frame starts
+-- only while the report pool can hold its report.
 
 const
   GROUPS : 2;
@@ -103,7 +107,6 @@ type
     take : boolean;
     cell : Cell;
     frame : Fid;
-    index : Count;
     report : Report;
     link : LinkWrite;
   end;
@@ -127,14 +130,13 @@ type
     frame : Fid;
   end;
 
-  Fifo : record
+  Pool : record
     count : Depth;
     entries : array [0..DEPTH-1] of Entry;
   end;
 
   Desc : record
     seq : Seq;
-    bad : boolean;
     queue : Queue;
   end;
 
@@ -148,7 +150,6 @@ type
     frame : Fid;
     cur : Cell;
     left : Count;
-    index : Count;
   end;
 
   Enqueue : record
@@ -174,7 +175,7 @@ type
     count : Frames;
   end;
 
-  OpKind : enum { ENQ, DEQ, HEADUPD, FETCH };
+  OpKind : enum { ENQ, DEQ, FETCH };
 
   Op : record
     valid : boolean;
@@ -199,9 +200,14 @@ type
   end;
 
   SlotState : enum { IDLE, FETCHING, STAGED, STARTED, DRAIN };
-  SlotOp : enum { NO_OP, OP_DEQ, OP_HEADUPD };
-  DeqState : enum { D_NONE, D_WAIT, D_HEADUPD, D_EMPTY };
-  HeadState : enum { H_NONE, H_READ, H_DONE };
+  SlotOp : enum { NO_OP, OP_DEQ };
+  DeqState : enum { D_NONE, D_WAIT, D_DONE };
+
+  LinkData : record
+    known : boolean;
+    next : Cell;
+    len : Len;
+  end;
 
   Slot : record
     state : SlotState;
@@ -209,19 +215,15 @@ type
     queue : Queue;
     len : Len;
     frame : Fid;
-    head : Cell;
     cur : Cell;
-    cur_ok : boolean;
     index : Count;
-    next : Cell;
+    next : LinkData;
     next_ok : boolean;
-    left : Count;
+    link_busy : boolean;
+    link_data : LinkData;
     pending : Holder;
-    pending_last : boolean;
+    all_issued : boolean;
     deq : DeqState;
-    headupd : HeadState;
-    next_head : Cell;
-    next_len : Len;
   end;
 
   Staging : record
@@ -252,14 +254,13 @@ var
   ingress : Ingress;
 
   take_last : Cell;
-  take_count : 0..3;
-  fifo : Fifo;
+  pool : Pool;
 
   descs : DescQueue;
 
   walk : Walk;
   enq : Enqueue;
-  enq_link : EnqueueLink;
+  enq_link : array [0..1] of EnqueueLink;
 
   table : array [Queue] of TableEntry;
   nonempty : array [Queue] of boolean;
@@ -296,9 +297,9 @@ begin
     endif;
   endif;
   for k : 0..DEPTH-1 do
-    if k < fifo.count then
-      if !fifo.entries[k].failed & fifo.entries[k].seq < m then
-        m := fifo.entries[k].seq;
+    if k < pool.count then
+      if !pool.entries[k].failed & pool.entries[k].seq < m then
+        m := pool.entries[k].seq;
       endif;
     endif;
   endfor;
@@ -321,9 +322,9 @@ begin
     endif;
   endfor;
   for k : 0..DEPTH-1 do
-    if k < fifo.count then
-      if !fifo.entries[k].failed & fifo.entries[k].seq < m - 1 then
-        fifo.entries[k].seq := m - 1;
+    if k < pool.count then
+      if !pool.entries[k].failed & pool.entries[k].seq < m - 1 then
+        pool.entries[k].seq := m - 1;
       endif;
     endif;
   endfor;
@@ -345,10 +346,10 @@ begin
     ingress.frame_seq := ingress.frame_seq - 1;
   endif;
   for k : 0..DEPTH-1 do
-    if k < fifo.count then
-      if !fifo.entries[k].failed then
-        assert fifo.entries[k].seq > -7 "sequence window exceeded";
-        fifo.entries[k].seq := fifo.entries[k].seq - 1;
+    if k < pool.count then
+      if !pool.entries[k].failed then
+        assert pool.entries[k].seq > -7 "sequence window exceeded";
+        pool.entries[k].seq := pool.entries[k].seq - 1;
       endif;
     endif;
   endfor;
@@ -377,8 +378,10 @@ var
   g : Group;
 begin
   g := GroupOf(c);
-  -- a pop in flight holds one cache place, and the list head must not move
-  return !pop[g].busy | cache[g].count + 1 < CACHE;
+  -- a pop in flight holds one cache place, and the list head must not
+  -- move; a cell with an enqueue link write pending waits for the write
+  return (!pop[g].busy | cache[g].count + 1 < CACHE)
+       & !((enq_link[0].valid & enq_link[0].cell = c) | (enq_link[1].valid & enq_link[1].cell = c));
 end;
 
 procedure Release(f : Fid);
@@ -400,7 +403,7 @@ var
 begin
   g := GroupOf(c);
   assert owner[c].kind = FRAME & owner[c].frame = f "cell freed by a frame that does not own it";
-  assert CanFree(c) "free while the list head is moving";
+  assert CanFree(c) "free of a cell that must wait";
   owner[c].kind := FREE;
   undefine owner[c].frame;
   undefine link[c];
@@ -432,12 +435,12 @@ end;
 procedure RemoveEntry(i : 0..DEPTH-1);
 begin
   for k : 0..DEPTH-1 do
-    if k >= i & k + 1 < fifo.count then
-      fifo.entries[k] := fifo.entries[k + 1];
+    if k >= i & k + 1 < pool.count then
+      pool.entries[k] := pool.entries[k + 1];
     endif;
   endfor;
-  fifo.count := fifo.count - 1;
-  undefine fifo.entries[fifo.count];
+  pool.count := pool.count - 1;
+  undefine pool.entries[pool.count];
   Canonical();
 end;
 
@@ -460,15 +463,14 @@ begin
   walk.frame := e.frame;
   walk.cur := e.head;
   walk.left := cells;
-  walk.index := 0;
   frames[e.frame].walked := true;
 end;
 
 function OldestComplete() : 0..DEPTH;
 begin
   for k : 0..DEPTH-1 do
-    if k < fifo.count then
-      if !fifo.entries[k].failed then
+    if k < pool.count then
+      if !pool.entries[k].failed then
         return k;
       endif;
     endif;
@@ -476,11 +478,11 @@ begin
   return DEPTH;
 end;
 
-function FirstError() : 0..DEPTH;
+function FirstFailed() : 0..DEPTH;
 begin
   for k : 0..DEPTH-1 do
-    if k < fifo.count then
-      if fifo.entries[k].failed then
+    if k < pool.count then
+      if pool.entries[k].failed then
         return k;
       endif;
     endif;
@@ -493,11 +495,11 @@ begin
   undefine slot;
   slot.state := IDLE;
   slot.op := NO_OP;
-  slot.cur_ok := false;
   slot.next_ok := false;
+  slot.link_busy := false;
   slot.pending.full := false;
+  slot.all_issued := false;
   slot.deq := D_NONE;
-  slot.headupd := H_NONE;
 end;
 
 procedure ClearEvents(var e : Events);
@@ -579,14 +581,14 @@ endruleset;
 
 -- What the ingress does in one port period depends only on its own state and
 -- the offer it sees, so the period is taken in one step together with the
--- edge that ends it and the phase 0 that follows.
+-- edge that ends it and the phase 0 that follows. The ingress takes a cell
+-- with the first word written into it, never in the period of a frame start.
 
 procedure Take(var e : Events; index : Count);
 begin
   e.take := true;
   e.cell := offer.cell;
   e.frame := ingress.frame;
-  e.index := index;
   frames[ingress.frame].cells[index] := offer.cell;
   frames[ingress.frame].taken := index + 1;
   if index > 0 then
@@ -630,22 +632,22 @@ begin
   ingress.taken := 0;
 end;
 
+-- The report pool has no back-pressure: a frame starts only while the pool
+-- can hold its report, which stands for a forwarding engine that keeps up.
 function CanStart(f : Fid) : boolean;
 begin
   return !frames[f].used & ingress.seq < AHEAD
-       & (ingress.seq - OldestFrame() < 4 | ingress.seq = 0);
+       & (ingress.seq - OldestFrame() < 4 | ingress.seq = 0)
+       & pool.count + (ingress.open ? 1 : 0) < DEPTH;
 end;
 
 procedure Edge(var e : Events);
 var
-  before : Cell;
-  count : 0..3;
-  n : Count;
   last : Cell;
   f : Fid;
 begin
   -- the offer loaded at this edge was set from the state before its events
-  offer.full := spare.full & fifo.count + (take_count > 0 ? 1 : 0) <= DEPTH - 1;
+  offer.full := spare.full;
   if offer.full then
     offer.cell := spare.cell;
   else
@@ -653,11 +655,11 @@ begin
   endif;
   ingress.stale := e.take;
 
-  -- phase 0: the take first, then the report, then the link write
-  if take_count > 0 then
-    before := take_last;
+  -- phase 0: the take, then the report, whose last cell is the cell taken
+  -- in the same period or else the last one taken before
+  if e.report.valid & e.report.cells > 0 then
+    last := e.take ? e.cell : take_last;
   endif;
-  count := take_count;
   if e.take then
     assert spare.full & spare.cell = e.cell "taken cell is not the spare";
     assert owner[e.cell].kind = SPARE "taken cell not held as a spare";
@@ -667,42 +669,27 @@ begin
     undefine reserve;
     reserve.full := false;
     take_last := e.cell;
-    count := count + 1;
   endif;
 
   if e.report.valid then
-    n := e.report.cells;
     f := e.report.frame;
-    if count = n then
-      if n > 0 then
-        last := take_last;
-      endif;
-    else
-      assert count = n + 1 & e.take "report and takes disagree";
-      if n > 0 then
-        last := before;
-      endif;
-    endif;
-    count := count - n;
-    if n > 0 then
-      assert last = FrameLast(f) "last cell of a frame found wrong";
-      assert fifo.count < DEPTH "report queue overflow";
-      fifo.entries[fifo.count].failed := e.report.failed;
+    if e.report.cells > 0 then
       if !e.report.failed then
-        fifo.entries[fifo.count].seq := e.report.seq;
+        assert last = FrameLast(f) "last cell of a frame found wrong";
       endif;
-      fifo.entries[fifo.count].head := e.report.head;
-      fifo.entries[fifo.count].last := last;
-      fifo.entries[fifo.count].len := n;
-      fifo.entries[fifo.count].frame := f;
-      fifo.count := fifo.count + 1;
+      assert pool.count < DEPTH "report pool overflow";
+      pool.entries[pool.count].failed := e.report.failed;
+      if !e.report.failed then
+        pool.entries[pool.count].seq := e.report.seq;
+        pool.entries[pool.count].last := last;
+      endif;
+      pool.entries[pool.count].head := e.report.head;
+      pool.entries[pool.count].len := e.report.cells;
+      pool.entries[pool.count].frame := f;
+      pool.count := pool.count + 1;
     else
       Release(f);
     endif;
-  endif;
-  take_count := count;
-  if take_count = 0 then
-    undefine take_last;
   endif;
 
   if e.link.valid then
@@ -735,10 +722,10 @@ ruleset close : 0..2; take : boolean do
   end;
 endruleset;
 
--- a frame start discards an open frame, and may take its head cell at once
-ruleset f : Fid; take : boolean do
+-- a frame start discards an open frame
+ruleset f : Fid do
   rule "port edge with a frame start"
-    CanStart(f) & (take -> (offer.full & !ingress.stale))
+    CanStart(f)
   ==>
   var
     e : Events;
@@ -748,9 +735,6 @@ ruleset f : Fid; take : boolean do
       Close(e, true);
     endif;
     Open(f);
-    if take then
-      Take(e, 0);
-    endif;
     Edge(e);
   end;
 endruleset;
@@ -765,7 +749,6 @@ ruleset q : Queue do
   ==>
   begin
     descs.entries[descs.count].seq := 0;
-    descs.entries[descs.count].bad := false;
     descs.entries[descs.count].queue := q;
     descs.count := descs.count + 1;
     Advance();
@@ -787,13 +770,13 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "free discarded frame"
-  FirstError() < DEPTH & !walk.busy
+  FirstFailed() < DEPTH & !walk.busy
 ==>
 var
   i : 0..DEPTH-1;
 begin
-  i := FirstError();
-  StartWalk(fifo.entries[i], fifo.entries[i].len);
+  i := FirstFailed();
+  StartWalk(pool.entries[i], pool.entries[i].len);
   RemoveEntry(i);
 end;
 
@@ -804,12 +787,7 @@ end;
 
 function Diff() : -11..11;
 begin
-  return descs.entries[0].seq - fifo.entries[OldestComplete()].seq;
-end;
-
-function Matches() : boolean;
-begin
-  return !descs.entries[0].bad;
+  return descs.entries[0].seq - pool.entries[OldestComplete()].seq;
 end;
 
 rule "stale descriptor"
@@ -826,24 +804,12 @@ var
   i : 0..DEPTH-1;
 begin
   i := OldestComplete();
-  StartWalk(fifo.entries[i], fifo.entries[i].len);
+  StartWalk(pool.entries[i], pool.entries[i].len);
   RemoveEntry(i);
-end;
-
-rule "drop or length mismatch"
-  Paired() & Diff() = 0 & !Matches() & !walk.busy
-==>
-var
-  i : 0..DEPTH-1;
-begin
-  i := OldestComplete();
-  StartWalk(fifo.entries[i], fifo.entries[i].len);
-  RemoveEntry(i);
-  PopDesc();
 end;
 
 rule "pair for enqueue"
-  Paired() & Diff() = 0 & Matches() & !enq.valid
+  Paired() & Diff() = 0 & !enq.valid
 ==>
 var
   i : 0..DEPTH-1;
@@ -851,10 +817,10 @@ begin
   i := OldestComplete();
   enq.valid := true;
   enq.queue := descs.entries[0].queue;
-  enq.head := fifo.entries[i].head;
-  enq.last := fifo.entries[i].last;
-  enq.len := fifo.entries[i].len;
-  enq.frame := fifo.entries[i].frame;
+  enq.head := pool.entries[i].head;
+  enq.last := pool.entries[i].last;
+  enq.len := pool.entries[i].len;
+  enq.frame := pool.entries[i].frame;
   RemoveEntry(i);
   PopDesc();
 end;
@@ -887,20 +853,40 @@ begin
   undefine walk;
   walk.busy := false;
 end;
+-- ----------------------------------------------------------------------------
+-- Enqueue link writes
+-- ----------------------------------------------------------------------------
+
+function PendingWrite(c : Cell) : boolean;
+begin
+  return (enq_link[0].valid & enq_link[0].cell = c) | (enq_link[1].valid & enq_link[1].cell = c);
+end;
+
+function PendingCount() : 0..2;
+begin
+  return (enq_link[0].valid ? 1 : 0) + (enq_link[1].valid ? 1 : 0);
+end;
+
 rule "enqueue link write"
-  enq_link.valid
+  enq_link[0].valid
 ==>
 begin
-  undefine link[enq_link.cell];
-  link[enq_link.cell].next := enq_link.next;
-  link[enq_link.cell].len := enq_link.len;
-  undefine enq_link;
-  enq_link.valid := false;
+  undefine link[enq_link[0].cell];
+  link[enq_link[0].cell].next := enq_link[0].next;
+  link[enq_link[0].cell].len := enq_link[0].len;
+  enq_link[0] := enq_link[1];
+  undefine enq_link[1];
+  enq_link[1].valid := false;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Queue table pipeline
 -- ----------------------------------------------------------------------------
+
+function Active() : boolean;
+begin
+  return slot.state = STAGED | slot.state = STARTED;
+end;
 
 procedure Execute(var o : Op; var w : LastWrite);
 var
@@ -918,18 +904,32 @@ begin
   switch o.kind
   case ENQ:
     if e.count = 0 then
-      assert ghost[q].count = 0 "enqueue on an empty entry of a busy queue";
       e.head := o.head;
       e.hlen := o.len;
       e.tail := o.last;
       e.count := 1;
       nonempty[q] := true;
     else
-      assert !enq_link.valid "second enqueue link write";
-      enq_link.valid := true;
-      enq_link.cell := e.tail;
-      enq_link.next := o.head;
-      enq_link.len := o.len;
+      -- the tail frame's last cell gets the new frame, and a slot standing
+      -- on that cell takes the same values at once
+      assert !enq_link[1].valid "enqueue link write queue overflow";
+      if enq_link[0].valid then
+        enq_link[1].valid := true;
+        enq_link[1].cell := e.tail;
+        enq_link[1].next := o.head;
+        enq_link[1].len := o.len;
+      else
+        enq_link[0].valid := true;
+        enq_link[0].cell := e.tail;
+        enq_link[0].next := o.head;
+        enq_link[0].len := o.len;
+      endif;
+      if Active() & slot.cur = e.tail then
+        slot.next.known := true;
+        slot.next.next := o.head;
+        slot.next.len := o.len;
+        slot.next_ok := true;
+      endif;
       e.tail := o.last;
       e.count := e.count + 1;
     endif;
@@ -940,30 +940,23 @@ begin
   case DEQ:
     assert slot.state = STARTED & slot.deq = D_WAIT "dequeue without a start";
     assert e.count > 0 "dequeue from an empty entry";
-    assert e.head = slot.head "dequeue of a frame that is not at the head";
+    assert e.head = frames[slot.frame].cells[0] "dequeue of a frame that is not at the head";
     e.count := e.count - 1;
     if e.count = 0 then
       nonempty[q] := false;
-      staged[q] := false;
-      slot.deq := D_EMPTY;
       undefine e;
       e.count := 0;
     else
-      slot.deq := D_HEADUPD;
+      assert ghost[q].count > 0 "queue holds frames the ghost does not";
+      g := ghost[q].frames[0];
+      assert slot.next.known "dequeue takes an unwritten link entry";
+      assert slot.next.next = frames[g].cells[0] & slot.next.len = frames[g].taken
+             "dequeue names the wrong next frame";
+      e.head := slot.next.next;
+      e.hlen := slot.next.len;
     endif;
-    w.valid := true;
-
-  case HEADUPD:
-    assert slot.headupd = H_READ "head update not asked for";
-    assert ghost[q].count > 0 "head update of an empty queue";
-    g := ghost[q].frames[0];
-    assert o.head = frames[g].cells[0] & o.len = frames[g].taken "head update names the wrong frame";
-    e.head := o.head;
-    e.hlen := o.len;
     staged[q] := false;
-    slot.headupd := H_DONE;
-    undefine slot.next_head;
-    undefine slot.next_len;
+    slot.deq := D_DONE;
     w.valid := true;
 
   case FETCH:
@@ -976,19 +969,8 @@ begin
       slot.state := STAGED;
       slot.frame := g;
       slot.len := e.hlen;
-      slot.head := e.head;
       slot.cur := e.head;
-      slot.cur_ok := true;
-      -- the next cell is read in the clocks after the fetch, and nothing
-      -- else writes that link entry meanwhile
-      if slot.len = 2 then
-        assert !isundefined(link[e.head].next) "next cell read before it was written";
-        slot.next := link[e.head].next;
-        slot.next_ok := true;
-        assert slot.next = frames[g].cells[1] "next cell of another frame";
-      endif;
       slot.index := 0;
-      slot.left := e.hlen;
     else
       ClearSlot();
     endif;
@@ -1001,18 +983,19 @@ begin
   endif;
 end;
 
+-- at most two enqueue link writes are pending or on their way
 function EnqueueReady() : boolean;
 begin
-  return enq.valid & !enq_link.valid & !(stage_b.valid & stage_b.kind = ENQ);
+  return enq.valid & PendingCount() + (stage_b.valid & stage_b.kind = ENQ ? 1 : 0) < 2;
 end;
 
--- one clock of the pipeline: the chosen operation reads its entry while the
--- operation read in the clock before is executed and written back
 function FetchReady(q : Queue) : boolean;
 begin
   return slot.state = IDLE & nonempty[q] & !staged[q];
 end;
 
+-- one clock of the pipeline: the chosen operation reads its entry while the
+-- operation read in the clock before is executed and written back
 procedure Step(var o : Op);
 var
   w : LastWrite;
@@ -1052,14 +1035,7 @@ ruleset source : 0..2 do
     if source = 1 then
       o.valid := true;
       o.queue := slot.queue;
-      switch slot.op
-      case OP_DEQ:
-        o.kind := DEQ;
-      case OP_HEADUPD:
-        o.kind := HEADUPD;
-        o.head := slot.next_head;
-        o.len := slot.next_len;
-      endswitch;
+      o.kind := DEQ;
       slot.op := NO_OP;
     elsif source = 2 then
       o.valid := true;
@@ -1098,10 +1074,39 @@ endruleset;
 -- Read scheduler slot
 -- ----------------------------------------------------------------------------
 
--- the last word of a cell waits until the next cell of the frame is known
+-- The slot reads the link entry of its current cell, the last one too,
+-- whose entry names the next frame of the queue. The read waits while an
+-- enqueue link write to that cell is pending, and a read that returns after
+-- a forward is dropped.
+rule "link read"
+  Active() & !slot.next_ok & !slot.link_busy & !PendingWrite(slot.cur)
+==>
+begin
+  slot.link_busy := true;
+  slot.link_data.known := !isundefined(link[slot.cur].next) & !isundefined(link[slot.cur].len);
+  if !isundefined(link[slot.cur].next) then
+    slot.link_data.next := link[slot.cur].next;
+  endif;
+  if !isundefined(link[slot.cur].len) then
+    slot.link_data.len := link[slot.cur].len;
+  endif;
+end;
+
+rule "link return"
+  slot.link_busy
+==>
+begin
+  if Active() & !slot.next_ok then
+    slot.next := slot.link_data;
+    slot.next_ok := true;
+  endif;
+  slot.link_busy := false;
+  undefine slot.link_data;
+end;
+
 rule "issue word"
-  (slot.state = STAGED | slot.state = STARTED) & slot.left > 0 & slot.cur_ok
-  & (slot.left = 1 | slot.next_ok) & !staging.landed & !slot.pending.full
+  Active() & !slot.all_issued & !staging.landed
+  & (slot.index + 1 = slot.len | (slot.next_ok & !slot.pending.full))
 ==>
 begin
   assert owner[slot.cur].kind = FRAME & owner[slot.cur].frame = slot.frame
@@ -1109,20 +1114,17 @@ begin
   staging.landed := true;
   staging.word.frame := slot.frame;
   staging.word.index := slot.index;
-  slot.left := slot.left - 1;
-  slot.pending.full := true;
-  slot.pending.cell := slot.cur;
-  slot.pending_last := slot.left = 0;
-  if slot.left > 0 then
-    if slot.next_ok then
-      slot.cur := slot.next;
-    else
-      undefine slot.cur;
-    endif;
-    slot.cur_ok := slot.next_ok;
+  if slot.index + 1 = slot.len then
+    slot.all_issued := true;
+  else
+    assert !isundefined(slot.next.next) & slot.next.next = frames[slot.frame].cells[slot.index + 1]
+           "next cell of another frame";
+    slot.pending.full := true;
+    slot.pending.cell := slot.cur;
+    slot.cur := slot.next.next;
+    slot.index := slot.index + 1;
     undefine slot.next;
     slot.next_ok := false;
-    slot.index := slot.index + 1;
   endif;
 end;
 
@@ -1143,6 +1145,12 @@ begin
   engine.index := 0;
   engine.len := slot.len;
   slot.state := STARTED;
+end;
+
+rule "dequeue request"
+  slot.state = STARTED & slot.index + 1 = slot.len & slot.next_ok & slot.deq = D_NONE
+==>
+begin
   slot.op := OP_DEQ;
   slot.deq := D_WAIT;
 end;
@@ -1155,7 +1163,7 @@ begin
 end;
 
 rule "drain"
-  slot.state = DRAIN
+  slot.state = DRAIN & !slot.link_busy
 ==>
 begin
   -- the engine drops the landed words of a frame it will not send
@@ -1182,42 +1190,24 @@ begin
   endif;
 end;
 
-rule "head update read"
-  slot.state = STARTED & slot.deq = D_HEADUPD & slot.headupd = H_NONE
-  & slot.left = 0 & slot.op = NO_OP & slot.pending.full
-  & !(enq_link.valid & enq_link.cell = slot.pending.cell)
-==>
-var
-  c : Cell;
-begin
-  c := frames[slot.frame].cells[slot.len - 1];
-  assert slot.pending.full & slot.pending.cell = c "last cell not held";
-  assert !isundefined(link[c].len) "head update reads an unwritten link";
-  slot.next_head := link[c].next;
-  slot.next_len := link[c].len;
-  slot.headupd := H_READ;
-  slot.op := OP_HEADUPD;
-end;
-
+-- a cell left behind is freed once the frame has started
 rule "free read cell"
-  slot.pending.full & slot.state = STARTED
-  & (slot.pending_last -> (slot.deq = D_EMPTY | slot.headupd != H_NONE))
-  & CanFree(slot.pending.cell)
+  slot.state = STARTED & slot.pending.full & CanFree(slot.pending.cell)
 ==>
 begin
   FreeCell(slot.pending.cell, slot.frame);
   undefine slot.pending.cell;
   slot.pending.full := false;
-  if slot.left = 0 & slot.op = NO_OP & (slot.deq = D_EMPTY | slot.headupd = H_DONE) then
-    ClearSlot();
-  endif;
 end;
 
-rule "slot done"
-  slot.state = STARTED & slot.left = 0 & !slot.pending.full & slot.op = NO_OP
-  & (slot.deq = D_EMPTY | slot.headupd = H_DONE)
+-- the last cell waits for the dequeue, until which it is the tail that an
+-- enqueue may link to
+rule "free last cell"
+  slot.state = STARTED & slot.all_issued & slot.deq = D_DONE & !slot.pending.full
+  & !slot.link_busy & CanFree(slot.cur)
 ==>
 begin
+  FreeCell(slot.cur, slot.frame);
   ClearSlot();
 end;
 
@@ -1315,9 +1305,8 @@ begin
   ingress.stale := false;
 
   undefine take_last;
-  take_count := 0;
-  undefine fifo;
-  fifo.count := 0;
+  undefine pool;
+  pool.count := 0;
 
   undefine descs;
   descs.count := 0;
@@ -1326,8 +1315,10 @@ begin
   walk.busy := false;
   undefine enq;
   enq.valid := false;
-  undefine enq_link;
-  enq_link.valid := false;
+  for k : 0..1 do
+    undefine enq_link[k];
+    enq_link[k].valid := false;
+  endfor;
 
   for q : Queue do
     undefine table[q];
