@@ -220,17 +220,15 @@ module oxb_qm_allocator
   // ---------------------------------------------------------------- list requests
   // Pops start only below POP_BELOW cached cells, so a pop never meets a
   // full cache and a free never has to go to the list while a pop is in
-  // flight. In the return cycle of a pop the next head is taken straight
-  // from the link memory, so that pops can follow in every cycle when one
-  // group holds all free cells.
+  // flight.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       list_write_req[g]  = to_list & (freeing_group == 2'(g));
       list_write_addr[g] = freeing_cell[7:0];
       list_write_next[g] = {2'(g), list_head[g]};
-      pop_req[g]         = counter[g][8] & (list_count[g] > 8'(pop_return[g]))
-                         & (cache_count[g] + 4'(pop_return[g]) < 4'(POP_BELOW));
-      pop_addr[g]        = pop_return[g] ? link_rdata[g][7:0] : list_head[g];
+      pop_req[g]         = counter[g][8] & (list_count[g] != 8'd0) & (cache_count[g] < 4'(POP_BELOW))
+                         & ~pop_return[g];
+      pop_addr[g]        = list_head[g];
     end
   end
 
