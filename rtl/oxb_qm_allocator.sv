@@ -126,7 +126,7 @@ module oxb_qm_allocator
   always_comb begin
     for (int h = 0; h < HOLDERS; h++) begin
       need[h]   = ~holder_reserve[h];
-      urgent[h] = need[h] & (~holder_spare[h] | holder_taken[h] | take_now[h]);
+      urgent[h] = need[h] & (~holder_spare[h] | holder_taken[h]);
     end
   end
 
@@ -166,17 +166,23 @@ module oxb_qm_allocator
   end
 
   // ---------------------------------------------------------------- free port
-  // A freed cell waits here until its group takes it into the cache or
-  // onto the list. It also waits while an enqueue link write to it is
-  // pending, so that the write cannot land in a free cell.
-  logic             freeing_valid;
-  logic [9:0]       freeing_cell;
-  logic [1:0]       freeing_group;
-  logic             freeing_blocked;
-  logic             to_cache;
-  logic             to_list;
-  logic             freeing_done;
-  logic             freeing_load;
+  // A freed cell waits at the head of this two-entry queue until its
+  // group takes it into the cache or onto the list. It also waits while
+  // an enqueue link write to it is pending, so that the write cannot land
+  // in a free cell. A free is accepted whenever the second entry is empty,
+  // which keeps the cache and link outcome off the freers' paths.
+  logic              freeing_valid;
+  logic [9:0]        freeing_cell;
+  logic              waiting_valid;
+  logic [9:0]        waiting_cell;
+  logic [1:0]        freeing_group;
+  logic              freeing_blocked;
+  logic              to_cache;
+  logic              to_list;
+  logic              freeing_done;
+  logic              head_free;
+  logic              accepted;
+  logic [9:0]        accepted_cell;
   logic [FREERS-1:0] freer_grant;
 
   assign freeing_group   = freeing_cell[9:8];
@@ -187,48 +193,60 @@ module oxb_qm_allocator
                       & ~pop_return[freeing_group];
   assign to_list      = freeing_valid & ~freeing_blocked & (cache_count[freeing_group] == 4'(CACHE));
   assign freeing_done = to_cache | (to_list & list_write_grant[freeing_group]);
-  assign freeing_load = ~freeing_valid | freeing_done;
+  assign head_free    = ~freeing_valid | freeing_done;
 
   oxb_qm_arbiter #(.WIDTH(FREERS)) u_freer_arbiter (
     .clk     (clk),
     .rst     (rst),
     .request (free_req),
-    .advance (freeing_load),
+    .advance (~waiting_valid),
     .grant   (freer_grant)
   );
 
-  assign free_ack = freeing_load ? freer_grant : '0;
+  assign free_ack = waiting_valid ? '0 : freer_grant;
+  assign accepted = ~waiting_valid & (free_req != '0);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      freeing_valid <= 1'b0;
-    end else if (freeing_load) begin
-      freeing_valid <= free_req != '0;
+  always_comb begin
+    accepted_cell = '0;
+    for (int i = 0; i < FREERS; i++) begin
+      accepted_cell |= freer_grant[i] ? free_cell[i] : 10'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (freeing_load) begin
-      for (int i = 0; i < FREERS; i++) begin
-        if (freer_grant[i]) begin
-          freeing_cell <= free_cell[i];
-        end
-      end
+    if (rst) begin
+      freeing_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+    end else if (head_free) begin
+      freeing_valid <= waiting_valid | accepted;
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= waiting_valid | accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      freeing_cell <= waiting_valid ? waiting_cell : accepted_cell;
+    end else if (accepted) begin
+      waiting_cell <= accepted_cell;
     end
   end
 
   // ---------------------------------------------------------------- list requests
   // Pops start only below POP_BELOW cached cells, so a pop never meets a
   // full cache and a free never has to go to the list while a pop is in
-  // flight.
+  // flight. In the return cycle of a pop the next head is taken straight
+  // from the link memory, so that pops can follow in every cycle when one
+  // group holds all free cells.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       list_write_req[g]  = to_list & (freeing_group == 2'(g));
       list_write_addr[g] = freeing_cell[7:0];
       list_write_next[g] = {2'(g), list_head[g]};
-      pop_req[g]         = counter[g][8] & (list_count[g] != 8'd0) & (cache_count[g] < 4'(POP_BELOW))
-                         & ~pop_return[g];
-      pop_addr[g]        = list_head[g];
+      pop_req[g]         = counter[g][8] & (list_count[g] > 8'(pop_return[g]))
+                         & (cache_count[g] + 4'(pop_return[g]) < 4'(POP_BELOW));
+      pop_addr[g]        = pop_return[g] ? link_rdata[g][7:0] : list_head[g];
     end
   end
 
@@ -351,13 +369,19 @@ module oxb_qm_allocator
     end
   end
 
+  // A lost spare is registered before it toggles, to keep the holder
+  // choice off this path.
+  logic full_event;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_cells         <= 10'(CELLS);
+      full_event         <= 1'b0;
       buffer_full_toggle <= 1'b0;
     end else begin
       free_cells         <= free_cells + 10'(freeing_done) - 10'(takes);
-      buffer_full_toggle <= buffer_full_toggle ^ ((lost != '0) & pool_empty);
+      full_event         <= (lost != '0) & pool_empty;
+      buffer_full_toggle <= buffer_full_toggle ^ full_event;
     end
   end
 

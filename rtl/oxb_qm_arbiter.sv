@@ -12,32 +12,21 @@ module oxb_qm_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
-  // start is one-hot and names the requester searched first
-  logic [WIDTH-1:0] start;
-  logic [WIDTH-1:0] at_or_after;
+  // after marks the requesters above the last winner, which are searched
+  // first. It is kept as a mask, so no prefix chain lies on the grant.
+  logic [WIDTH-1:0] after;
   logic [WIDTH-1:0] upper;
   logic [WIDTH-1:0] search;
 
-  always_comb begin
-    logic seen;
-
-    seen = 1'b0;
-    for (int i = 0; i < WIDTH; i++) begin
-      seen           = seen | start[i];
-      at_or_after[i] = seen;
-    end
-  end
-
-  assign upper  = request & at_or_after;
+  assign upper  = request & after;
   assign search = (upper != '0) ? upper : request;
   assign grant  = search & (~search + WIDTH'(1));
 
-  // the winner goes last in the next search
   always_ff @(posedge clk) begin
     if (rst) begin
-      start <= WIDTH'(1);
+      after <= '1;
     end else if (advance & (grant != '0)) begin
-      start <= {grant[WIDTH-2:0], grant[WIDTH-1]};
+      after <= ~(grant | (grant - WIDTH'(1)));
     end
   end
 

@@ -146,7 +146,10 @@ module oxb_qm_pairing
   end
 
   // ---------------------------------------------------------------- select
-  // A pair is not chosen again until its descriptor pop has been seen.
+  // frame_ready is registered, so a pair is held back for one more cycle
+  // after it was compared, until the pool shows the result. It is not
+  // chosen again until its descriptor pop has been seen either.
+  logic [15:0]        frame_waiting;
   logic [15:0]        pair_request;
   logic [15:0]        pair_grant;
   logic               sel_valid;
@@ -154,11 +157,22 @@ module oxb_qm_pairing
   logic [ENTRIES-1:0] sel_entry;
   logic               cmp_valid;
   logic [15:0]        cmp_pair;
+  logic [15:0]        done_pair;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_waiting <= '0;
+      done_pair     <= '0;
+    end else begin
+      frame_waiting <= frame_ready;
+      done_pair     <= cmp_valid ? cmp_pair : '0;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      pair_request[i] = frame_ready[i] & desc_ready[i] & link_idle[i/2]
-                      & ~(sel_valid & sel_pair[i]) & ~(cmp_valid & cmp_pair[i]) & ~desc_pop[i];
+      pair_request[i] = frame_waiting[i] & desc_ready[i] & link_idle[i/2]
+                      & ~(sel_valid & sel_pair[i]) & ~(cmp_valid & cmp_pair[i]) & ~done_pair[i] & ~desc_pop[i];
     end
   end
 
@@ -405,19 +419,24 @@ module oxb_qm_pairing
   end
 
   // ---------------------------------------------------------------- counters
+  // Counted one cycle late, to keep the adders off the enqueue handshake
+  logic [3:0] count_event;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      count_event       <= '0;
       desc_drops        <= '0;
       desc_missing      <= '0;
       desc_stale        <= '0;
       length_mismatch   <= '0;
       desc_error_toggle <= 1'b0;
     end else begin
-      desc_drops        <= desc_drops + 32'(act & is_drop);
-      desc_missing      <= desc_missing + 32'(act & is_missing);
-      desc_stale        <= desc_stale + 32'(act & is_stale);
-      length_mismatch   <= length_mismatch + 32'(act & is_mismatch);
-      desc_error_toggle <= desc_error_toggle ^ (act & ~is_enqueue);
+      count_event       <= {4{act}} & {is_mismatch, is_stale, is_missing, is_drop};
+      desc_drops        <= desc_drops + 32'(count_event[0]);
+      desc_missing      <= desc_missing + 32'(count_event[1]);
+      desc_stale        <= desc_stale + 32'(count_event[2]);
+      length_mismatch   <= length_mismatch + 32'(count_event[3]);
+      desc_error_toggle <= desc_error_toggle ^ (count_event != '0);
     end
   end
 

@@ -77,16 +77,20 @@ module oxb_qm_read_scheduler
   logic [SLOTS-1:0]      word_pick;
   logic [SLOTS-1:0]      word_held;
   logic [GROUPS-1:0]     return_valid;
+  logic [GROUPS-1:0]     return_stale;
   logic [GROUPS-1:0][3:0] return_slot;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
     logic [21:0] return_data;
+    logic        return_stale_hit;
 
     always_comb begin
-      return_data = '0;
+      return_data      = '0;
+      return_stale_hit = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
         if (return_valid[g] & (return_slot[g] == 4'(s))) begin
-          return_data = link_rdata[g][21:0];
+          return_data      = link_rdata[g][21:0];
+          return_stale_hit = return_stale[g];
         end
       end
     end
@@ -119,12 +123,11 @@ module oxb_qm_read_scheduler
       .forward_cell      (forward_cell),
       .forward_next      (forward_next),
       .forward_length    (forward_length),
-      .enq_pending_valid (enq_pending_valid),
-      .enq_pending_cell  (enq_pending_cell),
       .link_need         (link_need[s]),
       .link_cell         (link_cell[s]),
       .link_pick         (link_pick[s]),
       .link_return       (link_return[s]),
+      .link_stale        (return_stale_hit),
       .link_data         (return_data),
       .word_ready        (word_ready[s]),
       .word_bank         (word_bank[s]),
@@ -280,13 +283,18 @@ module oxb_qm_read_scheduler
       .grant   (link_grant[g])
     );
 
+    // A read made while an enqueue link write to its cell is pending
+    // returns the old entry, which the slot drops.
     always_ff @(posedge clk) begin
       if (rst) begin
         link_read[g]    <= 1'b0;
         return_valid[g] <= 1'b0;
+        return_stale[g] <= 1'b0;
       end else begin
         link_read[g]    <= link_request[g] != '0;
         return_valid[g] <= link_read[g];
+        return_stale[g] <= (enq_pending_valid[0] & (enq_pending_cell[0] == {2'(g), link_addr[g]}))
+                         | (enq_pending_valid[1] & (enq_pending_cell[1] == {2'(g), link_addr[g]}));
       end
     end
 

@@ -36,14 +36,13 @@ module oxb_qm_slot (
   input  logic [9:0]      forward_cell,
   input  logic [9:0]      forward_next,
   input  logic [11:0]     forward_length,
-  input  logic [1:0]      enq_pending_valid,
-  input  logic [1:0][9:0] enq_pending_cell,
 
   // ---------------------------------------------------------------- link reads
   output logic            link_need,
   output logic [9:0]      link_cell,
   input  logic            link_pick,
   input  logic            link_return,
+  input  logic            link_stale,
   input  logic [21:0]     link_data,
 
   // ---------------------------------------------------------------- bank reads
@@ -118,7 +117,6 @@ module oxb_qm_slot (
   logic        last_word;
   logic        cell_change;
   logic [2:0]  credit_used;
-  logic        pending_write;
   logic        forward_hit;
 
   assign active        = (state == STAGED) | (state == STARTED);
@@ -126,8 +124,6 @@ module oxb_qm_slot (
   assign last_word     = cur_last & (word == slot_length[5:4]);
   assign cell_change   = (word == 2'd3) & ~last_word;
   assign credit_used   = issued - consumed_seen;
-  assign pending_write = (enq_pending_valid[0] & (enq_pending_cell[0] == cur))
-                       | (enq_pending_valid[1] & (enq_pending_cell[1] == cur));
   assign forward_hit   = forward_valid & active & (forward_cell == cur);
 
   logic first_now;
@@ -142,7 +138,7 @@ module oxb_qm_slot (
   assign word_bank  = first_now ? {result_head[9:8], 2'd0} : {cur[9:8], word};
   assign word_addr  = first_now ? result_head[7:0] : cur[7:0];
 
-  assign link_need  = active & ~next_ok & ~link_busy & ~pending_write;
+  assign link_need  = active & ~next_ok & ~link_busy;
   assign link_cell  = cur;
 
   // ---------------------------------------------------------------- table operations
@@ -252,9 +248,11 @@ module oxb_qm_slot (
         sel_hold <= 1'b0;
       end
 
-      // outputs change only at port-aligned edges
+      // Outputs change only at port-aligned edges. slot_valid is written
+      // from the staged state alone, to keep it off the free acknowledge.
       if (buf_phase) begin
-        slot_valid <= state_next == STAGED;
+        slot_valid <= ((state == FETCH) & result_hit & result_ok)
+                    | ((state == STAGED) & ~start_event & ~discard_event);
       end
       if (fetch_go) begin
         slot_queue <= sel_queue;
@@ -291,13 +289,13 @@ module oxb_qm_slot (
 
         if (word_pick & cell_change) begin
           next_ok <= 1'b0;
-        end else if (forward_hit | (link_return & active)) begin
+        end else if (forward_hit | (link_return & ~link_stale & active)) begin
           next_ok <= 1'b1;
         end
 
         if (word_pick & cell_change) begin
           pending_valid <= 1'b1;
-        end else if ((free_pending & free_ack) | (state_next == IDLE)) begin
+        end else if ((pending_valid & free_ack) | drain_clear) begin
           pending_valid <= 1'b0;
         end
 
@@ -345,11 +343,12 @@ module oxb_qm_slot (
     end
 
     // A read that returns after the enqueue forwarding carries the old
-    // entry and is dropped.
+    // entry and is dropped, and so is one made while an enqueue link
+    // write to the cell was still pending; the slot then reads again.
     if (forward_hit) begin
       next_cell   <= forward_next;
       next_length <= forward_length;
-    end else if (link_return & active & ~next_ok) begin
+    end else if (link_return & ~link_stale & active & ~next_ok) begin
       next_cell   <= link_data[9:0];
       next_length <= link_data[21:10];
     end

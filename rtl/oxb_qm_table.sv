@@ -231,11 +231,17 @@ module oxb_qm_table
   assign result_length = entry_length;
 
   // ---------------------------------------------------------------- queue status
+  // Only queues below QUEUES_PER_PORT have registers. The status bits of
+  // the others are 0.
+  logic [PORTS-1:0][QUEUES_PER_PORT-1:0]       status_nonempty;
+  logic [PORTS-1:0][QUEUES_PER_PORT-1:0][11:0] status_length;
+  logic [PORTS-1:0][QUEUES_PER_PORT-1:0]       status_staged;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_nonempty    <= '0;
-      queue_head_length <= '0;
-      queue_staged      <= '0;
+      status_nonempty <= '0;
+      status_length   <= '0;
+      status_staged   <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int q = 0; q < QUEUES_PER_PORT; q++) begin
@@ -249,20 +255,33 @@ module oxb_qm_table
           end
 
           if (here & b_enqueue & ~b_nonempty) begin
-            queue_nonempty[8*p+q]    <= 1'b1;
-            queue_head_length[8*p+q] <= b_length;
+            status_nonempty[p][q] <= 1'b1;
+            status_length[p][q]   <= b_length;
           end else if (here & b_dequeue & (count_less == 10'd0)) begin
-            queue_nonempty[8*p+q]    <= 1'b0;
+            status_nonempty[p][q] <= 1'b0;
           end else if (here & b_dequeue) begin
-            queue_head_length[8*p+q] <= slot_next_length[b_slot];
+            status_length[p][q]   <= slot_next_length[b_slot];
           end
 
           if (here & b_fetch & fetch_ok) begin
-            queue_staged[8*p+q] <= 1'b1;
+            status_staged[p][q] <= 1'b1;
           end else if ((here & b_dequeue) | cleared) begin
-            queue_staged[8*p+q] <= 1'b0;
+            status_staged[p][q] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  always_comb begin
+    queue_nonempty    = '0;
+    queue_head_length = '0;
+    queue_staged      = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        queue_nonempty[8*p+q]    = status_nonempty[p][q];
+        queue_head_length[8*p+q] = status_length[p][q];
+        queue_staged[8*p+q]      = status_staged[p][q];
       end
     end
   end
