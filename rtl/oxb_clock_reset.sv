@@ -95,9 +95,11 @@ module oxb_clock_reset (
 
   // phase_sync_q marks the first core cycle of a port period, so the
   // counter is loaded with the phase of the cycle after it. Loads are taken
-  // only while the group is in reset and stays so for the next cycle, so a
-  // divided period is never cut short at or after the release.
-  assign phase_load = phase_sync_q & in_reset & group_next;
+  // while the reset input is asserted, or while the group is in reset and
+  // stays so for the next cycle, so a divided period is never cut short at
+  // or after the release. The first term also gives the counter a value at
+  // power-up, which nothing else does.
+  assign phase_load = phase_sync_q & (reset_request | (in_reset & group_next));
   assign phase_next = phase_load ? 2'd1 : phase_count + 2'd1;
 
   always_ff @(posedge clk_core_g) begin
@@ -131,7 +133,6 @@ module oxb_clock_reset (
 
   logic core_reset_n_sync;
   logic reset_request;
-  logic reset_request_q;
   logic port_update;
   logic phase_loaded;
   logic phase_settled;
@@ -146,15 +147,12 @@ module oxb_clock_reset (
 
   assign reset_request = ~core_reset_n_sync;
 
+  // Load and settle flags, held clear while the reset input is asserted, so
+  // only a load after its release counts. A pulse that agrees with a
+  // counter already loaded does not restart the wait, so a steady
+  // phase_sync still lets the group out.
   always_ff @(posedge clk_core_g) begin
-    reset_request_q <= reset_request;
-  end
-
-  // Load and settle flags, cleared at every entry into reset. A pulse that
-  // agrees with a counter already loaded does not restart the wait, so a
-  // steady phase_sync still lets the group out.
-  always_ff @(posedge clk_core_g) begin
-    if (!in_reset || (reset_request && !reset_request_q)) begin
+    if (!in_reset || reset_request) begin
       phase_loaded  <= 1'b0;
       phase_settled <= 1'b0;
     end else if (phase_load && (!phase_loaded || phase_count != 2'd0)) begin
@@ -172,9 +170,14 @@ module oxb_clock_reset (
   assign port_update   = (phase_count == 2'd2);
   assign release_ready = phase_loaded & phase_settled & ~phase_load;
 
+  // pre_next is taken only at clk_port edges, so the reset input may set it
+  // in any core cycle.
   always_ff @(posedge clk_core_g) begin
-    if (port_update) begin
-      if (release_ready && !reset_request) begin
+    if (reset_request) begin
+      pre_next   <= 1'b1;
+      group_next <= group_next | (port_update & pre_next);
+    end else if (port_update) begin
+      if (release_ready) begin
         pre_next   <= 1'b0;
         group_next <= 1'b0;
       end else begin
