@@ -17,3 +17,10 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 equiv: $(BUILD_DIR)/placed.v
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" \
 	  tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)
+
+# ---------------------------------------------------------------- simulation
+# Four states throughout. The gate-level command takes no timing from the
+# cell models, and SIM_TOP is the option that names the top module.
+SIM_RUN         = poppy sim --timescale 1ns/1ps --seed 1
+SIM_GATE_RUN    = poppy sim --timescale 1ns/1ps --seed 1 -nospecify --threads 4
+SIM_TOP         = --top
