@@ -1,9 +1,10 @@
 # ============================================================================
-# Makefile : OXBLOOD-FB build from RTL through placement
+# Makefile : OXBLOOD-FB build from RTL to GDS and sign-off
 # ============================================================================
 
 DESIGN         := oxblood_fb
 THREADS        ?= 8
+SIGNOFF_JOBS   ?= 2
 BUILD_DIR      ?= build/$(DESIGN)
 LOG_DIR         = $(BUILD_DIR)/logs
 STAMP_DIR       = $(BUILD_DIR)/stamps
@@ -27,22 +28,32 @@ include tools/flow.mk
 FLOW_DIR       := flow
 FLOW_LIBRARIES := flow/libraries.tcl
 FLOW_COMMON    := flow/settings.tcl $(FLOW_LIBRARIES)
+FLOW_LATE      := $(FLOW_COMMON) flow/late.tcl
 
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place picture check-floorplan check-function early ci equiv model clean FORCE
+.PHONY: all synth floorplan grid scan global stitch place cts groute droute eco final gds picture \
+        check-floorplan check-function early ci equiv model signoff clean FORCE
 
 .DEFAULT_GOAL := all
 
-all: place
+all: gds
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/floorplan.odb
 grid:      $(BUILD_DIR)/grid.odb
 scan:      $(BUILD_DIR)/scan.odb
+global:    $(BUILD_DIR)/global.odb
+stitch:    $(BUILD_DIR)/stitched.odb
 place:     $(BUILD_DIR)/placed.odb
+cts:       $(BUILD_DIR)/cts.odb
+groute:    $(BUILD_DIR)/groute.odb
+droute:    $(BUILD_DIR)/routed.odb
+eco:       $(BUILD_DIR)/eco.odb
+final:     $(BUILD_DIR)/final.odb
+gds:       $(BUILD_DIR)/final.gds
 picture:   $(PICTURE)
 
 # ---------------------------------------------------------------- content stamps
@@ -94,14 +105,80 @@ $(STAMP_DIR)/scan.md5: $(BUILD_DIR)/grid.odb $(FLOW_COMMON) flow/scan.tcl FORCE
 $(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan.def &: $(STAMP_DIR)/scan.md5
 	$(call run_stage,scan,$(LAYOUT_RUN) flow/scan.tcl)
 
+# ---------------------------------------------------------------- global placement
+$(STAMP_DIR)/global.md5: $(BUILD_DIR)/scan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/global.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/global.odb: $(STAMP_DIR)/global.md5
+	$(call run_stage,global,$(LAYOUT_RUN) flow/global.tcl)
+
+# ---------------------------------------------------------------- scan chains
+$(STAMP_DIR)/stitch.md5: $(BUILD_DIR)/global.odb $(FLOW_COMMON) flow/stitch.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/stitched.odb: $(STAMP_DIR)/stitch.md5
+	$(call run_stage,stitch,$(LAYOUT_RUN) flow/stitch.tcl)
+	@cat $(REPORT_DIR)/scan_chains.rpt
+
 # ---------------------------------------------------------------- placement
-$(STAMP_DIR)/place.md5: $(BUILD_DIR)/scan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl FORCE
+$(STAMP_DIR)/place.md5: $(BUILD_DIR)/stitched.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(STAMP_DIR)/place.md5
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
 	python3 scripts/unit_cells.py $(NETLIST) $(BUILD_DIR)/placed.def > $(REPORT_DIR)/cells.rpt
 	@cat $(REPORT_DIR)/cells.rpt $(REPORT_DIR)/place_summary.rpt
+
+# ---------------------------------------------------------------- clock tree
+$(STAMP_DIR)/cts.md5: $(BUILD_DIR)/placed.odb $(SDC_FUNC) $(FLOW_LATE) flow/cts.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.md5
+	$(call run_stage,cts,$(LAYOUT_RUN) flow/cts.tcl)
+	@cat $(REPORT_DIR)/cts_summary.rpt
+
+# ---------------------------------------------------------------- global routing
+$(STAMP_DIR)/groute.md5: $(BUILD_DIR)/cts.odb $(SDC_FUNC) $(FLOW_LATE) flow/groute.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.md5
+	$(call run_stage,groute,$(LAYOUT_RUN) flow/groute.tcl)
+	@cat $(REPORT_DIR)/groute_summary.rpt
+
+# ---------------------------------------------------------------- detailed routing
+$(STAMP_DIR)/droute.md5: $(BUILD_DIR)/groute.odb $(FLOW_LATE) flow/droute.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/routed.odb: $(STAMP_DIR)/droute.md5
+	$(call run_stage,droute,$(LAYOUT_RUN) flow/droute.tcl)
+
+# ---------------------------------------------------------------- routed repair
+$(STAMP_DIR)/eco.md5: $(BUILD_DIR)/routed.odb $(SDC_FUNC) $(FLOW_LATE) flow/eco.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.md5
+	$(call run_stage,eco,$(LAYOUT_RUN) flow/eco.tcl)
+	@cat $(REPORT_DIR)/eco_summary.rpt
+
+# ---------------------------------------------------------------- fill and views
+$(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMP_DIR)/final.md5
+	$(call run_stage,final,$(LAYOUT_RUN) flow/final.tcl)
+	@cat $(REPORT_DIR)/final_summary.rpt
+
+# ---------------------------------------------------------------- GDS
+# The fakeram macros have abstracts only, so their cells stay empty.
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_RUN   = klayout -zz -r flow/gds.py
+
+$(STAMP_DIR)/gds.md5: $(BUILD_DIR)/final.def flow/gds.py FORCE
+	$(call stamp,$(GDS_CELLS))
+
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.md5
+	$(call run_stage,gds,GDS_DEF=$(BUILD_DIR)/final.def GDS_OUT=$@ \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='fake*' $(GDS_RUN))
 
 # ---------------------------------------------------------------- picture
 $(STAMP_DIR)/picture.md5: $(BUILD_DIR)/placed.def $(FLOW_COMMON) flow/picture.tcl FORCE
@@ -114,16 +191,30 @@ $(PICTURE): $(STAMP_DIR)/picture.md5
 	$(PICTURE_SHRINK) $(BUILD_DIR)/placed_full.png -resize $(PICTURE_WIDTH)x $@
 
 # ---------------------------------------------------------------- checks
-CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
-              $(PLATFORM_DIR)/lef/$(macro).lef)
+# The layout check reads wire widths and vias from the technology LEF, so
+# CHECK_ARGS now names it first. The check targets build nothing: a missing
+# DEF stops the check with an error instead of starting the flow.
+TECH_LEF    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
+                $(PLATFORM_DIR)/lef/$(macro).lef)
+CHECK_ARGS  = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --settings flow/settings.tcl
+LAYOUT_CASE = tests/cases/layout_case.def
 
-CHECK_ARGS = $(addprefix --lef ,$(CELL_LEFS)) --settings flow/settings.tcl
+.PHONY: check-floorplan check-layout check-layout-faults
 
-check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan.def
+check-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/scan.def --floorplan $(CHECK_ARGS)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/placed.def $(CHECK_ARGS)
 	python3 scripts/test_check_floorplan.py $(BUILD_DIR)/placed.def tests/cases/floorplan_faults.tsv $(CHECK_ARGS)
+
+check-layout-faults:
+	python3 tests/cases/make_layout_case.py | cmp -s - $(LAYOUT_CASE) || \
+	  { echo "$(LAYOUT_CASE) is not what tests/cases/make_layout_case.py writes"; exit 1; }
+	python3 scripts/test_check_floorplan.py $(LAYOUT_CASE) tests/cases/layout_faults.tsv --routed $(CHECK_ARGS)
+
+check-layout: check-layout-faults
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --routed $(CHECK_ARGS)
 
 # ---------------------------------------------------------------- sign-off and integration
 CI_DIR = build/ci
@@ -131,11 +222,164 @@ CI_DIR = build/ci
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
 
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
 
+# The steps of a phase run side by side. Steps after the placement take its
+# files as they stand, so parallel makes never rebuild them.
+CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
+
 ci:
-	scripts/ci.sh function=check-function place=place floorplan=check-floorplan equiv=equiv early=early
+	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
+	  function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
+	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test -- \
+	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
+
+# ---------------------------------------------------------------- simulation checks
+.PHONY: xcheck xcheck-test scan-flush scan-flush-test scan-flush-cut
+
+SRAM_MODELS   = $(sort $(wildcard tb/macros/fake*.v))
+CASE_LOG      = $(BUILD_DIR)/cases
+
+# A bad input passes its test only when the check fails with every message
+# given after the command (up to two).
+define expect_failure
+	@mkdir -p $(CASE_LOG)
+	@$(2) > $(CASE_LOG)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): passed, see $(CASE_LOG)/$(1).log"; exit 1; fi; \
+	  for message in '$(strip $(3))' $(if $(strip $(4)),'$(strip $(4))'); do \
+	    grep -q "$$message" $(CASE_LOG)/$(1).log || \
+	      { echo "$(1): exit $$status without '$$message', see $(CASE_LOG)/$(1).log"; exit 1; }; \
+	  done; \
+	  echo "$(1): failed as expected ($(strip $(3))$(if $(strip $(4)),; $(strip $(4))))"
+endef
+
+# ---------------------------------------------------------------- four-state reset check
+# The whole block starts unknown, as at power-up.
+XCHECK_DIR     = $(BUILD_DIR)/xcheck
+XCHECK_FILES   = $(RTL_FILES) tb/macros/AO22x2_ASAP7_75t_R.v tb/macros/ICGx1_ASAP7_75t_R.v \
+                 $(SRAM_MODELS) tb/oxb_xcheck_tb.sv
+XCHECK_RUN     = $(SIM_RUN) $(SIM_TOP) oxb_xcheck_tb
+
+xcheck: $(XCHECK_FILES)
+	@mkdir -p $(XCHECK_DIR)
+	@$(XCHECK_RUN) $(XCHECK_FILES) > $(XCHECK_DIR)/cold.log 2>&1 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/cold.log || \
+	  { grep -m 2 -E '^ERROR|XCHECK FAIL' $(XCHECK_DIR)/cold.log; echo "xcheck failed, see $(XCHECK_DIR)/cold.log"; exit 1; }
+	@grep -h FIGURE $(XCHECK_DIR)/cold.log
+	@echo "xcheck: no control output unknown after reset"
+
+XCHECK_PATCHED = $(shell realpath -m $(CASE_LOG))/oxb_fwd_input.sv
+
+xcheck-test: $(XCHECK_FILES) tests/cases/xcheck_fwd_input_no_reset.patch tests/cases/xcheck_phase_sync_low.f
+	@mkdir -p $(CASE_LOG)
+	patch -s -o $(XCHECK_PATCHED) rtl/oxb_fwd_input.sv tests/cases/xcheck_fwd_input_no_reset.patch
+	$(call expect_failure,xcheck_fwd_input_no_reset,\
+	  $(XCHECK_RUN) $(subst rtl/oxb_fwd_input.sv,$(XCHECK_PATCHED),$(XCHECK_FILES)),\
+	  unknown control outputs: fwd_ready)
+	$(call expect_failure,xcheck_phase_sync_low,\
+	  $(XCHECK_RUN) $(XCHECK_FILES) -f tests/cases/xcheck_phase_sync_low.f,\
+	  core group still in reset)
+
+# ---------------------------------------------------------------- scan flush
+# The netlist is read where it lies and not built from here, because its
+# rule would rerun the layout.
+SCAN_NETLIST  ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/placed.v)
+SCAN_DIR       = $(BUILD_DIR)/scan_flush
+SCAN_CASE      = tests/cases/scan_flush_small.v
+SCAN_CUT       = 3:2000
+SCAN_FLUSH     = python3 scripts/scan_flush.py
+SCAN_ARGS      = --sim "$(SIM_GATE_RUN) $(SIM_TOP) oxb_scan_flush_tb" --cells $(PLATFORM_DIR)/verilog/stdcell \
+                 --macros $(SRAM_MODELS) --bench tb/oxb_scan_flush_tb.sv
+
+scan-flush:
+	$(SCAN_FLUSH) check $(SCAN_NETLIST) --out $(SCAN_DIR) $(SCAN_ARGS)
+
+scan-flush-test:
+	$(SCAN_FLUSH) check $(SCAN_CASE) --out $(CASE_LOG)/scan_good $(SCAN_ARGS)
+	$(SCAN_FLUSH) damage $(SCAN_CASE) --cut 6:3 -o $(CASE_LOG)/scan_cut.v
+	$(SCAN_FLUSH) damage $(SCAN_CASE) --skip 7:5 -o $(CASE_LOG)/scan_skip.v
+	$(SCAN_FLUSH) damage $(SCAN_CASE) --enable 4:2 -o $(CASE_LOG)/scan_enable.v
+	$(call expect_failure,scan_cut,\
+	  $(SCAN_FLUSH) check $(CASE_LOG)/scan_cut.v --out $(CASE_LOG)/scan_cut --expect $(CASE_LOG)/scan_good/chains.json $(SCAN_ARGS),\
+	  chain 6: broken after 2 flops,chain 6: unknown after 7 shifts)
+	$(call expect_failure,scan_skip,\
+	  $(SCAN_FLUSH) check $(CASE_LOG)/scan_skip.v --out $(CASE_LOG)/scan_skip --expect $(CASE_LOG)/scan_good/chains.json $(SCAN_ARGS),\
+	  1 scan flops are on no chain,chain 7: known value 0 after 7 shifts)
+	$(call expect_failure,scan_enable,\
+	  $(SCAN_FLUSH) check $(CASE_LOG)/scan_enable.v --out $(CASE_LOG)/scan_enable --expect $(CASE_LOG)/scan_good/chains.json $(SCAN_ARGS),\
+	  SE off scan_en,chain 4: unknown after)
+
+# One SI of the real netlist cut, flushed against the trace of scan-flush
+SCAN_CUT_CHAIN = $(firstword $(subst :, ,$(SCAN_CUT)))
+
+scan-flush-cut:
+	$(SCAN_FLUSH) damage $(SCAN_DIR)/netlist.v --cut $(SCAN_CUT) -o $(CASE_LOG)/scan_cut_full.v
+	$(call expect_failure,scan_cut_full,\
+	  $(SCAN_FLUSH) check $(CASE_LOG)/scan_cut_full.v --out $(CASE_LOG)/scan_cut_full --expect $(SCAN_DIR)/chains.json $(SCAN_ARGS),\
+	  chain $(SCAN_CUT_CHAIN): broken after,chain $(SCAN_CUT_CHAIN): unknown after)
+
+# ---------------------------------------------------------------- clock report
+# Insertion, skew and crossing pairs of the synchronous clocks, one timing
+# corner per session. CLOCK_SPEF names a SPEF of the database, and without
+# it the parasitics are estimated from placement.
+CLOCK_DB        ?= $(BUILD_DIR)/final.odb
+CLOCK_SPEF      ?= $(BUILD_DIR)/final.spef
+CLOCK_FAULT_DIR  = $(BUILD_DIR)/clock_faults
+
+.PHONY: clock-report clock-report-ss clock-report-ff test-clock-report
+
+clock-report: clock-report-ss clock-report-ff
+
+clock-report-ss clock-report-ff: clock-report-%: $(CLOCK_DB)
+	$(call run_stage,clocks_$*,CLOCK_CORNER=$* CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(LAYOUT_RUN) flow/clock_report.tcl)
+	@cat $(REPORT_DIR)/clocks_$*.rpt
+
+# Each case of tests/cases/clock_report_faults.tsv must make the report fail
+# at SS with its own message, which the unchanged database must not give.
+test-clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@CLOCK_CORNER=SS CLOCK_DB=$(CLOCK_DB) BUILD_DIR=$(CLOCK_FAULT_DIR)/unchanged \
+	  $(LAYOUT_RUN) flow/clock_report.tcl > $(CLOCK_FAULT_DIR)/unchanged.log 2>&1 || true
+	@grep -q 'crossing paths' $(CLOCK_FAULT_DIR)/unchanged.log || { \
+	  echo "unchanged database: no report, see $(CLOCK_FAULT_DIR)/unchanged.log"; exit 1; }
+	@grep -v '^#' tests/cases/clock_report_faults.tsv | while IFS='	' read -r name edit setting expected; do \
+	  if grep -F FLOW-FAIL $(CLOCK_FAULT_DIR)/unchanged.log | grep -qF "$$expected"; then \
+	    echo "$$name: NOT SHOWN, the unchanged database already fails with '$$expected'"; exit 1; \
+	  fi; \
+	  database=$(CLOCK_DB); \
+	  if [ "$$edit" != - ]; then \
+	    database=$(CLOCK_FAULT_DIR)/$$name.odb; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_FAULT_DB=$$database $(LAYOUT_RUN) tests/cases/$$edit \
+	      > $(CLOCK_FAULT_DIR)/$$name.edit.log 2>&1 || { echo "$$name: database edit failed"; exit 1; }; \
+	  fi; \
+	  [ "$$setting" = - ] && setting=; \
+	  log=$(CLOCK_FAULT_DIR)/$$name.log; \
+	  if env $$setting CLOCK_CORNER=SS CLOCK_DB=$$database BUILD_DIR=$(CLOCK_FAULT_DIR)/$$name \
+	       $(LAYOUT_RUN) flow/clock_report.tcl > $$log 2>&1; then \
+	    echo "$$name: MISSED, the report passed"; exit 1; \
+	  fi; \
+	  grep -F FLOW-FAIL $$log | grep -qF "$$expected" || { \
+	    echo "$$name: failed without '$$expected'"; grep -F FLOW-FAIL $$log; exit 1; }; \
+	  echo "$$name: caught ($$expected)"; \
+	done
+	@echo "clock report faults: all caught"
+
+# ---------------------------------------------------------------- IR feed points
+# feed-points: writes signoff/feed_points.toml from final.def. It names the DEF
+# without depending on it, so a missing DEF fails here and starts no layout stage.
+FEED_DEF ?= $(BUILD_DIR)/final.def
+
+.PHONY: feed-points check-feed-points
+
+feed-points:
+	python3 scripts/feed_points.py $(FEED_DEF) --out signoff/feed_points.toml
+
+check-feed-points:
+	python3 scripts/test_feed_points.py
 
 # ---------------------------------------------------------------- protocol models
 MODELS = $(wildcard model/murphi/*.m)

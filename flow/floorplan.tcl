@@ -116,7 +116,7 @@ proc macro_size {inst} {
 }
 
 proc put_macro {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
 # ---------------------------------------------------------------- cell banks

@@ -30,6 +30,18 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
+# ---------------------------------------------------------------- Liberty at FF and TT
+set fast_libs {}
+set typical_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib} {
+    lappend fast_libs    $platform/lib/NLDM/asap7sc7p5t_[format $group $vt FF]
+    lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt TT]
+  }
+}
+
 # ---------------------------------------------------------------- barred cells
 # DFFHQx4 and DFFLQx4 have Q, and no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

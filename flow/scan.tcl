@@ -58,14 +58,35 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+# ---------------------------------------------------------------- gate test enables
+# Gates that synthesis inferred leave their test enable tied low. It joins
+# scan_en, so that every gated register shifts. The gates of the clock and
+# reset unit keep scan_mode.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_reset.* [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set tie    [$enable getNet]
+  $enable disconnect
+  $enable connect $scan_en_net
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie
+  }
+  incr gates
+}
 global_connect
 
 set handle [open $report_dir/scan.rpt w]
 puts $handle [format "%-40s %8d" "flops swapped to scan flops" $swapped]
 puts $handle [format "%-40s %8d" "flops left out by name" $excluded]
 puts $handle [format "%-40s %8d" "asynchronously cleared flops" $cleared]
+puts $handle [format "%-40s %8d" "clock gates tied to scan_en" $gates]
 close $handle
-puts "Scan: $swapped swapped, $excluded left out by name, $cleared asynchronously cleared"
+puts "Scan: $swapped swapped, $excluded left out by name, $cleared asynchronously cleared, $gates gates on scan_en"
 
 save_stage scan
 

@@ -50,11 +50,17 @@ set macro_m5_offset 0.100
 # Flops kept out of the chains: reset synchronizers, the divider's phase
 # counter, and the asynchronously cleared registers (which have no twin).
 set scan_exclude    {*u_clock_reset*sync* *u_cold_sync* *phase_count*}
+set scan_chains     8
 set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
                      DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # ---------------------------------------------------------------- placement
 set place_density   0.62
+# The clock root: the clk_core mux and the three branch gates, in order
+set clock_root_cells {u_clock_reset.u_core_mux.u_mux u_clock_reset.u_core_gate.u_icg
+                      u_clock_reset.u_buf_gate.u_icg u_clock_reset.u_port_gate.u_icg}
+set clock_root_gap   0.54
+set clock_root_reach 40.0
 # Cells that layout adds are never SLVT, so that repair never raises the
 # SLVT share that synthesis left.
 set repair_dont_use {*_ASAP7_75t_SL}
@@ -132,6 +138,37 @@ proc scan_twin {master} {
     return ""
   }
   return [dict get $::scan_twins $kind]$suffix
+}
+
+proc read_both_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc worst_to {clock delay} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -to $clock]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Setup and hold WNS by capturing clock, then the design's WNS and TNS
+proc write_timing_summary {file} {
+  set handle [open $file w]
+  puts $handle [format "%-12s %12s %12s" clock "setup WNS" "hold WNS"]
+  foreach clock [get_clocks *] {
+    puts $handle [format "%-12s %12s %12s" [get_name $clock] [worst_to $clock max] [worst_to $clock min]]
+  }
+  puts $handle [format "%-12s %12.1f %12.1f" design [worst_slack -max] [worst_slack -min]]
+  puts $handle [format "%-12s %12.1f" "setup TNS" [total_negative_slack -max]]
+  puts $handle [format "%-12s %12.1f" "hold TNS" [total_negative_slack -min]]
+  close $handle
 }
 
 proc save_stage {name} {

@@ -1,14 +1,23 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh : run every integration step and count the results
+# ci.sh : run the integration steps in parallel phases and count results
 # ============================================================================
 
 set -uo pipefail
+
+# Arguments are NAME=TARGET steps. A lone '--' ends a phase: the steps of a
+# phase run side by side, and a phase starts when the one before has ended.
+# A step may end with '@' followed by a step of an earlier phase that must
+# have passed, e.g. equiv=equiv@place. Such a step gets CI_MAKE_FLAGS, which
+# can keep make from rebuilding what the earlier step made.
+log_dir=${CI_LOG_DIR:-build/ci/logs}
+mkdir -p "$log_dir"
 
 passed=0
 failed=0
 listed=0
 names=()
+declare -A result
 
 # A step whose name stands as a key in signoff/pending is a listed miss:
 # it still runs and prints its result, but its failure does not fail CI.
@@ -16,32 +25,75 @@ pending_reason() {
   awk -v key="$1" '$1 == key { $1 = ""; print substr($0, 2); exit }' signoff/pending 2>/dev/null
 }
 
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name passed in $((SECONDS - start)) s"
-  else
-    local reason
-    reason=$(pending_reason "$name")
-    if [ -n "$reason" ]; then
-      listed=$((listed + 1))
-      echo "== $name failed in $((SECONDS - start)) s, a listed miss: $reason"
-    else
-      failed=$((failed + 1))
-      names+=("$name")
-      echo "== $name FAILED in $((SECONDS - start)) s"
+run_phase() {
+  local pids=() steps=() entry name target needs
+  for entry in "$@"; do
+    name=${entry%%=*}
+    target=${entry#*=}
+    needs=""
+    if [[ "$target" == *@* ]]; then
+      needs=${target#*@}
+      target=${target%@*}
     fi
-  fi
+    if [ -n "$needs" ] && [ "${result[$needs]:-}" != passed ]; then
+      echo "== $name not run: $needs did not pass" > "$log_dir/$name.log"
+      echo 1 > "$log_dir/$name.status"
+      steps+=("$name")
+      continue
+    fi
+    local flags=""
+    if [ -n "$needs" ]; then
+      flags=${CI_MAKE_FLAGS:-}
+    fi
+    (
+      start=$SECONDS
+      echo "== $name: make $target"
+      # shellcheck disable=SC2086
+      make --no-print-directory $flags "$target"
+      status=$?
+      echo "== $name ended with $status after $((SECONDS - start)) s"
+      echo $status > "$log_dir/$name.status"
+    ) > "$log_dir/$name.log" 2>&1 &
+    pids+=($!)
+    steps+=("$name")
+  done
+  wait "${pids[@]}" 2>/dev/null
+
+  for name in "${steps[@]}"; do
+    cat "$log_dir/$name.log"
+    if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+      result[$name]=passed
+      echo "== $name passed"
+    else
+      result[$name]=failed
+      local reason
+      reason=$(pending_reason "$name")
+      if [ -n "$reason" ]; then
+        listed=$((listed + 1))
+        echo "== $name failed, a listed miss: $reason"
+      else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "== $name FAILED"
+      fi
+    fi
+  done
 }
 
-# ---------------------------------------------------------------- steps
+# ---------------------------------------------------------------- phases
+phase=()
 for entry in "$@"; do
-  step "${entry%%=*}" make --no-print-directory "${entry#*=}"
+  if [ "$entry" = -- ]; then
+    run_phase "${phase[@]}"
+    phase=()
+  else
+    phase+=("$entry")
+  fi
 done
+if [ "${#phase[@]}" -gt 0 ]; then
+  run_phase "${phase[@]}"
+fi
 
 # ---------------------------------------------------------------- summary
 if [ "$failed" -gt 0 ]; then

@@ -2,14 +2,19 @@
 # oxblood_fb.toml : sign-off configuration of the OXBLOOD-FB level
 # ============================================================================
 
-include = "signoff/oxblood_fb.limits.toml"
+include = ["signoff/oxblood_fb.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 patience = 3
 
 # ---------------------------------------------------------------- files
+# layout names the layout stage judged; checks that need no GDS also run
+# on an earlier stage with -D layout=placed.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/oxblood_fb/synth.v"
-def   = "build/oxblood_fb/final.def"
+def   = "build/oxblood_fb/$layout.def"
 gds   = "build/oxblood_fb/final.gds"
 
 # ---------------------------------------------------------------- modes
@@ -47,6 +52,30 @@ from   = ["rst_core_n", "rst_apb_n"]
 modes  = ["func"]
 reason = "reset inputs from the chip, sampled by synchronizers for assertion and release"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gen_port[*].u_ingress.discard_toggle", "u_apb_regs.phase_toggle",
+          "u_queue_manager.u_allocator.buffer_full_toggle", "u_queue_manager.u_pairing.desc_error_toggle",
+          "u_apb_regs.u_port.acknowledge", "u_apb_regs.u_port.reset_flag",
+          "u_apb_regs.request", "u_apb_regs.reset_ack"]
+reason = "event toggles and handshake levels between clk_apb and the core group, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.u_apb_reset_sync.sync_stage2"]
+reason = "the synchronized APB reset, sampled in the core group by a synchronizer so that the configuration shadows clear only when both groups are in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_*", "u_apb_regs.port_control", "u_apb_regs.release_advance",
+          "u_apb_regs.hold_advance", "u_apb_regs.frag_size", "u_apb_regs.express_queues"]
+reason = "request fields and the configuration snapshot are held on clk_apb while the request level crosses, and are captured in the core group only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_port.response"]
+reason = "the response word is held in the core group while the acknowledge level crosses, and is read on clk_apb only after the synchronized acknowledge"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
@@ -57,3 +86,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ---------------------------------------------------------------- power
 [power]
 workload = "test=workload"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "oxb_qm_slot"
+text   = ["default: begin"]
+reason = "state is loaded only by reset and from state_next, which takes the five named codes, so the three other codes of its three bits never occur"

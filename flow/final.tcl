@@ -1,0 +1,32 @@
+# ============================================================================
+# final.tcl : fill, checks and hand-off views
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/late.tcl
+
+read_both_corners
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# ---------------------------------------------------------------- fill
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $report_dir/check_placement_final.rpt
+global_connect
+check_supply_pins
+
+# ---------------------------------------------------------------- checks
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+check_antennas -report_file $report_dir/final_antenna.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/final_hold.rpt
+write_timing_summary $report_dir/final_summary.rpt
+
+# ---------------------------------------------------------------- views
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

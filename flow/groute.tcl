@@ -1,0 +1,40 @@
+# ============================================================================
+# groute.tcl : global routing and timing repair on its parasitics
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/late.tcl
+
+read_both_corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_dont_use [concat $dont_use_cells $repair_dont_use]
+
+# ---------------------------------------------------------------- layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# ---------------------------------------------------------------- route
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/groute_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_placement -verbose -report_file_name $report_dir/check_placement_groute.rpt
+
+# ---------------------------------------------------------------- timing
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_limits.rpt
+write_timing_summary $report_dir/groute_summary.rpt
+
+save_stage groute

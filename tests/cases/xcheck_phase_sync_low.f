@@ -1,0 +1,1 @@
++define+XCHECK_NO_PHASE_SYNC
