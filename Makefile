@@ -18,7 +18,7 @@ SYNTH_NETLIST  ?= $(BUILD_DIR)/synth.v
 SYNTH_STAGES   ?= $(BUILD_DIR)/synth_stages
 NETLIST        ?= $(SYNTH_NETLIST)
 
-PICTURE        ?= runs/placed.png
+PICTURE        ?= runs/layout.png
 PICTURE_WIDTH  ?= 800
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 PICTURE_SHRINK  = convert
@@ -164,7 +164,7 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.md5
 $(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMP_DIR)/final.md5
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMP_DIR)/final.md5
 	$(call run_stage,final,$(LAYOUT_RUN) flow/final.tcl)
 	@cat $(REPORT_DIR)/final_summary.rpt
 
@@ -181,14 +181,14 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.md5
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='fake*' $(GDS_RUN))
 
 # ---------------------------------------------------------------- picture
-$(STAMP_DIR)/picture.md5: $(BUILD_DIR)/placed.def $(FLOW_COMMON) flow/picture.tcl FORCE
+$(STAMP_DIR)/picture.md5: $(BUILD_DIR)/final.def $(FLOW_COMMON) flow/picture.tcl FORCE
 	$(call stamp,$(PICTURE_WIDTH))
 
 $(PICTURE): $(STAMP_DIR)/picture.md5
-	$(call run_stage,picture,PICTURE_DEF=$(BUILD_DIR)/placed.def \
-	  PICTURE_FILE=$(BUILD_DIR)/placed_full.png $(PICTURE_RUN) flow/picture.tcl)
+	$(call run_stage,picture,PICTURE_DEF=$(BUILD_DIR)/final.def \
+	  PICTURE_FILE=$(BUILD_DIR)/layout_full.png $(PICTURE_RUN) flow/picture.tcl)
 	@mkdir -p $(@D)
-	$(PICTURE_SHRINK) $(BUILD_DIR)/placed_full.png -resize $(PICTURE_WIDTH)x $@
+	$(PICTURE_SHRINK) $(BUILD_DIR)/layout_full.png -resize $(PICTURE_WIDTH)x $@
 
 # ---------------------------------------------------------------- checks
 # The layout check reads wire widths and vias from the technology LEF, so

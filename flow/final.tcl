@@ -20,7 +20,12 @@ check_supply_pins
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 check_antennas -report_file $report_dir/final_antenna.rpt
 
+# The kit has one set of extraction rules. The SPEF is read for each
+# corner, so that the fast corner's hold is timed on the routed wires too.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/final_hold.rpt

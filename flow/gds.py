@@ -2,6 +2,7 @@
 # gds.py : merge the routed DEF with the cell layouts
 # ============================================================================
 
+import fnmatch
 import os
 import sys
 
@@ -41,7 +42,7 @@ for cell in list(layout.top_cells()):
 empty = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.is_empty() and not pya.GlobPattern(empty_allowed).match(cell.name):
+    if cell.is_empty() and not fnmatch.fnmatchcase(cell.name, empty_allowed):
         empty.append(cell.name)
 if empty:
     print("GDS-FAIL: cells without layout: " + " ".join(sorted(empty)[:20]))

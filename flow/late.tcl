@@ -33,3 +33,11 @@ foreach flavour {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ---------------------------------------------------------------- macro clock taps
+# Reach in um, tap delay in ps and wire delay in ps per um, from the
+# estimates of the first tree.
+set macro_tap_buffer   BUFx8_ASAP7_75t_SL
+set macro_tap_reach    60
+set macro_tap_delay    18
+set macro_tap_wire     0.15

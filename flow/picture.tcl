@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : small picture of the placed layout
+# picture.tcl : small picture of the layout
 # ============================================================================
 
 source [file dirname [info script]]/settings.tcl
