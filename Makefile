@@ -14,6 +14,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 RTL_FILES      ?= rtl/oxb_pkg.sv $(filter-out rtl/oxb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC       ?= constraints/func.sdc
+SDC_SHIFT      ?= constraints/shift.sdc
 SYNTH_NETLIST  ?= $(BUILD_DIR)/synth.v
 SYNTH_STAGES   ?= $(BUILD_DIR)/synth_stages
 NETLIST        ?= $(SYNTH_NETLIST)
@@ -30,11 +31,11 @@ FLOW_LIBRARIES := flow/libraries.tcl
 FLOW_COMMON    := flow/settings.tcl $(FLOW_LIBRARIES)
 FLOW_LATE      := $(FLOW_COMMON) flow/late.tcl
 
-export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC
+export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan global stitch place cts groute droute eco final gds picture \
+.PHONY: all synth floorplan grid scan global stitch place cts shift groute droute eco final gds picture \
         check-floorplan check-function early ci equiv model signoff clean FORCE
 
 .DEFAULT_GOAL := all
@@ -49,6 +50,7 @@ global:    $(BUILD_DIR)/global.odb
 stitch:    $(BUILD_DIR)/stitched.odb
 place:     $(BUILD_DIR)/placed.odb
 cts:       $(BUILD_DIR)/cts.odb
+shift:     $(BUILD_DIR)/shift.odb
 groute:    $(BUILD_DIR)/groute.odb
 droute:    $(BUILD_DIR)/routed.odb
 eco:       $(BUILD_DIR)/eco.odb
@@ -137,8 +139,16 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.md5
 	$(call run_stage,cts,$(LAYOUT_RUN) flow/cts.tcl)
 	@cat $(REPORT_DIR)/cts_summary.rpt
 
+# ---------------------------------------------------------------- shift hold
+$(STAMP_DIR)/shift.md5: $(BUILD_DIR)/cts.odb $(SDC_SHIFT) $(FLOW_LATE) flow/shift.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/shift.odb: $(STAMP_DIR)/shift.md5
+	$(call run_stage,shift,$(LAYOUT_RUN) flow/shift.tcl)
+	@cat $(REPORT_DIR)/shift_summary.rpt
+
 # ---------------------------------------------------------------- global routing
-$(STAMP_DIR)/groute.md5: $(BUILD_DIR)/cts.odb $(SDC_FUNC) $(FLOW_LATE) flow/groute.tcl FORCE
+$(STAMP_DIR)/groute.md5: $(BUILD_DIR)/shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/groute.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.md5

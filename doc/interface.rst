@@ -161,8 +161,9 @@ fwd_ready are both 1. fwd_ready comes from a register, and is 0 while the
 core group is in reset. After the release it may rise one core cycle
 late and may fall for one cycle after each descriptor taken, but a
 descriptor offered from the first core cycle after the release is taken
-within 4 core cycles. The 40 bits are laid out as below, and every bit
-is used.
+within 4 core cycles. The 40 bits are laid out as below. Every bit is
+used except bit 16, the top bit of the queue field, while there are four
+queues per port.
 
 =======  ===============  ====================================================
 Bits     Field            Meaning

@@ -56,6 +56,16 @@ common latency target of about 300 ps at SS, within 40 ps either way,
 which keeps insertion under 350 ps (clk_core) and 420 ps (divided clocks)
 and the arrivals of every crossing flop pair within 80 ps.
 
+The root mux and the three branch gates stand fixed in the free row
+nearest the die centre, so each branch reaches the corners over about
+half the die. They and every gate that synthesis infers are SLVT cells,
+because each clock path passes through the mux, a branch gate and, for
+most registers, an inferred gate. The tree builder leaves the SRAM clock
+pins out, since it would give them a tree of their own that runs ahead
+of the registers. Each SRAM clock pin then gets a buffer of its own
+beside it, tapped from the tree node whose arrival plus the buffer's
+delay is nearest the mean arrival of that clock's registers.
+
 2.2 Phases and crossings among the synchronous clocks
 -----------------------------------------------------
 
@@ -114,7 +124,12 @@ wrappers, scan_mode holds the test enable of the divider gates so that
 every register shifts on clk_scan through the same tree, and macro enables
 are held off by scan_en. Eight scan chains run from scan_in[7:0] to
 scan_out[7:0]. They leave out the reset synchronizers, the phase counter
-and the asynchronously cleared handshake registers.
+and the asynchronously cleared handshake registers. After a first global
+placement the scan flops are cut into eight upright strips of equal
+count, and each chain runs through its strip in bands of twenty rows,
+east and west in turn, so each link joins near neighbours and the chains
+differ in length by one flop at most. No chain ends on a synchronizer's
+first stage. Inferred clock gates take scan_en on their test enable.
 
 3 Units
 =======

@@ -6,7 +6,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/late.tcl
 
 read_both_corners
-read_db $build_dir/cts.odb
+read_db $build_dir/shift.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_dont_use [concat $dont_use_cells $repair_dont_use]

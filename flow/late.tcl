@@ -22,6 +22,8 @@ set route_adjustment 0.25
 # Margins in ps. SRAM inputs need hold buffers at every corner.
 set setup_margin    5
 set hold_margin     5
+# Shift hold is repaired on estimated wires only, so it keeps more margin
+set shift_hold_margin 15
 
 # ---------------------------------------------------------------- routed repair and fill
 set eco_rounds      3

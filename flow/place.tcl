@@ -14,10 +14,13 @@ set_dont_use [concat $dont_use_cells $repair_dont_use]
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------- repair and legalize
-# scan_en reaches every scan flop and inferred clock gate, and repair gives
-# it a buffer tree.
+# scan_en reaches every scan flop and inferred clock gate. Repair would
+# leave it, and the clock muxes' selects, as constants of the case
+# analysis, so the analysis is lifted while it builds their buffer trees.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt

@@ -51,6 +51,8 @@ set macro_m5_offset 0.100
 # counter, and the asynchronously cleared registers (which have no twin).
 set scan_exclude    {*u_clock_reset*sync* *u_cold_sync* *phase_count*}
 set scan_chains     8
+# The cell that drives the APB clock tree
+set scan_apb_root   u_clock_reset.u_apb_mux.u_mux
 set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
                      DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 

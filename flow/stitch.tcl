@@ -22,6 +22,37 @@ if {$count < $scan_chains} {
   fail "only $count scan flops for $scan_chains chains"
 }
 
+# ---------------------------------------------------------------- clock domains
+# In shift mode the APB tree is much shorter than the core tree, so every
+# link from an APB register to a core one needs hold delay. Within a strip
+# the APB registers come first, so a chain crosses over once at most and
+# never ends on an APB register.
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_reset.* [$inst getName]]} {
+      return [clock_root [[$inst findITerm CLK] getNet]]
+    }
+    return [$inst getName]
+  }
+  return ""
+}
+
+set apb_root $scan_apb_root
+set apb_count 0
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  set apb  [expr {[clock_root [[$inst findITerm CLK] getNet]] eq $apb_root}]
+  set domain([$inst getName]) $apb
+  incr apb_count $apb
+}
+if {$apb_count == 0} {
+  fail "no scan flop is clocked from $apb_root"
+}
+
 # ---------------------------------------------------------------- order
 # The die is cut into as many upright strips as chains, each with the same
 # number of flops. A chain runs through its strip in bands of twenty rows,
@@ -37,10 +68,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign $flop inst x y
     set row_band [expr {int($y / $band)}]
     set along    [expr {($row_band % 2) ? -$x : $x}]
-    lappend keyed [list $inst $row_band $along]
+    lappend keyed [list $inst $row_band $along [expr {1 - $domain([$inst getName])}]]
   }
   set keyed [lsort -real -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 3 $keyed]
   set order {}
   foreach entry $keyed {
     lappend order [lindex $entry 0]
@@ -94,7 +126,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
     odb::dbNet_destroy $tie
   }
-  set out_net [odb::dbNet_create $block "scan_out_chain\[$chain\]"]
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   set last_qn [[lindex $order end] findITerm QN]
   set func_net [$last_qn getNet]
   if {[llength [$func_net getITerms]] == 1 && [llength [$func_net getBTerms]] == 0} {
@@ -102,7 +134,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set out_net $func_net
   } else {
     # The last flop keeps its own loads, and a buffer drives the port.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $func_net
     [$buffer findITerm Y] connect $out_net
     lassign [[lindex $order end] getLocation] x y
@@ -116,6 +148,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $handle
 global_connect
-puts "Scan: $count flops in $scan_chains chains"
+puts "Scan: $count flops in $scan_chains chains, $apb_count of them on the APB clock"
 
 save_stage stitched

@@ -45,6 +45,12 @@ model = ["tb/macros/fakeram7_256x32.v"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# ---------------------------------------------------------------- allowed structure
+[[allow]]
+what   = "unread_input"
+names  = ["fwd_desc[16]"]
+reason = "the top bit of the descriptor's queue field: with four queues per port the queue number is taken modulo 4, as the interface datasheet states"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
@@ -58,7 +64,8 @@ from   = ["gen_port[*].u_ingress.discard_toggle", "u_apb_regs.phase_toggle",
           "u_queue_manager.u_allocator.buffer_full_toggle", "u_queue_manager.u_pairing.desc_error_toggle",
           "u_apb_regs.u_port.acknowledge", "u_apb_regs.u_port.reset_flag",
           "u_apb_regs.request", "u_apb_regs.reset_ack"]
-reason = "event toggles and handshake levels between clk_apb and the core group, each into a two-flop synchronizer"
+gated_by = ["u_clock_reset.rst_core", "u_clock_reset.rst_buf", "u_clock_reset.rst_port", "u_clock_reset.rst_apb"]
+reason = "event toggles and handshake levels between clk_apb and the core group, each into a two-flop synchronizer that its domain's synchronous reset clears"
 
 [[crossing]]
 scheme = "reset"
@@ -76,6 +83,12 @@ scheme = "qualified"
 from   = ["u_apb_regs.u_port.response"]
 reason = "the response word is held in the core group while the acknowledge level crosses, and is read on clk_apb only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.*"]
+to     = ["scan_out"]
+reason = "a chain that ends on an APB register drives scan_out, which carries data only in shift mode, where every register runs on clk_scan"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
@@ -85,7 +98,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
