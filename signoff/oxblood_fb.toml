@@ -83,12 +83,6 @@ scheme = "qualified"
 from   = ["u_apb_regs.u_port.response"]
 reason = "the response word is held in the core group while the acknowledge level crosses, and is read on clk_apb only after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_apb_regs.*"]
-to     = ["scan_out"]
-reason = "a chain that ends on an APB register drives scan_out, which carries data only in shift mode, where every register runs on clk_scan"
-
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
