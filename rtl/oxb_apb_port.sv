@@ -2,7 +2,9 @@
 // oxb_apb_port.sv : management requests taken in the core group
 // ============================================================================
 
-module oxb_apb_port (
+module oxb_apb_port #(
+  parameter int QUEUES_PER_PORT = 8
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -21,13 +23,19 @@ module oxb_apb_port (
   input  logic [1:0]       request_target,
   input  logic [2:0]       request_port,
   input  logic [1:0]       request_select,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Word-aligned, so the two low bits are always 0
   input  logic [9:0]       request_offset,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]      request_wdata,
 
   // ---------------------------------------------------------------- configuration, held on clk_apb
   input  logic [15:0]      port_control,
   input  logic [15:0]      frag_size,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits of queues from QUEUES_PER_PORT up have no effect
   input  logic [63:0]      express_queues,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]      hold_advance,
   input  logic [15:0]      release_advance,
 
@@ -121,8 +129,10 @@ module oxb_apb_port (
   logic [1:0]  target;
   logic [2:0]  port_index;
   logic [1:0]  select;
+  logic [9:2]  acc_word;
 
-  assign start = (state == PORT_IDLE) && request_sync && !reset_flag && !rst;
+  assign start           = (state == PORT_IDLE) && request_sync && !reset_flag && !rst;
+  assign gate_acc_offset = {acc_word, 2'b00};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -132,28 +142,40 @@ module oxb_apb_port (
       target          <= request_target;
       port_index      <= request_port;
       select          <= request_select;
-      gate_acc_offset <= request_offset;
+      acc_word        <= request_offset[9:2];
       gate_acc_wdata  <= request_wdata;
     end
   end
 
   // Every request carries a snapshot of the global configuration. The
-  // administrative times go to the gate engines as register writes.
+  // administrative times go to the gate engines as register writes. Only
+  // the express bits of queues below QUEUES_PER_PORT are held, and those of
+  // the others read 0.
+  logic [7:0][QUEUES_PER_PORT-1:0] express_held;
+
   always_ff @(posedge clk) begin
     if (cold) begin
       cfg_rx_enable       <= 8'hff;
       cfg_tx_enable       <= 8'hff;
       cfg_frag_size       <= '0;
-      cfg_express_queues  <= '0;
+      express_held        <= '0;
       cfg_hold_advance    <= '0;
       cfg_release_advance <= '0;
     end else if (start) begin
       cfg_rx_enable       <= port_control[7:0];
       cfg_tx_enable       <= port_control[15:8];
       cfg_frag_size       <= frag_size;
-      cfg_express_queues  <= express_queues;
+      for (int p = 0; p < 8; p++) begin
+        express_held[p]   <= express_queues[8*p +: QUEUES_PER_PORT];
+      end
       cfg_hold_advance    <= hold_advance;
       cfg_release_advance <= release_advance;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      cfg_express_queues[p] = 8'(express_held[p]);
     end
   end
 

@@ -2,7 +2,9 @@
 // oxb_apb_regs.sv : APB registers and handshake into the core group
 // ============================================================================
 
-module oxb_apb_regs (
+module oxb_apb_regs #(
+  parameter int QUEUES_PER_PORT = 8
+) (
   input  logic             clk_apb,
   input  logic             rst_apb,
   input  logic             clk_port,
@@ -173,7 +175,7 @@ module oxb_apb_regs (
   logic [1:0]  core_target;
   logic [2:0]  core_port;
   logic [1:0]  core_select;
-  logic [9:0]  core_offset;
+  logic [9:2]  core_offset;
 
   assign address_aligned = (apb_paddr[1:0] == 2'b00);
   assign in_global       = (apb_paddr[15:6] == '0);
@@ -189,12 +191,12 @@ module oxb_apb_regs (
     core_target     = TARGET_STATUS;
     core_port       = port_index;
     core_select     = word[1:0];
-    core_offset     = {1'b0, 3'd0, word, 2'b00};
+    core_offset     = {1'b0, 3'd0, word};
     if (in_list) begin
       core_register = 1'b1;
       core_target   = TARGET_GATE;
       core_port     = apb_paddr[11:9];
-      core_offset   = {1'b1, apb_paddr[8:2], 2'b00};
+      core_offset   = {1'b1, apb_paddr[8:2]};
     end else if (in_port) begin
       case (word)
         4'd0, 4'd1, 4'd2, 4'd3: begin
@@ -395,7 +397,7 @@ module oxb_apb_regs (
   logic [1:0]  request_target;
   logic [2:0]  request_port;
   logic [1:0]  request_select;
-  logic [9:0]  request_offset;
+  logic [9:2]  request_offset;
   logic [31:0] request_wdata;
   logic [31:0] response;
 
@@ -588,7 +590,8 @@ module oxb_apb_regs (
 
   // Loaded one cycle before the request rises. An administrative time goes
   // to its gate engine as a write of the register at its own port offset,
-  // and a clear goes to every engine.
+  // and a clear goes to every engine. Offsets are word-aligned, so their
+  // two low bits are not held.
   always_ff @(posedge clk_apb) begin
     if (data_reset) begin
       request_resend <= 1'b0;
@@ -607,7 +610,7 @@ module oxb_apb_regs (
       request_all    <= clear_pending;
       request_target <= TARGET_GATE;
       request_port   <= resend_index[4:2];
-      request_offset <= clear_pending ? OFFSET_ADMIN_CLEAR : {1'b0, 3'd0, 2'd0, resend_index[1:0], 2'b00};
+      request_offset <= clear_pending ? OFFSET_ADMIN_CLEAR[9:2] : {1'b0, 3'd0, 2'd0, resend_index[1:0]};
       request_wdata  <= admin_rdata;
     end else if (hs_start_core || (hs_start_config && admin_register)) begin
       request_resend <= 1'b0;
@@ -629,7 +632,7 @@ module oxb_apb_regs (
   // Core group side
   // ==========================================================================
 
-  oxb_apb_port u_port (
+  oxb_apb_port #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_port (
     .clk                 (clk_port),
     .rst                 (rst_port),
     .request             (request),
@@ -644,7 +647,7 @@ module oxb_apb_regs (
     .request_target      (request_target),
     .request_port        (request_port),
     .request_select      (request_select),
-    .request_offset      (request_offset),
+    .request_offset      ({request_offset, 2'b00}),
     .request_wdata       (request_wdata),
     .port_control        (port_control),
     .frag_size           (frag_size),

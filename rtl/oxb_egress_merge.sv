@@ -162,7 +162,7 @@ module oxb_egress_merge
   logic [1:0]       cur_seen;
   logic             cur_paused;
   logic             cur_owed;
-  logic [5:0]       cur_frag_beats;
+  logic [5:1]       cur_frag_beats;
 
   always_ff @(posedge clk) begin
     in_landed      <= mux_landed;
@@ -182,7 +182,7 @@ module oxb_egress_merge
     cur_seen       <= mux_seen;
     cur_paused     <= mux_paused;
     cur_owed       <= mux_owed;
-    cur_frag_beats <= mux_frag_beats;
+    cur_frag_beats <= mux_frag_beats[5:1];
   end
 
   // ---------------------------------------------------------------- first cycle: words and room
@@ -270,8 +270,9 @@ module oxb_egress_merge
                    | ((pick_preempt_next | pick_resume) & cur_last[0]);
 
   // cut rule: 64 * (1 + addFragSize) - 4 bytes in the fragment with this
-  // beat, and at least 60 bytes after it
-  assign cut_ok = (cur_frag_beats >= {in_frag_size, 4'he}) & cur_tail_ok;
+  // beat, and at least 60 bytes after it. The bound is even, so the count's
+  // low bit is not held.
+  assign cut_ok = (cur_frag_beats >= {in_frag_size, 3'h7}) & cur_tail_ok;
 
   // ---------------------------------------------------------------- turn pipeline
   logic             pipe_push;

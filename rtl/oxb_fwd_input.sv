@@ -2,7 +2,9 @@
 // oxb_fwd_input.sv : descriptor input register and queues
 // ============================================================================
 
-module oxb_fwd_input (
+module oxb_fwd_input #(
+  parameter int QUEUES_PER_PORT = 8
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_pre,
@@ -22,13 +24,28 @@ module oxb_fwd_input (
   input  logic [15:0]       desc_pop
 );
 
-  // ---------------------------------------------------------------- input register
-  logic        in_valid;
-  logic [39:0] in_desc;
-  logic [3:0]  in_queue;
-  logic        drain;
+  // ---------------------------------------------------------------- stored form
+  // The queue manager takes the queue field (bits 16:14) modulo
+  // QUEUES_PER_PORT, so with four queues its top bit is not stored and
+  // reads 0.
+  localparam int QUEUE_BITS = (QUEUES_PER_PORT == 4) ? 2 : 3;
+  localparam int KEPT_BITS  = 33 + QUEUE_BITS;
 
-  assign in_queue = in_desc[39:36];
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [KEPT_BITS-1:0] stored(input logic [35:0] desc);
+    return {desc[35:17], desc[14 +: QUEUE_BITS], desc[13:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [35:0] restored(input logic [KEPT_BITS-1:0] kept);
+    return {kept[KEPT_BITS-1 -: 19], 3'(kept[14 +: QUEUE_BITS]), kept[13:0]};
+  endfunction
+
+  // ---------------------------------------------------------------- input register
+  logic                 in_valid;
+  logic [3:0]           in_queue;
+  logic [KEPT_BITS-1:0] in_desc;
+  logic                 drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,7 +59,8 @@ module oxb_fwd_input (
 
   always_ff @(posedge clk) begin
     if (fwd_ready) begin
-      in_desc <= fwd_desc;
+      in_queue <= fwd_desc[39:36];
+      in_desc  <= stored(fwd_desc[35:0]);
     end
   end
 
@@ -66,12 +84,12 @@ module oxb_fwd_input (
   // ---------------------------------------------------------------- descriptor queues
   // Queue 2p + e holds two descriptors of ingress port p and class e. The
   // port and class bits are given by the index and not stored.
-  logic [15:0]       head_valid;
-  logic [15:0]       tail_valid;
-  logic [15:0][35:0] head_desc;
-  logic [15:0][35:0] tail_desc;
-  logic [15:0]       push;
-  logic [15:0]       pop;
+  logic [15:0]                head_valid;
+  logic [15:0]                tail_valid;
+  logic [15:0][KEPT_BITS-1:0] head_desc;
+  logic [15:0][KEPT_BITS-1:0] tail_desc;
+  logic [15:0]                push;
+  logic [15:0]                pop;
 
   assign drain = in_valid & ~tail_valid[in_queue];
 
@@ -94,15 +112,15 @@ module oxb_fwd_input (
       if (pop[i] & ~push[i]) begin
         head_desc[i] <= tail_desc[i];
       end else if (push[i] & (pop[i] | ~head_valid[i])) begin
-        head_desc[i] <= in_desc[35:0];
+        head_desc[i] <= in_desc;
       end
       if (push[i] & head_valid[i] & ~pop[i]) begin
-        tail_desc[i] <= in_desc[35:0];
+        tail_desc[i] <= in_desc;
       end
     end
 
     assign desc_valid[i] = head_valid[i];
-    assign desc_data[i]  = {4'(i), head_desc[i]};
+    assign desc_data[i]  = {4'(i), restored(head_desc[i])};
 
     assert property (@(posedge clk) disable iff (rst) !(pop[i] && !head_valid[i]));
   end

@@ -2,7 +2,9 @@
 // oxb_gate_engine.sv : gate schedules of two ports on one list macro
 // ============================================================================
 
-module oxb_gate_engine (
+module oxb_gate_engine #(
+  parameter int QUEUES_PER_PORT = 8
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             rst_pre,
@@ -15,7 +17,7 @@ module oxb_gate_engine (
   // Only the low bits are used, as the step is taken off a difference of
   // a few ns
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]      time_step_amount,
+  input  logic [3:0]       time_step_amount,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- configuration
@@ -74,7 +76,7 @@ module oxb_gate_engine (
   always_ff @(posedge clk) begin
     now_sample         <= time_now;
     now_previous       <= now_sample[3:0];
-    step_amount_sample <= time_step_amount[3:0];
+    step_amount_sample <= time_step_amount;
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +119,7 @@ module oxb_gate_engine (
   logic [63:0]      list_rdata;
 
   for (genvar p = 0; p < 2; p++) begin : gen_port
-    oxb_gate_port #(.LEAD_NS(LEAD_NS)) u_port (
+    oxb_gate_port #(.LEAD_NS(LEAD_NS), .QUEUES_PER_PORT(QUEUES_PER_PORT)) u_port (
       .clk               (clk),
       .rst               (rst),
       .rst_cold          (rst_cold),

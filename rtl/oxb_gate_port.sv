@@ -3,7 +3,8 @@
 // ============================================================================
 
 module oxb_gate_port #(
-  parameter logic [15:0] LEAD_NS = 16'd5
+  parameter logic [15:0] LEAD_NS         = 16'd5,
+  parameter int          QUEUES_PER_PORT = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -47,7 +48,10 @@ module oxb_gate_port #(
   output logic        fetch_request,
   output logic [6:0]  fetch_address,
   input  logic        fetch_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Gate states of queues from QUEUES_PER_PORT up have no effect
   input  logic [41:0] fetch_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- bank copy
   input  logic        copy_busy,
@@ -81,6 +85,9 @@ module oxb_gate_port #(
     CYCLE_WAIT
   } cycle_state_t;
 
+  // Gate states, one bit a queue
+  typedef logic [QUEUES_PER_PORT-1:0] states_t;
+
   // Byte times of a span in ns (1.25 per ns), saturated at 16 bits
   function automatic logic [15:0] byte_times(input logic [33:0] span);
     logic [17:0] scaled;
@@ -102,7 +109,10 @@ module oxb_gate_port #(
   logic          step_seen;
   logic          restart_wanted;
   logic          restart_ready;
+  logic          change_parked;
+  logic          change_first;
   logic [63:0]   target_time;
+  logic [63:0]   change_time;
   logic [31:0]   oper_cycle;
   logic [5:0]    oper_last;
   logic [33:0]   remaining;
@@ -111,12 +121,12 @@ module oxb_gate_port #(
   logic          entry_last;
   logic          next_valid;
   logic          next_last;
-  logic [7:0]    next_states;
+  states_t       next_states;
   logic [1:0]    next_op;
   logic [31:0]   next_length;
   logic          fetch_wait;
   logic [3:0]    cycle_age;
-  logic [7:0]    prior_states;
+  states_t       prior_states;
   logic [5:0]    prior_index;
 
   // ---------------------------------------------------------------- time left
@@ -127,9 +137,11 @@ module oxb_gate_port #(
   logic        cut;
   logic        use_target;
   logic        reached;
+  logic        change_near;
 
   // Change and restart times are held early by the lead of the search, so
-  // they compare straight with the time input
+  // they compare straight with the time input. A change that has to wait
+  // behind a restart is parked in change_time meanwhile.
   assign target_difference = {1'b0, target_time} - {1'b0, now};
 
   always_comb begin
@@ -148,6 +160,7 @@ module oxb_gate_port #(
   assign use_target    = cut || (cycle_state == CYCLE_WAIT);
   assign boundary_left = use_target ? target_left : entry_left;
   assign reached       = boundary_left[33] || (boundary_left == '0);
+  assign change_near   = target_left[33] || (target_left[32:4] == '0);
 
   // ---------------------------------------------------------------- events
   logic stop;
@@ -167,14 +180,21 @@ module oxb_gate_port #(
   logic active;
   logic change_done;
   logic restart_done;
+  logic park_change;
+  logic park_restart;
+  logic drop_restart;
+  logic unpark;
 
   assign stop    = control_write && control_change && !control_enable;
   assign restart = control_write && control_change && control_enable;
 
-  // A change cuts the running entry once its time falls inside it
-  assign redirect = (change_state == CHANGE_READY) && !copy_busy && !control_write &&
-                    (!running || (cycle_state != CYCLE_RUN) ||
-                     ($signed(target_left) <= $signed(entry_left)));
+  // A change cuts the running entry once its time falls inside it. After
+  // the last entry of a stepped cycle it waits for the restart search,
+  // unless it falls due within 16 ns, the time to fetch the new entry 0.
+  assign redirect = (change_state == CHANGE_READY) && !change_parked && !copy_busy && !control_write &&
+                    (!running ||
+                     ((cycle_state == CYCLE_RUN) ? ($signed(target_left) <= $signed(entry_left)) :
+                                                   (!restart_wanted || change_near)));
 
   // A cycle start is taken LEAD_NS early, before a step that lands on it
   // can show. A step whose port cycle began before that start is moved
@@ -197,15 +217,27 @@ module oxb_gate_port #(
   assign holding      = running && !cut && (cycle_state == CYCLE_SEARCH);
   assign active       = running || cut;
   assign change_done  = search_done && (change_state == CHANGE_SEARCH);
-  assign restart_done = search_done && (change_state != CHANGE_SEARCH);
+  assign restart_done = search_done && (change_state != CHANGE_SEARCH) && !redirect;
   assign copy_start   = take_new;
+
+  // With a change and a restart both pending, the restart holds
+  // target_time and the change is parked. Their order is compared a cycle
+  // later, off the time paths. A change that comes first drops the restart
+  // and returns to target_time, as it does after a step or once the
+  // restart is taken.
+  assign park_change  = change_done && !take_restart && (restart_ready || (cycle_state == CYCLE_WAIT));
+  assign park_restart = restart_done && (change_state == CHANGE_READY);
+  assign drop_restart = change_parked && change_first;
+  assign unpark       = change_parked && (take_restart || step || change_first);
 
   // ---------------------------------------------------------------- search requests
   // The restart after a step is searched as soon as the step arrives, from
   // the end of the running cycle carried over to the new time base, so it
-  // is mostly known before that end is reached
+  // is mostly known before that end is reached. A change whose time is
+  // known does not hold it back.
   assign search_request    = (change_state == CHANGE_SEARCH) ||
-                             (restart_wanted && running && (change_state == CHANGE_NONE));
+                             (restart_wanted && running &&
+                              ((change_state == CHANGE_NONE) || (change_state == CHANGE_READY)));
   assign search_restart    = (change_state != CHANGE_SEARCH);
   assign search_cycle      = search_restart ? oper_cycle : admin_cycle;
   assign search_from_end   = search_restart && (cycle_state == CYCLE_RUN);
@@ -248,7 +280,7 @@ module oxb_gate_port #(
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      next_states <= fetch_data[39:32];
+      next_states <= fetch_data[32 +: QUEUES_PER_PORT];
       next_op     <= fetch_data[41:40];
       next_last   <= fetched_last;
       next_length <= fetched_last ? available : interval_run;
@@ -286,15 +318,14 @@ module oxb_gate_port #(
     end
   end
 
-  // A change result takes the target, so a waiting restart searches again
   always_ff @(posedge clk) begin
     if (rst || stop || take_new || take_restart) begin
       cycle_state <= CYCLE_RUN;
     end else if (to_search) begin
-      cycle_state <= ((restart_ready || restart_done) && !step) ? CYCLE_WAIT : CYCLE_SEARCH;
+      cycle_state <= (((restart_ready && !drop_restart) || restart_done) && !step) ? CYCLE_WAIT : CYCLE_SEARCH;
     end else if (restart_done && (cycle_state == CYCLE_SEARCH)) begin
       cycle_state <= CYCLE_WAIT;
-    end else if ((change_done || step) && (cycle_state == CYCLE_WAIT)) begin
+    end else if ((drop_restart || step) && (cycle_state == CYCLE_WAIT)) begin
       cycle_state <= CYCLE_SEARCH;
     end
   end
@@ -306,13 +337,11 @@ module oxb_gate_port #(
       restart_wanted <= 1'b1;
     end else if (restart_done) begin
       restart_wanted <= 1'b0;
-    end else if (change_done && (restart_ready || (cycle_state == CYCLE_WAIT))) begin
-      restart_wanted <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || stop || take_new || take_restart || step || change_done) begin
+    if (rst || stop || take_new || take_restart || step || drop_restart) begin
       restart_ready <= 1'b0;
     end else if (restart_done && (cycle_state == CYCLE_RUN) && !to_search) begin
       restart_ready <= 1'b1;
@@ -338,9 +367,31 @@ module oxb_gate_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (search_done) begin
+    if (unpark) begin
+      target_time <= change_time;
+    end else if (restart_done || (change_done && !park_change)) begin
       target_time <= search_time;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_change) begin
+      change_time <= search_time;
+    end else if (park_restart) begin
+      change_time <= target_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop || restart || take_new || unpark) begin
+      change_parked <= 1'b0;
+    end else if (park_change || park_restart) begin
+      change_parked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    change_first <= change_parked && (change_time <= target_time);
   end
 
   always_ff @(posedge clk) begin
@@ -364,7 +415,7 @@ module oxb_gate_port #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      prior_states <= gate_open;
+      prior_states <= open_states;
       prior_index  <= entry_index;
     end
   end
@@ -430,22 +481,28 @@ module oxb_gate_port #(
 
   // ---------------------------------------------------------------- gate outputs
   // All gates stay open while no schedule runs. Around a change of entry
-  // the window reads empty for one cycle rather than stale.
+  // the window reads empty for one cycle rather than stale. Only queues
+  // below QUEUES_PER_PORT have gate registers, and the others read closed.
   logic [33:0] window_left;
+  states_t     open_states;
+  states_t     next_open_states;
+
+  assign gate_open      = 8'(open_states);
+  assign gate_next_open = 8'(next_open_states);
 
   assign window_left = (use_target || redirect) ? target_left : entry_left;
 
   always_ff @(posedge clk) begin
     if (rst || stop) begin
-      gate_open       <= 8'hff;
-      gate_bytes_left <= 16'hffff;
-      gate_next_open  <= 8'hff;
-      gate_next_bytes <= 16'hffff;
+      open_states      <= '1;
+      gate_bytes_left  <= 16'hffff;
+      next_open_states <= '1;
+      gate_next_bytes  <= 16'hffff;
     end else begin
       if (take) begin
-        gate_open <= next_states;
+        open_states <= next_states;
       end else if (late_step) begin
-        gate_open <= prior_states;
+        open_states <= prior_states;
       end
 
       if (!active) begin
@@ -457,14 +514,14 @@ module oxb_gate_port #(
       end
 
       if (!active) begin
-        gate_next_open  <= 8'hff;
-        gate_next_bytes <= 16'hffff;
+        next_open_states <= '1;
+        gate_next_bytes  <= 16'hffff;
       end else if (holding || take || flush || !next_valid) begin
-        gate_next_open  <= 8'h00;
-        gate_next_bytes <= 16'h0000;
+        next_open_states <= '0;
+        gate_next_bytes  <= 16'h0000;
       end else begin
-        gate_next_open  <= next_states;
-        gate_next_bytes <= byte_times({2'b00, next_length});
+        next_open_states <= next_states;
+        gate_next_bytes  <= byte_times({2'b00, next_length});
       end
     end
   end

@@ -239,7 +239,7 @@ module oxblood_fb
   // ---------------------------------------------------------------- time
   logic [63:0]            time_now;
   logic                   time_step;
-  logic [63:0]            time_step_amount;
+  logic [3:0]             time_step_amount;
 
   // ---------------------------------------------------------------- per-port units
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
@@ -450,7 +450,7 @@ module oxblood_fb
 
   // ---------------------------------------------------------------- gate engines
   for (genvar k = 0; k < GATE_ENGINES; k++) begin : gen_gate
-    oxb_gate_engine u_gate (
+    oxb_gate_engine #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_gate (
       .clk              (clk_port_g),
       .rst              (rst_port),
       .rst_pre          (rst_port_pre),
@@ -481,7 +481,7 @@ module oxblood_fb
   end
 
   // ---------------------------------------------------------------- forwarding and time
-  oxb_fwd_input u_fwd_input (
+  oxb_fwd_input #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_fwd_input (
     .clk        (clk_core_g),
     .rst        (rst_core),
     .rst_pre    (rst_port_pre),
@@ -505,7 +505,7 @@ module oxblood_fb
   );
 
   // ---------------------------------------------------------------- management
-  oxb_apb_regs u_apb_regs (
+  oxb_apb_regs #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_apb_regs (
     .clk_apb             (clk_apb_g),
     .rst_apb             (rst_apb),
     .clk_port            (clk_port_g),
