@@ -12,11 +12,20 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 LAYOUT_RUN      = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # ---------------------------------------------------------------- equivalence
-EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_DIR     = $(BUILD_DIR)/equiv
+EQUIV_THREADS = 4
+EQUIV_FAULTS  = tests/cases/equiv_faults.tsv
+EQUIV_ENV     = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" THREADS=$(EQUIV_THREADS)
+
+.PHONY: equiv-fault
 
 equiv: $(BUILD_DIR)/placed.v
-	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" \
-	  tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)
+	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)
+
+# The first row of EQUIV_FAULTS that matches goes into a copy of the
+# netlist, and the step passes only if the check tells the copy apart.
+equiv-fault: $(BUILD_DIR)/placed.v
+	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)_fault $(EQUIV_FAULTS)
 
 # ---------------------------------------------------------------- simulation
 # Four states throughout. The gate-level command takes no timing from the
