@@ -30,6 +30,8 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
   -fields {slew capacitance fanout} -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/final_hold.rpt
 write_timing_summary $report_dir/final_summary.rpt
+write_timing_summary $report_dir/final_slow.rpt slow
+write_timing_summary $report_dir/final_fast.rpt fast
 
 # ---------------------------------------------------------------- views
 save_stage final

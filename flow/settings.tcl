@@ -152,20 +152,25 @@ proc read_both_corners {} {
   }
 }
 
-proc worst_to {clock delay} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -to $clock]
+proc worst_to {clock delay {corner ""}} {
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -to $clock {*}$scope]
   if {[llength $paths] == 0} {
     return "-"
   }
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-# Setup and hold WNS by capturing clock, then the design's WNS and TNS
-proc write_timing_summary {file} {
+# Setup and hold WNS by capturing clock, then the design's WNS and TNS.
+# With a corner named, the clocks' rows are that corner's alone.
+proc write_timing_summary {file {corner ""}} {
   set handle [open $file w]
+  if {$corner ne ""} {
+    puts $handle "corner $corner"
+  }
   puts $handle [format "%-12s %12s %12s" clock "setup WNS" "hold WNS"]
   foreach clock [get_clocks *] {
-    puts $handle [format "%-12s %12s %12s" [get_name $clock] [worst_to $clock max] [worst_to $clock min]]
+    puts $handle [format "%-12s %12s %12s" [get_name $clock] [worst_to $clock max $corner] [worst_to $clock min $corner]]
   }
   puts $handle [format "%-12s %12.1f %12.1f" design [worst_slack -max] [worst_slack -min]]
   puts $handle [format "%-12s %12.1f" "setup TNS" [total_negative_slack -max]]
