@@ -8,7 +8,7 @@ descriptors, and sends them under per-port 802.1Qbv gate schedules with
 802.1Qbu preemption, hold and release. It is built in ASAP7 at 1.25 GHz as
 one flat level, `oxblood_fb`, with 20 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
@@ -18,41 +18,11 @@ macros' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS | 0.8 / 1.6 / 3.2 ns met | +5.7 / +41.8 / +244.6 ps (ideal clocks) | runs/001 |
-| Placed instances | about 50,000 | 177,785 (152,194 synthesized) | runs/001 |
-| Outline | 1.6 to 1, 52% starting utilization | 375.8 x 234.9 um, 52% | runs/001 |
-| Line rate, 64-byte frames | at least 99% | 100% | bench workload, 62f05b4 |
-| Preemption latency | at most 8 port cycles | 1 port cycle | bench preemption, 62f05b4 |
-| SLVT share | at most 28% | 0.3% of placed cells | runs/001 |
-| Static IR drop | at most 2% per rail | not run | |
-| Insertion delay | 350 ps core, 420 ps divided | not run (no clock tree yet) | |
-| Skew and crossing pairs | 80 ps | not run (no clock tree yet) | |
+@@TABLE@@
 
 ## Status
 
-Closed: the full-size design (all units and all 20 macros) is placed on
-the planned floorplan and meets setup at SS before the clock tree, and
-all twelve testbench runs pass under sign-off's bench check.
-
-Open, each listed in `signoff/pending` where it is a check:
-
-- The instance count is three times the plan's estimate of 50,000
-  (runs/001_first_placement.rst gives the causes).
-- The equivalence check of the placed netlist gives no answer, because
-  synthesis drops register bits that nothing reads and the RTL reference
-  keeps them.
-- The early sign-off's exception check fails on the scan port bounds,
-  which match no path until the chains are stitched.
-- Four of thirty drawn mutants survive (the bar of 26 is met).
-- Pairing stalls when more than six completed frames of one port and
-  class wait for descriptors (doc/design_review.rst, P8).
-- CI takes about 40 minutes against its 20-minute aim: the early
-  sign-off takes about 18 and the listed equivalence step about 5.
-- Everything from the clock tree on (stitching, routing, full sign-off)
-  is not built yet.
-
-Layout figures come from commit 9560ed9 (run 001), bench and mutant
-figures from commit 62f05b4 (run 003).
+@@STATUS@@
 
 ## Layout of the repository
 
@@ -78,6 +48,12 @@ is not signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration checks (the test command, about 40 minutes) |
-| `make place` | synthesis, floorplan, grid, scan swap and placement |
+| `make ci` | the continuous-integration checks (the test command) |
+| `make place` | synthesis, floorplan, grid, scan swap, chains and placement |
+| `make gds` | every layout stage to the routed, filled GDS |
+| `make signoff` | the layout and the full sign-off run |
+| `make clock-report` | insertion, skew, crossing pairs and crossing paths at SS and FF |
+| `make check-layout` | SLVT share, utilization, keep-out, pin edges and layers of the routed DEF |
+| `make xcheck` | the four-state reset simulation of the RTL |
+| `make scan-flush` | the shift simulation through every chain of the final netlist |
 | `make model` | the Murphi protocol models (not in CI) |
