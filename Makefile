@@ -230,7 +230,7 @@ check-layout: check-layout-faults
 CI_DIR = build/ci
 
 check-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)

@@ -46,12 +46,12 @@ run_phase() {
       flags=${CI_MAKE_FLAGS:-}
     fi
     (
-      start=$SECONDS
+      start=$(date +%s)
       echo "== $name: make $target"
       # shellcheck disable=SC2086
       make --no-print-directory $flags "$target"
       status=$?
-      echo "== $name ended with $status after $((SECONDS - start)) s"
+      echo "== $name ended with $status after $(( $(date +%s) - start )) s"
       echo $status > "$log_dir/$name.status"
     ) > "$log_dir/$name.log" 2>&1 &
     pids+=($!)
