@@ -40,7 +40,7 @@ taken into the plan and the run that covers each.
      - Flop dividers and bypass muxes put over 200 ps ahead of the divided trees, so their insertion passed 420 ps
      - high
      - One tree from the clk_core root, dividers as clock gates, common latency target
-     - flow run with the insertion, skew and crossing-pair script (layout stage)
+     - clock report on the routed design, run 006: insertion 343 ps (clk_core) and 410 ps (divided) at SS, crossing pairs within 80 ps at SS and FF; clk_buf skew with its SRAMs 89.8 ps at SS is open
    * - 3
      - Two staged words per class ran dry when eight ports in step read one bank
      - high
@@ -70,7 +70,7 @@ taken into the plan and the run that covers each.
      - IR drop judged at the typical corner
      - medium
      - Sign-off at SS in func, feed points from the chip M8 pitch in the integration notes
-     - sign-off ir at SS (layout stage)
+     - sign-off ir at SS in run 006, feed points at an assumed 21.6 um M8 pitch per net (Integration Notes, section 3)
    * - 9
      - The cell ceiling of 100,000 admits twice the plan
      - low
@@ -188,3 +188,18 @@ out, with their cover.
      - medium
      - The modulo is taken in three bits
      - workload, errors
+   * - P10
+     - A four-state simulation from power-up never left X: the phase counter loaded only in reset, and the group entered reset only at a port update that needs the counter
+     - medium
+     - The counter also loads while rst_core_n is asserted, and only a phase_sync pulse after its release counts
+     - make xcheck (cold start)
+   * - P11
+     - A time step while a configuration change was pending held the schedule at the last entry until the change time
+     - high
+     - The change waits in a register of its own while the restart after the step is searched and taken
+     - time_step (step and change in both orders on four ports)
+   * - P12
+     - In shift mode the APB tree is about 190 ps shorter than the core tree, so chain links from APB registers into core ones and the APB outputs missed hold by up to 254 ps
+     - medium
+     - APB registers first in each chain strip, and a shift-mode hold repair stage after the tree
+     - sign-off slack in shift, run 006

@@ -27,16 +27,16 @@ grid are derived in the OXBLOOD-FB Design Plan.
 The outline is sized from the synthesized cell area at 52% starting
 utilization and a width of 1.6 times the height (Design Plan, section 5),
 so it changes with every synthesis and is not frozen yet. The figures
-below come from the floorplan log of the layout run that followed commit
-1c20dd0. Run 001 had given 375.8 by 234.9 um.
+below come from the floorplan log of run 006 (commit 6510856). Run 001
+had given 375.8 by 234.9 um, and run 005 372.4 by 232.7 um.
 
 ==============================  ===================================
 Item                            Value
 ==============================  ===================================
-Die                             372.384 x 232.740 um
-Core                            370.224 x 230.580 um, 1.080 um in
-Rows                            854 rows of 0.270 um
-Standard cells (scan size)      23,442.9 um2
+Die                             374.112 x 233.820 um
+Core                            371.952 x 231.660 um, 1.080 um in
+Rows                            858 rows of 0.270 um
+Standard cells (scan size)      23,880.6 um2
 Macros                          20,950.2 um2
 Starting utilization            52%
 Top routing layer               M7 (signals and supplies)
@@ -52,7 +52,7 @@ DEF and will be in the LEF abstract.
 =====  ====  ========  ==========================================================================
 Edge   Pins  Layers    Ports
 =====  ====  ========  ==========================================================================
-North  110   M5        clk_core (at x = 186.20 um), fwd_*, time_ns, phase_sync, rst_core_n
+North  110   M5        clk_core (at x = 187.07 um), fwd_*, time_ns, phase_sync, rst_core_n
 South  688   M5        mac_rx_* and mac_tx_* of all eight ports
 East   111   M4, M6    apb_*, clk_apb, rst_apb_n, clk_scan, scan_mode, scan_en, scan_in, scan_out
 =====  ====  ========  ==========================================================================
@@ -64,10 +64,10 @@ edge.
 ====  ================  ====  ================
 Port  Region (um)       Port  Region (um)
 ====  ================  ====  ================
-0     2.08 to 46.36     4     187.19 to 231.47
-1     48.36 to 92.64    5     233.47 to 277.75
-2     94.64 to 138.91   6     279.75 to 324.03
-3     140.91 to 185.19  7     326.03 to 370.30
+0     2.08 to 46.57     4     188.06 to 232.55
+1     48.57 to 93.07    5     234.55 to 279.04
+2     95.07 to 139.56   6     281.04 to 325.54
+3     141.56 to 186.06  7     327.54 to 372.03
 ====  ================  ====  ================
 
 3 Power
@@ -92,7 +92,7 @@ M7     vertical    0.544       0.128         10.80       2.000        straps and
 =====  ==========  ==========  ============  ==========  ===========  ==============================
 
 Each M7 strap is a supply pin of the block. In the current run there are
-35 straps of each net over the full core height (y = 1.071 to 231.669 um),
+35 straps of each net over the full core height (y = 1.071 to 232.749 um),
 VSS at x = 3.080 + 10.8 k um and VDD at x = 3.752 + 10.8 k um, for k = 0
 to 34. M8 and M9 belong to the chip, and the block draws nothing above M7.
 
@@ -111,8 +111,8 @@ Item                            Assumption
 ==============================  ==================================================================
 M8 straps                       horizontal, VDD and VSS alternating
 Pitch of each net               21.6 um (10.8 um between a VDD strap and the next VSS strap)
-Position                        centred on the M7 straps, VDD at y = 2.970 + 21.6 k um and VSS at
-                                y = 13.770 + 21.6 k um, for k = 0 to 10
+Position                        centred on the M7 straps, VDD at y = 3.510 + 21.6 k um and VSS at
+                                y = 14.310 + 21.6 k um, for k = 0 to 10
 Feed points                     one at each crossing of an M7 strap with an M8 strap of the same
                                 net, on the M7 strap's centre line, 385 per net
 ==============================  ==================================================================
@@ -262,8 +262,8 @@ its own.
 
 The block keeps an 18 by 18 um area free for the chip's thermal monitor.
 It is centred one third of the die width from the west edge at
-mid-height, which in the current run puts it at x = 115.128 to 133.128 um
-and y = 107.370 to 125.370 um. No cell is placed in it, and the block
+mid-height, which in run 006 puts it at x = 115.704 to 133.704 um and
+y = 107.910 to 125.910 um. No cell is placed in it, and the block
 has routing blockages on M1 to M4 over it. Rows are cut 2 um around it.
 The block's M5, M6 and M7 straps cross it, and block signals may be routed
 over it on M5 to M7.

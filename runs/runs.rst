@@ -7,10 +7,14 @@ OXBLOOD-FB Run Table
 =====================
 
 Every run that decided something is listed below, newest last. Slacks are
-in ps at SS with 5% OCV and the clocks' uncertainty, before the clock
-tree (ideal clocks). Area is the standard-cell area of the synthesized
-netlist. Overflow is the placer's final density overflow. Each run has a
-record of its own in this folder.
+in ps at SS with 5% OCV and the clocks' uncertainty: before the clock
+tree (ideal clocks) for placement rows, and on the routed SPEF of the
+routed repair stage for routed rows, where hold is the worst of SS and
+FF. Area is the standard-cell area of the synthesized netlist. Overflow
+is the placer's final density overflow for placement rows and the
+overflowed gcell edges of global routing for routed rows. DRC is the
+detailed router's final marker count. Each run has a record of its own
+in this folder.
 
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS   Overflow     DRC        Cells (synth / placed)
@@ -19,4 +23,19 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 001    9560ed9   placement  +5.7        +41.8       +244.6   0         -21.4      0.0996       not run    152,194 / 177,785, 24,253
 002    0279b50   bench      \-          \-          \-       \-        \-         \-           \-         12 of 12 runs pass, mutants 23 of 30
 003    0279b50   CI         \-          \-          \-       \-        \-         \-           \-         early sign-off: sdc, constrained pass; scan exceptions open
+004    62e566b   g. route   +39.7       +133.9      +280.5   0         +7.3       202 edges    not run    139,975 / 165,491, 41,502
+005    a9e39de   sign-off   +77.7       +141.5      +237.6   0         +8.5       122 edges    0          140,080 / 177,123, 41,498
+006    6510856   sign-off   +58.1       +177.8      +277.0   0         +8.2       166 edges    0          142,667 / 186,554, 41,900
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 7d38d13, after the runs above called for
+three last changes: the phase counter's load while the reset input is
+asserted (the four-state reset simulation never left X), the restart of
+a stepped schedule while a change is pending (the bench's time_step run
+failed), and the sizing of register bits that nothing read (the
+equivalence check found them unmatched). From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and
+is recorded here.
