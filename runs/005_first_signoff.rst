@@ -79,7 +79,8 @@ The failing checks, with their cause and fix:
   run; coverage and mutants need a passing bench and did not run.
 - power and ir: the workload named the run without its seed. Fixed.
 
-drc, routing, clocks, sdc, constrained, exceptions, gatesim and goals
-were still running when this record was written. The DRC windows read
-so far hold 500 to 1,000 markers each, mostly of the via rules
+The run was stopped after 105 minutes, once the failures above were
+known and fixed in the flow, so drc, routing, clocks, sdc, constrained,
+exceptions, gatesim and goals gave no verdict in it. The DRC windows
+read by then held 500 to 1,000 markers each, mostly of the via rules
 V4.M5.AUX.2 to V6.M7.AUX.2, LIG.S.4-5 and M4.S.5.
