@@ -101,9 +101,10 @@ Placement repairs that net with the case analysis lifted, but the
 routed wire slows it again, and the routed repair stage keeps the
 analysis. Next fix: lift it there too.
 
-When this record was written, the checks routing, drc, clocks, sdc,
-constrained, exceptions, mutants, goals, faults and record were still
-running. The DRC deck had finished its 101 windows with 75,753 markers,
+The routing check passed too (6 of 6 items: no rule marker, open or
+short, no signal above M7), after 105 minutes. When this record was
+written, the checks drc, clocks, sdc, constrained, exceptions, mutants,
+goals, faults and record were still running. The DRC deck had finished its 101 windows with 75,753 markers,
 most of them of the via rules V5.M6.AUX.2 (17,970), V4.M5.AUX.2
 (16,323), V6.M7.AUX.2 (8,937) and V2.M3.AUX.2 (8,130), LIG.S.4-5
 (8,847) and M4.S.5 (3,808); whether these classes stay within a stock

@@ -45,7 +45,7 @@ In that run setup and hold are met in every mode at SS, TT and FF on
 the extracted layout, and the bench (17 of 17 items, on the RTL and on
 both netlists), coverage, structure, crossings, equivalence of the final
 netlist to the synthesized one, the RTL match, placement, macros, grid,
-parasitics, power and static IR drop pass. The project's own checks pass
+parasitics, routing, power and static IR drop pass. The project's own checks pass
 on it: the layout check (SLVT share, utilization, keep-out, pin edges
 and order, layers), the scan flush through all eight chains of the final
 netlist, and the cold four-state reset simulation.
@@ -73,8 +73,8 @@ Open, each listed in `signoff/pending` where it is a check:
   not built yet.
 - CI takes about 28 minutes against its 20-minute aim: the early
   sign-off takes about 16 and runs beside equivalence.
-- Sign-off's routing, drc, clock, constraint and exception checks of
-  run 006 had not ended when this README was written (runs/006).
+- Sign-off's drc, clock, constraint and exception checks of run 006
+  had not ended when this README was written (runs/006).
 
 Layout and sign-off figures come from run 006 (commit 6510856), the
 mutant figures from commit 3421e6f.
