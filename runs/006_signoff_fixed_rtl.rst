@@ -102,13 +102,22 @@ routed wire slows it again, and the routed repair stage keeps the
 analysis. Next fix: lift it there too.
 
 The routing check passed too (6 of 6 items: no rule marker, open or
-short, no signal above M7), after 105 minutes. When this record was
-written, the checks drc, clocks, sdc, constrained, exceptions, mutants,
-goals, faults and record were still running. The DRC deck had finished its 101 windows with 75,753 markers,
-most of them of the via rules V5.M6.AUX.2 (17,970), V4.M5.AUX.2
-(16,323), V6.M7.AUX.2 (8,937) and V2.M3.AUX.2 (8,130), LIG.S.4-5
-(8,847) and M4.S.5 (3,808); whether these classes stay within a stock
-block's is the drc check's verdict, not yet read. The mutant check of
-this run uses the bench of commit 6510856, on which 13 of 20 control
-mutants are caught (bar 14, seen in the CI rehearsal of that commit);
-the cases of commit 3421e6f catch 15 of 20 and 27 of 30 of all.
+short, no signal above M7). So did drc (3 of 3 items: the deck ran on
+183 of the die's 912 windows, and its 95,525 markers lie in 15 rules
+that stock blocks break too, which are not judged), clocks (16 of 16),
+sdc, constrained, exceptions and goals. The run ended after 130 minutes
+with SIGNOFF FAIL: 25 checks passed, and electrical and mutants failed.
+The mutant check used the bench of commit 6510856, which catches 13 of
+20 control mutants (bar 14); the survivors include two in the gate
+engine's new step handling, and the cases added in commit 3421e6f catch
+15 of 20 and 27 of 30 of all (CI rehearsal of commit c67bf6a). The run's
+figures are in runs/signoff.csv (written by --record).
+
+Excerpt of the sign-off report::
+
+    PASS  drc          3 of 3 items passed, 7670 s
+    FAIL  mutants      1 of 2 items passed, 7771 s
+            fail control: 65 % (at least 70), 13 of 20 caught
+    FAIL  electrical   11 of 13 items passed, 2558 s
+            fail slew/func/SS: 3 pins over; worst max_cap36933/A 0.361 ns (at most 0.32)
+    SIGNOFF FAIL oxblood_fb (not signed off): 25 passed; failed: mutants, electrical

@@ -40,12 +40,14 @@ review finding or a failing test.
 
 Closed: the full-size design runs from RTL to a routed, filled GDS with
 `make gds` in about 25 minutes on eight threads, and the full sign-off
-has run on it in both modes at SS, TT and FF (run 006, commit 6510856).
+has run on it in both modes at SS, TT and FF (run 006, commit 6510856):
+SIGNOFF FAIL, with 25 checks passed and electrical and mutants failed.
 In that run setup and hold are met in every mode at SS, TT and FF on
 the extracted layout, and the bench (17 of 17 items, on the RTL and on
 both netlists), coverage, structure, crossings, equivalence of the final
 netlist to the synthesized one, the RTL match, placement, macros, grid,
-parasitics, routing, power and static IR drop pass. The project's own checks pass
+parasitics, routing, DRC (markers only in rules that stock blocks break),
+clocks, SDC, constraints, exceptions, power and static IR drop pass. The project's own checks pass
 on it: the layout check (SLVT share, utilization, keep-out, pin edges
 and order, layers), the scan flush through all eight chains of the final
 netlist, and the cold four-state reset simulation.
@@ -73,8 +75,6 @@ Open, each listed in `signoff/pending` where it is a check:
   not built yet.
 - CI takes about 28 minutes against its 20-minute aim: the early
   sign-off takes about 16 and runs beside equivalence.
-- Sign-off's drc, clock, constraint and exception checks of run 006
-  had not ended when this README was written (runs/006).
 
 Layout and sign-off figures come from run 006 (commit 6510856), the
 mutant figures from commit 3421e6f.
