@@ -226,6 +226,117 @@ check-layout-faults:
 check-layout: check-layout-faults
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --routed $(CHECK_ARGS)
 
+# ---------------------------------------------------------------- pictures
+PICTURE_DIR  ?= $(BUILD_DIR)/pictures
+PICTURE_LEFS  = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+FAULT_DIR     = $(PICTURE_DIR)/faults
+
+.PHONY: unit-picture congestion-map picture-faults
+
+unit-picture:
+	python3 scripts/unit_picture.py $(BUILD_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
+	  $(PICTURE_LEFS) --out $(PICTURE_DIR)
+
+congestion-map:
+	python3 scripts/congestion_map.py $(REPORT_DIR)/congestion.rpt $(REPORT_DIR)/congestion_repair.rpt \
+	  --def $(BUILD_DIR)/placed.def --layers $(LOG_DIR)/groute.log --netlist $(SYNTH_NETLIST) \
+	  $(PICTURE_LEFS) --out $(PICTURE_DIR)
+
+# The small cases must draw, and each bad case must stop its script at the bad line.
+picture-faults:
+	python3 scripts/unit_picture.py tests/cases/unit_picture_small.def \
+	  --netlist tests/cases/unit_picture_small.v $(PICTURE_LEFS) --out $(FAULT_DIR)
+	python3 scripts/congestion_map.py tests/cases/congestion_small.rpt --def tests/cases/unit_picture_small.def \
+	  --netlist tests/cases/unit_picture_small.v $(PICTURE_LEFS) --out $(FAULT_DIR)
+	@out=$$(python3 scripts/unit_picture.py tests/cases/unit_picture_bad_component.def \
+	  --netlist tests/cases/unit_picture_small.v $(PICTURE_LEFS) --out $(FAULT_DIR)); status=$$?; echo "$$out"; \
+	  test $$status -eq 2 && echo "$$out" | grep -q 'unit_picture_bad_component.def line 12:' || \
+	  { echo "FAIL: unit_picture_bad_component.def was not refused at line 12 (exit $$status)"; exit 1; }
+	@out=$$(python3 scripts/congestion_map.py tests/cases/congestion_bad_line.rpt \
+	  --def tests/cases/unit_picture_small.def $(PICTURE_LEFS) --out $(FAULT_DIR)); status=$$?; echo "$$out"; \
+	  test $$status -eq 2 && echo "$$out" | grep -q 'congestion_bad_line.rpt line 7:' || \
+	  { echo "FAIL: congestion_bad_line.rpt was not refused at line 7 (exit $$status)"; exit 1; }
+	@echo "PICTURE FAULTS PASS: both small cases drawn, both bad cases refused"
+
+# ---------------------------------------------------------------- hold buffer causes
+# Each stage's hold buffers are found against the stage's input database and
+# classed in the stage's own mode. HOLD_BEFORE, HOLD_AFTER, HOLD_SDC and
+# HOLD_REPORT may be set on the command line for another build.
+.PHONY: hold-causes hold-causes-cts hold-causes-shift
+
+hold-causes: hold-causes-cts hold-causes-shift
+
+hold-causes-cts: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/cts.odb
+	$(call run_stage,hold_causes_cts,HOLD_BEFORE=$(BUILD_DIR)/placed.odb HOLD_AFTER=$(BUILD_DIR)/cts.odb \
+	  HOLD_SDC=$(SDC_FUNC) HOLD_REPORT=$(REPORT_DIR)/hold_causes_cts.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
+	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_cts.rpt
+
+hold-causes-shift: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/shift.odb
+	$(call run_stage,hold_causes_shift,HOLD_BEFORE=$(BUILD_DIR)/cts.odb HOLD_AFTER=$(BUILD_DIR)/shift.odb \
+	  HOLD_SDC=$(SDC_SHIFT) HOLD_REPORT=$(REPORT_DIR)/hold_causes_shift.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
+	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_shift.rpt
+
+# ---------------------------------------------------------------- hand-off views
+# LEF abstract, Liberty models at SS and FF, the hand-off SDC and copies of
+# the netlist, SPEF and GDS, all from the routed database, which make
+# builds first. Each corner's model comes from a session of its own.
+VIEWS_DIR     ?= $(BUILD_DIR)/views
+VIEWS_LOGS     = $(VIEWS_DIR)/logs
+HANDOFF_SDC   ?= constraints/oxblood_fb_handoff.sdc
+VIEWS_ENV      = VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+                 VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef
+VIEWS_CORNERS  = ss ff
+VIEWS_CHECK    = python3 scripts/check_views.py
+VIEWS_ARGS     = --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final.def \
+                 $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
+                   --flat $(corner)=$(VIEWS_DIR)/flat_$(corner).arcs)
+
+# A view step keeps its log in VIEWS_LOGS and shows its last errors.
+define view_step
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "== $(1)"
+	@$(VIEWS_ENV) $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { \
+	  grep -E 'ERROR|Error|FLOW-FAIL' $(VIEWS_LOGS)/$(1).log | tail -n 20; \
+	  echo "$(1) failed, see $(VIEWS_LOGS)/$(1).log"; exit 1; }
+endef
+
+# The per-corner targets are pattern rules, which make skips for phony
+# targets, so only the plain names are phony.
+.PHONY: views views-lef views-budgets check-views check-views-faults
+
+views: $(BUILD_DIR)/final.gds views-lef $(addprefix views-lib-,$(VIEWS_CORNERS))
+	cp $(HANDOFF_SDC) $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).insertion.rpt)
+
+views-lef: $(BUILD_DIR)/final.odb
+	$(call view_step,views_lef,$(LAYOUT_RUN) flow/views_lef.tcl)
+
+views-lib-%: $(BUILD_DIR)/final.odb
+	$(call view_step,views_lib_$*,CORNER=$* $(LAYOUT_RUN) flow/views_lib.tcl)
+
+# The plain port delays of the hand-off SDC and their probe slacks; the
+# values are copied into the SDC by hand when the layout changes.
+views-budgets: $(addprefix views-budgets-,$(VIEWS_CORNERS))
+
+views-budgets-%:
+	$(call view_step,views_budgets_$*,CORNER=$* $(LAYOUT_RUN) flow/views_budgets.tcl)
+	@sed -n '/Plain delays/,$$p' $(VIEWS_DIR)/budgets_$*.rpt
+
+# ---------------------------------------------------------------- view checks
+views-flat-%:
+	$(call view_step,views_flat_$*,CORNER=$* $(LAYOUT_RUN) flow/views_flat.tcl)
+
+check-views: $(addprefix views-flat-,$(VIEWS_CORNERS))
+	$(VIEWS_CHECK) check $(VIEWS_ARGS)
+
+# Each case of tests/cases/views_faults.tsv damages one view in a copy, and
+# the check must fail on it with the case's message.
+check-views-faults: $(addprefix views-flat-,$(VIEWS_CORNERS))
+	$(VIEWS_CHECK) faults tests/cases/views_faults.tsv $(VIEWS_ARGS) --work $(VIEWS_DIR)/faults
+
 # ---------------------------------------------------------------- sign-off and integration
 CI_DIR = build/ci
 
@@ -239,12 +350,13 @@ early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
 
 # The steps of a phase run side by side. Steps after the placement take its
-# files as they stand, so parallel makes never rebuild them.
+# files as they stand, so parallel makes never rebuild them. The function
+# step, mostly mutants, needs no layout and runs beside both phases.
 CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
 
 ci:
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
-	  function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
+	  +function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
 	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test -- \
 	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
 
