@@ -205,6 +205,26 @@ foreach name $clocks {
   }
 }
 
+# ---------------------------------------------------------------- macro clock pins
+# Each SRAM clock pin against the window of its own clock's registers, on
+# the late and on the early side.
+set macro_rows {}
+dict for {pin entry} $sinks {
+  lassign $entry name late early macro
+  if {!$macro} {
+    continue
+  }
+  set stats [spread [dict get $by_clock $name,registers]]
+  lappend macro_rows [format "%-8s %-52s %7.1f %7.1f %7.1f %+7.1f %7.1f %7.1f %7.1f %+7.1f" $name [get_full_name $pin] \
+    $late [dict get $stats late_min] [dict get $stats late_max] \
+    [expr {$late - ([dict get $stats late_min] + [dict get $stats late_max]) / 2.0}] \
+    $early [dict get $stats early_min] [dict get $stats early_max] \
+    [expr {$early - ([dict get $stats early_min] + [dict get $stats early_max]) / 2.0}]]
+}
+if {[llength $macro_rows] == 0} {
+  lappend failures "no macro clock pin was found among the sinks"
+}
+
 # ---------------------------------------------------------------- crossing paths
 # The worst path of each check to every endpoint of one clock from each of
 # the other two, so every crossing endpoint gets its own line.
@@ -338,6 +358,12 @@ puts $handle "column mixes the sides (latest late minus earliest early), so it h
 puts $handle "the derate spread too, and is given for reference only."
 puts $handle [format "%-9s %-17s %9s %9s %9s %7s  %-4s  %9s" clock sinks late early skew limit result "late-early"]
 puts $handle [join $skew_rows \n]
+puts $handle ""
+puts $handle "Macro clock pins: each SRAM clock pin's arrival against the lowest and"
+puts $handle "highest arrival of its clock's registers, on the late and on the early"
+puts $handle "side, and its offset from the middle of that window."
+puts $handle [format "%-8s %-52s %7s %7s %7s %7s %7s %7s %7s %7s" clock pin late low high offset early low high offset]
+puts $handle [join [lsort $macro_rows] \n]
 puts $handle ""
 puts $handle "Crossing pairs: a pair is a register of one clock and a register of"
 puts $handle "another that it reaches by a timing path. The endpoints are those of"

@@ -13,7 +13,9 @@ set_dont_use [concat $dont_use_cells $repair_dont_use]
 
 # ---------------------------------------------------------------- layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ---------------------------------------------------------------- route
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -22,7 +24,12 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/groute_before_repair.rpt
 global_route -start_incremental
+# The scan enable and clock mux select trees are constants of the case
+# analysis, which repair would skip, yet their routed wires must meet the
+# slew limit too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
