@@ -74,7 +74,7 @@ taken into the plan and the run that covers each.
    * - 9
      - The cell ceiling of 100,000 admits twice the plan
      - low
-     - Not changed; the count is held near 50,000 by the queue parameter and reported at every synthesis
+     - The plan's estimate of 50,000 cells counted logic only and was about three times too low, and the queue parameter could not close the gap. The frozen RTL gives 142,667 cells after synthesis and 183,000 to 187,000 placed instances, because the plan fixes about 34,000 register bits (8,192 staging bits, 4,480 write-queue bits, 64-bit schedule times) and ASAP7 spends a flop, an inverter and often a hold multiplexer on each, with inferred clock gates, taps and repair buffers on top. The plan now gives about 143,000 cells synthesized and 187,000 placed (plan section 5), and the count is reported at every synthesis
      - runs table, count at every synthesis
    * - 10
      - A 99% line-rate goal over an unstated mix passes a design that idles one beat per frame
@@ -179,10 +179,10 @@ out, with their cover.
      - The engine no longer drops an express frame once its cut is decided
      - workload
    * - P8
-     - With 32 completed frames of one ingress port and class waiting for descriptors, a frame whose descriptor then arrives is never sent, because pairing holds six completed frames per port and class
+     - With 32 completed frames of one ingress port waiting for descriptors, a frame whose descriptor then arrives is never sent, because pairing holds six frame reports per ingress port for both classes, and a report that finds no place is lost with its cells
      - medium
-     - Open: the datasheet must state the limit, and pairing must free or refuse frames beyond it instead of stalling
-     - errors (offers the descriptor first today, so the stall is not reached)
+     - Closed: a completed frame that finds fewer than two free places of its port is dropped and freed, counted in LATE_DROPS of the port, and sets DESC_ERROR; after a drop, descriptors not newer than the last frame reported are discarded at once by sequence number (DESC_STALE), and later frames pair normally (Interface Datasheet, section 2.4)
+     - pending bench case
    * - P9
      - The simulator computed an int modulo of the queue field wrongly, so queue fields 5 to 7 were not mapped with four queues per port
      - medium
@@ -203,3 +203,18 @@ out, with their cover.
      - medium
      - APB registers first in each chain strip, and a shift-mode hold repair stage after the tree
      - sign-off slack in shift, run 006
+   * - P13
+     - An APB read caught by a core reset ended with data or PSLVERR depending on where the reset met the handshake, and an answer given in the last port cycles before the reset could be lost, so the outcome could not be stated; PRDATA with PSLVERR kept the last value
+     - medium
+     - The core group keeps an answer given before its reset until the request is withdrawn, so a read ends with PSLVERR exactly when the core group enters reset before answering; PRDATA is 0 in every write and every PSLVERR; the timing bounds are stated (Interface Datasheet, section 2.7)
+     - reset_core (accepts either outcome today); pending bench case
+   * - P14
+     - The datasheet bounded ADMIN_CYCLE, ADMIN_LENGTH and INTERVAL without saying what a value outside the bound does
+     - low
+     - No RTL change: nothing is refused for its value, a value is stored and read back as written and run clamped (cycle time 64 ns, 1 to 64 entries, interval 32 ns), as a table states (Interface Datasheet, section 3.2)
+     - pending bench case
+   * - P15
+     - The datasheet delayed a configuration change whose change time falls during a gate-list copy, but no change can be pending during a copy, because the CONFIG_CHANGE write waits for the copy to end and its change time is found only then
+     - low
+     - No RTL change: the text gives the copy's length, what OPER_STATUS and GATE_CONTROL show during it, and how the change time is found after the wait (Interface Datasheet, section 4.5)
+     - config_change (change requested inside the copy); pending bench case

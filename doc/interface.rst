@@ -190,6 +190,38 @@ descriptor seq older than frame seq    descriptor discarded (its frame was disca
 frame seq older than descriptor seq    frame freed (it had no descriptor), DESC_MISSING
 =====================================  ==============================================================
 
+A descriptor whose frame was discarded at ingress waits, as the table
+shows, until a later completed frame of its (ingress port, class) meets
+it. Once a frame has been dropped for want of a place (below), and until
+the next completed frame of its (port, class) is kept, descriptors of
+that (port, class) do not wait: while no completed frame of it waits, a
+descriptor whose seq is not newer than that of the last frame reported
+there (completed, discarded with at least one cell, or dropped) is
+discarded at once and counted in DESC_STALE.
+
+Completed frames wait for their descriptors in six places per ingress
+port, which both classes share. A frame that is being freed without being
+sent (discarded at ingress with at least one cell, or freed by pairing)
+also holds a place until the block starts to free its cells, which it
+does for one frame at a time across all ports. A completed frame
+that finds fewer than two free places of its ingress port when it is
+reported is dropped: its cells are freed, it is never queued, it is
+counted in LATE_DROPS of its ingress port, and it sets DESC_ERROR. It
+still counts in RX_FRAMES. At most five completed frames of one ingress
+port, of both classes together, can therefore wait for descriptors, and
+the sixth place is kept for a frame being freed. To lose no frame, the
+forwarding engine must offer descriptors so that at most four completed
+frames of an ingress port still wait when the next frame of that port
+completes. The descriptor of a dropped frame
+is discarded as stated above (DESC_STALE), and later frames pair
+normally.
+
+For example, when frames 1 to 8 of one port and class complete while the
+forwarding engine offers no descriptor, and no frame of that port is being
+freed, frames 1 to 5 wait and frames 6, 7 and 8 are dropped (LATE_DROPS
++3). When the eight descriptors then arrive, frames 1 to 5 are sent and
+descriptors 6, 7 and 8 are discarded (DESC_STALE +3).
+
 "Older" is decided by the sign of the 16-bit difference. Each port has
 four transmit queues (QUEUES_PER_PORT is 4), and a queue field of 4 to 7
 is taken modulo 4. Gate-state and EXPRESS_QUEUES bits of queues 4 to 7
@@ -231,6 +263,35 @@ any other write ends with PSLVERR and no effect. An access to an address
 that the map below does not name also ends with PSLVERR. PREADY stays low
 while the access is carried out on the core side, which takes a few
 clk_apb cycles, or longer while a gate-list copy runs (section 4.5).
+PRDATA is 0 in every write and in every transfer that ends with PSLVERR.
+
+A core-side access (section 3.1) is answered by the core group at a
+clk_port edge. An answer given no later than the clk_port edge after the
+one at which fwd_reset rises stands: the access completes normally, and a
+read returns the value from before the reset. Every other core-side
+access that is waiting when fwd_reset rises ends with PSLVERR and PRDATA
+0, and a write has no effect. The core group gives no answer earlier than
+35 ns after the first clk_apb edge of the access phase (the first edge
+with PSEL and PENABLE both 1). The APB side sees the end of a core reset
+within 40 ns after fwd_reset falls or 80 ns after it rose, whichever is
+later, and until then it ends every new core-side access with PSLVERR.
+The outcome therefore follows from the times at which fwd_reset rises and
+falls, as the table below gives.
+
+=====================================================  ==================================================
+fwd_reset                                              Outcome of a core-side access
+=====================================================  ==================================================
+1 at the first clk_apb edge of the access phase, or    PSLVERR, PRDATA 0
+rising at most 25 ns after that edge
+rising later, while PREADY is still low                PSLVERR and PRDATA 0, or the data from before the
+                                                       reset if the answer stands as stated above
+rising after PREADY has risen                          no effect on the access
+fallen at least 40 ns, and risen at least 80 ns,       answered normally
+before the first clk_apb edge
+=====================================================  ==================================================
+
+Configuration and other APB-side registers are not affected (section
+5.1).
 
 3 Registers
 ===========
@@ -244,7 +305,7 @@ completes once the core group has taken the new value, or at once while
 the core group is in reset. Core-side registers (status, counters, the
 gate lists and CONFIG_CHANGE) are reached through a handshake into the
 core group, and an access to them while the core group is in reset ends
-with PSLVERR and no effect.
+with PSLVERR and no effect (section 2.7).
 
 The table below lists the global registers. Reset values are 0 unless
 stated.
@@ -269,8 +330,11 @@ Offset  Name               Type  Side    Fields
 ======  =================  ====  ======  =================================================================
 
 apb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE. PHASE_ERROR is set when
-phase_sync disagrees with the divider phase outside reset. CORE_RESET is
-set when the core group enters reset. Counters are 32 bits, wrap, and are
+phase_sync disagrees with the divider phase outside reset. RX_DISCARD is
+set by every frame counted in RX_DISCARDS of any port, and DESC_ERROR by
+every event counted in DESC_DROPS, DESC_MISSING, DESC_STALE,
+LENGTH_MISMATCH or LATE_DROPS of any port. CORE_RESET is set when the
+core group enters reset. Counters are 32 bits, wrap, and are
 cleared by a core reset.
 
 Each port p has the registers below at 0x100 + 0x40 * p.
@@ -288,6 +352,7 @@ Offset  Name               Type  Side    Fields
 0x1C    RX_DISCARDS        RO    core    frames discarded at ingress
 0x20    TX_FRAMES          RO    core    frames sent
 0x24    TX_PREEMPTIONS     RO    core    preemptable fragments cut
+0x2C    LATE_DROPS         RO    core    completed frames dropped because pairing had no place (section 2.4)
 ======  =================  ====  ======  =================================================================
 
 The administrative gate list of port p lies at 0x1000 + 0x200 * p, one
@@ -303,8 +368,46 @@ Offset  Word           Fields
 The operations are SetGateStates (0), Set-And-Hold-MAC (1) and
 Set-And-Release-MAC (2); 3 acts as SetGateStates. A write to INTERVAL is
 held in the engine, and the entry is written to the list at the next
-write to STATES of the same port. A read returns the stored word. An
-interval under the minimum gate interval of 32 ns is run as 32 ns.
+write to STATES of the same port. A read returns the stored word.
+
+3.2 Values out of range
+-----------------------
+
+No write is refused for its value. PSLVERR is given only for an address
+that the map does not name and for a write without every PSTRB bit set
+(section 2.7). A value outside its range is stored and read back as the
+table below states, and the block runs with the value given there.
+
+====================  ======================  ====================================  ==========================
+Field                 Values                  Stored and read back                  Run as
+====================  ======================  ====================================  ==========================
+ADMIN_CYCLE           0 to 63                 as written                            64 ns
+ADMIN_LENGTH          0                       as written                            1 entry
+ADMIN_LENGTH          65 to 127               as written                            64 entries
+ADMIN_LENGTH          bits [31:7]             not stored, read 0                    ignored
+INTERVAL              0 to 31                 as written                            32 ns
+STATES operation      3                       as written                            SetGateStates (0)
+STATES gate bits      queues 4 to 7           as written                            no effect
+STATES                bits [31:10]            not stored, read 0                    ignored
+EXPRESS_QUEUES_LO/HI  bits of queues 4 to 7   as written                            no effect
+ADMIN_BASE_LO/HI      a time in the past      as written                            next AdminBaseTime + N *
+                                                                                    AdminCycleTime (4.1)
+HOLD_ADVANCE,         longer than the         as written                            acts at once (4.3)
+RELEASE_ADVANCE       current entry
+PORT_CONTROL,         bits [31:16]            not stored, read 0                    ignored
+FRAG_SIZE,
+HOLD_ADVANCE,
+RELEASE_ADVANCE
+IRQ_ENABLE,           bits [31:5]             not stored, read 0                    ignored
+IRQ_STATUS
+====================  ======================  ====================================  ==========================
+
+A value of ADMIN_CYCLE or ADMIN_LENGTH is taken by the gate schedule at
+the next configuration change, and a list entry when the schedule reads
+it. A cycle time shorter than the sum of the intervals cuts the list
+(section 4.1). Only bits [6:0] of ADMIN_LENGTH are stored, so a write of
+128 stores 0 and is run as 1 entry. A write to a read-only register
+completes without PSLVERR and has no effect.
 
 4 Gate schedules
 ================
@@ -366,10 +469,28 @@ administrative bank, and the schedule reads only the operational one. At
 a configuration change the two banks swap roles, and the new operational
 bank is then copied into the new administrative bank, so the
 administrative list reads back as written and a change with no list writes
-installs the same list again. While the copy runs (COPY_BUSY), APB
-accesses to that port's list and writes of CONFIG_CHANGE wait with PREADY
-low. A configuration change whose change time falls during a copy waits
-for the copy to end.
+installs the same list again.
+
+The copy starts in the port cycle of the change, when COPY_BUSY (STATUS
+and OPER_STATUS) rises. It moves one entry every two port cycles, so it
+takes at least 128 port cycles (409.6 ns). Schedule reads, start-time
+searches and APB accesses of the list macro go first and lengthen it.
+When both ports of a macro have a copy to do, the second starts only
+after the first has ended. While a port's copy runs, OPER_STATUS shows COPY_BUSY 1, the new
+operational bank and the current entry of the new schedule, and
+GATE_CONTROL shows CONFIG_CHANGE 0 and RUNNING 1.
+
+While the copy runs, APB accesses to that port's list, writes of
+ADMIN_BASE_LO and ADMIN_BASE_HI until entries 0 to 3 are copied, and
+every write of GATE_CONTROL with CONFIG_CHANGE 1 wait with PREADY low. A
+waiting CONFIG_CHANGE is taken when COPY_BUSY falls, and its change time
+is found from the time at which it is taken: AdminBaseTime if that still
+lies in the future, otherwise the first later AdminBaseTime + N *
+AdminCycleTime (section 4.1). No configuration change is therefore ever
+pending while its port's copy runs, and no change time falls during a
+copy. An AdminBaseTime that passes while the write waits moves the
+change by whole cycle times, and CONFIG_CHANGE reads 1 only from the
+moment the write completes.
 
 5 Resets, modes and ordering
 ============================
@@ -388,8 +509,8 @@ Event                       Outcome
 rst_core_n asserted alone   within two port cycles: mac_tx_valid and fwd_ready fall, no beat is taken from
                             receive or offered to transmit, every frame and descriptor held is lost, counters
                             clear, schedules stop with all gates open; the gate lists, the operational bank
-                            and a pending copy are kept; APB accesses to core-side registers end with PSLVERR,
-                            configuration writes complete on the APB side
+                            and a pending copy are kept; APB accesses to core-side registers end with PSLVERR
+                            (section 2.7), configuration writes complete on the APB side
 rst_core_n released         the core group leaves reset on a clk_port edge, after a phase_sync pulse has
                             aligned the divided clocks and one full port period has followed; a pending copy
                             restarts from entry 0; configuration is taken up again from the APB side;

@@ -338,8 +338,22 @@ is an estimate.
 The outline is a rectangle with width 1.6 times its height, sized for
 52% starting utilization of standard cells and macros. The macros take
 20,950 um2. The standard-cell area comes from synthesis and sets the
-outline, which the floorplan script derives. The thermal keep-out is an
-18 by 18 um placement blockage with M1 to M4 routing blockages, centered
+outline, which the floorplan script derives.
+
+The planned size is about 143,000 cells after synthesis and 187,000
+placed instances, taps, end caps and repair buffers included. An early
+estimate of 50,000 cells counted the logic only and was about three times
+too low. The units above fix about 34,000 register bits, among them 8,192
+staging bits (one 512-bit cell per class and port), 4,480 write-queue
+bits and 64-bit times in every schedule. ASAP7 spends a flop and an
+inverter on each bit, because its scan flop has only QN, and a hold
+multiplexer on most bits with an enable, and the inferred clock gates,
+the scan swap and placement repair add the rest. The queue parameter
+cannot close the gap, since four queues per port save only about 3% on
+eight. The LATE_DROPS counters and the pairing's record of the last frame
+reported of each port and class add about 3,500 cells to synthesis.
+
+The thermal keep-out is an 18 by 18 um placement blockage with M1 to M4 routing blockages, centered
 one third of the width from the west edge at mid-height.
 
 The cell banks form a band across the middle of the die, group 0 west of

@@ -66,6 +66,7 @@ module oxb_apb_port #(
   input  logic [31:0]      desc_missing,
   input  logic [31:0]      desc_stale,
   input  logic [31:0]      length_mismatch,
+  input  logic [7:0][31:0] late_drops,
   input  logic [9:0]       free_cells
 );
 
@@ -131,7 +132,7 @@ module oxb_apb_port #(
   logic [1:0]  select;
   logic [9:2]  acc_word;
 
-  assign start           = (state == PORT_IDLE) && request_sync && !reset_flag && !rst;
+  assign start           = (state == PORT_IDLE) && request_sync && !reset_flag && !acknowledge && !rst;
   assign gate_acc_offset = {acc_word, 2'b00};
 
   always_ff @(posedge clk) begin
@@ -186,15 +187,23 @@ module oxb_apb_port #(
   assign gate_waiting  = gate_acc_valid & ~gate_acc_done;
   assign gate_finished = (gate_waiting == 4'd0);
 
+  // An answer given before a core reset stays up through it, so clk_apb
+  // sees it whatever the reset's length. It falls once the request is
+  // withdrawn and reset_flag has cleared, which needs the request down.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= PORT_IDLE;
-      acknowledge <= 1'b0;
-      cancelled   <= 1'b0;
+      state     <= PORT_IDLE;
+      cancelled <= 1'b0;
+      if (cold) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       case (state)
         PORT_IDLE: begin
           cancelled <= 1'b0;
+          if (!request_sync && !reset_flag) begin
+            acknowledge <= 1'b0;
+          end
           if (start) begin
             state <= PORT_DECODE;
           end
@@ -262,6 +271,7 @@ module oxb_apb_port #(
   logic [7:0]  select_tx_preemptions;
   logic [3:0]  select_desc;
   logic        select_status;
+  logic [7:0]  select_late_drops;
   logic [7:0]  select_port;
   logic        select_counter;
   logic [31:0] gathered;
@@ -274,7 +284,8 @@ module oxb_apb_port #(
   assign select_tx_frames      = select_port & {8{select_counter && (select == 2'd2)}};
   assign select_tx_preemptions = select_port & {8{select_counter && (select == 2'd3)}};
   assign select_desc           = (4'd1 << select) & {4{target == TARGET_DESC}};
-  assign select_status         = (target == TARGET_STATUS);
+  assign select_status         = (target == TARGET_STATUS) && (select != 2'd3);
+  assign select_late_drops     = select_port & {8{(target == TARGET_STATUS) && (select == 2'd3)}};
 
   always_comb begin
     gathered = '0;
@@ -283,6 +294,7 @@ module oxb_apb_port #(
       gathered = gathered | (rx_discards[p] & {32{select_rx_discards[p]}});
       gathered = gathered | (tx_frames[p] & {32{select_tx_frames[p]}});
       gathered = gathered | (tx_preemptions[p] & {32{select_tx_preemptions[p]}});
+      gathered = gathered | (late_drops[p] & {32{select_late_drops[p]}});
     end
     gathered = gathered | (desc_drops & {32{select_desc[0]}});
     gathered = gathered | (desc_missing & {32{select_desc[1]}});

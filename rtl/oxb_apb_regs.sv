@@ -53,6 +53,7 @@ module oxb_apb_regs #(
   input  logic [31:0]      desc_missing,
   input  logic [31:0]      desc_stale,
   input  logic [31:0]      length_mismatch,
+  input  logic [7:0][31:0] late_drops,
   input  logic [9:0]       free_cells,
 
   // ---------------------------------------------------------------- events
@@ -211,6 +212,10 @@ module oxb_apb_regs #(
           core_register = 1'b1;
           core_target   = TARGET_COUNTER;
           core_select   = {word[3], word[0]};
+        end
+        // LATE_DROPS, a status read with select 3
+        4'd11: begin
+          core_register = 1'b1;
         end
         default: begin
         end
@@ -459,6 +464,7 @@ module oxb_apb_regs #(
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
       case (xfer_state)
         XFER_IDLE: begin
           if (transfer) begin
@@ -676,6 +682,7 @@ module oxb_apb_regs #(
     .desc_missing        (desc_missing),
     .desc_stale          (desc_stale),
     .length_mismatch     (length_mismatch),
+    .late_drops          (late_drops),
     .free_cells          (free_cells)
   );
 

@@ -50,6 +50,7 @@ module oxb_qm_pairing
   output logic [31:0]                   desc_missing,
   output logic [31:0]                   desc_stale,
   output logic [31:0]                   length_mismatch,
+  output logic [PORTS-1:0][31:0]        late_drops,
   output logic                          desc_error_toggle
 );
 
@@ -100,17 +101,75 @@ module oxb_qm_pairing
 
   logic [PORTS-1:0]              insert;
   logic [PORTS-1:0][ENTRIES-1:0] insert_at;
+  logic [PORTS-1:0]              late_drop;
+  logic [PORTS-1:0]              insert_failed;
 
+  // A completed frame takes a place only while another stays free for a
+  // frame to be freed, otherwise it is dropped and freed at once
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      insert[p]    = done_valid[p] & ~buf_phase;
-      insert_at[p] = '0;
+      logic [2:0] free_count;
+
+      free_count = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (~pool_valid[p][i]) begin
+          free_count = free_count + 3'd1;
+        end
+      end
+      insert[p]        = done_valid[p] & ~buf_phase;
+      late_drop[p]     = insert[p] & ~done_error[p] & (free_count < 3'd2);
+      insert_failed[p] = done_error[p] | late_drop[p];
+      insert_at[p]     = '0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
         if (~pool_valid[p][i]) begin
           insert_at[p]    = '0;
           insert_at[p][i] = insert[p];
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- last frame reported
+  // After a drop, and until a completed frame of the pair is kept again, a
+  // descriptor not newer than the last frame reported for its port and
+  // class is discarded without waiting for a frame, since no frame will
+  // come for the dropped ones. Its sequence number is registered before the
+  // compare, because it comes from a clk_core register, so the result is
+  // one cycle behind desc_ready.
+  logic [PORTS-1:0][1:0][15:0] last_seq;
+  logic [15:0]                 drop_seen;
+  logic [15:0][15:0]           desc_seq;
+  logic [15:0][15:0]           behind_by;
+  logic [15:0]                 desc_behind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_seq  <= {(2 * PORTS){16'hffff}};
+      drop_seen <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (insert[p]) begin
+          last_seq[p][done_express[p]] <= done_seq[p];
+        end
+        if (late_drop[p]) begin
+          drop_seen[2*p + int'(done_express[p])] <= 1'b1;
+        end else if (insert[p] & ~done_error[p]) begin
+          drop_seen[2*p + int'(done_express[p])] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      behind_by[i] = desc_seq[i] - last_seq[i/2][i%2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      desc_seq[i]    <= desc_data[i][35:20];
+      desc_behind[i] <= (behind_by[i] == 16'd0) | behind_by[i][15];
     end
   end
 
@@ -136,12 +195,17 @@ module oxb_qm_pairing
 
   // ---------------------------------------------------------------- descriptor levels
   logic [15:0] desc_ready;
+  logic [15:0] desc_settled;
 
+  // desc_behind describes the descriptor only from its second cycle, and
+  // not in the cycle after a pop, which may bring up the next one
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_ready <= '0;
+      desc_ready   <= '0;
+      desc_settled <= '0;
     end else begin
-      desc_ready <= desc_valid;
+      desc_ready   <= desc_valid;
+      desc_settled <= desc_ready & desc_valid & ~desc_pop;
     end
   end
 
@@ -150,11 +214,13 @@ module oxb_qm_pairing
   // after it was compared, until the pool shows the result. It is not
   // chosen again until its descriptor pop has been seen either.
   logic [15:0]        frame_waiting;
+  logic [15:0]        stale_request;
   logic [15:0]        pair_request;
   logic [15:0]        pair_grant;
   logic               sel_valid;
   logic [15:0]        sel_pair;
   logic [ENTRIES-1:0] sel_entry;
+  logic               sel_no_frame;
   logic               cmp_valid;
   logic [15:0]        cmp_pair;
   logic [15:0]        done_pair;
@@ -169,10 +235,14 @@ module oxb_qm_pairing
     end
   end
 
+  // frame_ready is checked as well as frame_waiting, since desc_behind
+  // already shows a frame in the cycle it enters the pool
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      pair_request[i] = frame_waiting[i] & desc_ready[i] & link_idle[i/2]
-                      & ~(sel_valid & sel_pair[i]) & ~(cmp_valid & cmp_pair[i]) & ~done_pair[i] & ~desc_pop[i];
+      stale_request[i] = drop_seen[i] & desc_ready[i] & desc_settled[i] & desc_behind[i]
+                       & ~frame_waiting[i] & ~frame_ready[i];
+      pair_request[i]  = ((frame_waiting[i] & desc_ready[i]) | stale_request[i]) & link_idle[i/2]
+                       & ~(sel_valid & sel_pair[i]) & ~(cmp_valid & cmp_pair[i]) & ~done_pair[i] & ~desc_pop[i];
     end
   end
 
@@ -193,10 +263,11 @@ module oxb_qm_pairing
   end
 
   always_ff @(posedge clk) begin
-    sel_pair  <= pair_grant;
-    sel_entry <= '0;
+    sel_pair     <= pair_grant;
+    sel_no_frame <= (pair_grant & stale_request) != '0;
+    sel_entry    <= '0;
     for (int i = 0; i < 16; i++) begin
-      if (pair_grant[i]) begin
+      if (pair_grant[i] & ~stale_request[i]) begin
         sel_entry <= oldest[i/2][i%2];
       end
     end
@@ -211,6 +282,7 @@ module oxb_qm_pairing
   logic               cmp_desc_drop;
   logic [12:0]        cmp_desc_length;
   logic [ENTRIES-1:0] cmp_entry;
+  logic               cmp_no_frame;
   logic [2:0]         cmp_port;
   logic [15:0]        cmp_seq;
   logic [9:0]         cmp_head;
@@ -260,6 +332,7 @@ module oxb_qm_pairing
   always_ff @(posedge clk) begin
     cmp_pair        <= sel_pair;
     cmp_entry       <= sel_entry;
+    cmp_no_frame    <= sel_no_frame;
     cmp_port        <= read_port;
     cmp_desc_seq    <= read_desc[35:20];
     cmp_desc_port   <= read_desc[19:17];
@@ -289,11 +362,11 @@ module oxb_qm_pairing
   assign seq_diff    = cmp_desc_seq - cmp_seq;
   assign same        = seq_diff == 16'd0;
   assign length_ok   = cmp_desc_length == 13'(cmp_length) + 13'd1;
-  assign is_stale    = ~same & seq_diff[15];
-  assign is_missing  = ~same & ~seq_diff[15];
-  assign is_drop     = same & cmp_desc_drop;
-  assign is_mismatch = same & ~cmp_desc_drop & ~length_ok;
-  assign is_enqueue  = same & ~cmp_desc_drop & length_ok;
+  assign is_stale    = cmp_no_frame | (~same & seq_diff[15]);
+  assign is_missing  = ~cmp_no_frame & ~same & ~seq_diff[15];
+  assign is_drop     = ~cmp_no_frame & same & cmp_desc_drop;
+  assign is_mismatch = ~cmp_no_frame & same & ~cmp_desc_drop & ~length_ok;
+  assign is_enqueue  = ~cmp_no_frame & same & ~cmp_desc_drop & length_ok;
 
   // an enqueue waits for the enqueue register and is tried again later
   assign act     = cmp_valid & (~is_enqueue | ~enq_valid | enq_ack);
@@ -382,7 +455,7 @@ module oxb_qm_pairing
         for (int i = 0; i < ENTRIES; i++) begin
           if (insert_at[p][i]) begin
             pool_valid[p][i]  <= 1'b1;
-            pool_failed[p][i] <= done_error[p];
+            pool_failed[p][i] <= insert_failed[p];
           end else if ((remove & (cmp_port == 3'(p)) & cmp_entry[i]) | walk_take[p][i]) begin
             pool_valid[p][i]  <= 1'b0;
           end else if (convert & (cmp_port == 3'(p)) & cmp_entry[i]) begin
@@ -402,7 +475,7 @@ module oxb_qm_pairing
           pool_head[p][i]    <= done_head[p];
           pool_last[p][i]    <= take_now[p][done_express[p]] ? spare_cell[p][done_express[p]]
                                                              : take_last[p][done_express[p]];
-          pool_length[p][i]  <= done_error[p] ? {6'd0, done_cells[p]} : done_length[p];
+          pool_length[p][i]  <= insert_failed[p] ? {6'd0, done_cells[p]} : done_length[p];
           for (int j = 0; j < ENTRIES; j++) begin
             older[p][i][j] <= pool_valid[p][j] & (j != i);
           end
@@ -420,23 +493,30 @@ module oxb_qm_pairing
 
   // ---------------------------------------------------------------- counters
   // Counted one cycle late, to keep the adders off the enqueue handshake
-  logic [3:0] count_event;
+  logic [3:0]       count_event;
+  logic [PORTS-1:0] late_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_event       <= '0;
+      late_event        <= '0;
       desc_drops        <= '0;
       desc_missing      <= '0;
       desc_stale        <= '0;
       length_mismatch   <= '0;
+      late_drops        <= '0;
       desc_error_toggle <= 1'b0;
     end else begin
       count_event       <= {4{act}} & {is_mismatch, is_stale, is_missing, is_drop};
+      late_event        <= late_drop;
       desc_drops        <= desc_drops + 32'(count_event[0]);
       desc_missing      <= desc_missing + 32'(count_event[1]);
       desc_stale        <= desc_stale + 32'(count_event[2]);
       length_mismatch   <= length_mismatch + 32'(count_event[3]);
-      desc_error_toggle <= desc_error_toggle ^ (count_event != '0);
+      for (int p = 0; p < PORTS; p++) begin
+        late_drops[p]   <= late_drops[p] + 32'(late_event[p]);
+      end
+      desc_error_toggle <= desc_error_toggle ^ ((count_event != '0) | (late_event != '0));
     end
   end
 

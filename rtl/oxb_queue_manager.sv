@@ -61,6 +61,7 @@ module oxb_queue_manager
   output logic [31:0]                 desc_missing,
   output logic [31:0]                 desc_stale,
   output logic [31:0]                 length_mismatch,
+  output logic [PORTS-1:0][31:0]      late_drops,
   output logic [9:0]                  free_cells,
   output logic                        buffer_full_toggle,
   output logic                        desc_error_toggle
@@ -250,6 +251,7 @@ module oxb_queue_manager
     .desc_missing      (desc_missing),
     .desc_stale        (desc_stale),
     .length_mismatch   (length_mismatch),
+    .late_drops        (late_drops),
     .desc_error_toggle (desc_error_toggle)
   );
 

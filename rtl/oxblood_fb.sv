@@ -147,6 +147,7 @@ module oxblood_fb
   logic [31:0]            desc_missing;
   logic [31:0]            desc_stale;
   logic [31:0]            length_mismatch;
+  logic [7:0][31:0]       late_drops;
   logic [9:0]             free_cells;
   logic                   buffer_full_toggle;
   logic                   desc_error_toggle;
@@ -410,6 +411,7 @@ module oxblood_fb
     .desc_missing       (desc_missing),
     .desc_stale         (desc_stale),
     .length_mismatch    (length_mismatch),
+    .late_drops         (late_drops),
     .free_cells         (free_cells),
     .buffer_full_toggle (buffer_full_toggle),
     .desc_error_toggle  (desc_error_toggle)
@@ -546,6 +548,7 @@ module oxblood_fb
     .desc_missing        (desc_missing),
     .desc_stale          (desc_stale),
     .length_mismatch     (length_mismatch),
+    .late_drops          (late_drops),
     .free_cells          (free_cells),
     .phase_error         (phase_error),
     .rx_discard_toggle   (rx_discard_toggle),
