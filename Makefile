@@ -279,17 +279,20 @@ hold-causes-shift: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/shift.odb
 # ---------------------------------------------------------------- hand-off views
 # LEF abstract, Liberty models at SS and FF, the hand-off SDC and copies of
 # the netlist, SPEF and GDS, all from the routed database, which make
-# builds first. Each corner's model comes from a session of its own.
-VIEWS_DIR     ?= $(BUILD_DIR)/views
-VIEWS_LOGS     = $(VIEWS_DIR)/logs
-HANDOFF_SDC   ?= constraints/oxblood_fb_handoff.sdc
-VIEWS_ENV      = VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
-                 VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef
-VIEWS_CORNERS  = ss ff
-VIEWS_CHECK    = python3 scripts/check_views.py
-VIEWS_ARGS     = --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final.def \
-                 $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
-                   --flat $(corner)=$(VIEWS_DIR)/flat_$(corner).arcs)
+# builds first. Each corner's model comes from a session of its own. The
+# hand-off SDC is its template with each corner's plain port delays, read
+# from the layout, written in; the models and the check use that copy.
+VIEWS_DIR        ?= $(BUILD_DIR)/views
+VIEWS_LOGS        = $(VIEWS_DIR)/logs
+HANDOFF_TEMPLATE  = constraints/oxblood_fb_handoff.sdc
+HANDOFF_SDC       = $(VIEWS_DIR)/$(DESIGN).sdc
+VIEWS_ENV         = VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+                    VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef
+VIEWS_CORNERS     = ss ff
+VIEWS_CHECK       = python3 scripts/check_views.py
+VIEWS_ARGS        = --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final.def \
+                    $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
+                      --flat $(corner)=$(VIEWS_DIR)/flat_$(corner).arcs)
 
 # A view step keeps its log in VIEWS_LOGS and shows its last errors.
 define view_step
@@ -302,31 +305,46 @@ endef
 
 # The per-corner targets are pattern rules, which make skips for phony
 # targets, so only the plain names are phony.
-.PHONY: views views-lef views-budgets check-views check-views-faults
+.PHONY: views views-lef views-budgets handoff-sdc handoff-sdc-test check-views check-views-faults
 
 views: $(BUILD_DIR)/final.gds views-lef $(addprefix views-lib-,$(VIEWS_CORNERS))
-	cp $(HANDOFF_SDC) $(VIEWS_DIR)/$(DESIGN).sdc
 	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).insertion.rpt)
 
+# The first line of a written view names the program that wrote it; the
+# hand-off copies name the project's script instead.
 views-lef: $(BUILD_DIR)/final.odb
 	$(call view_step,views_lef,$(LAYOUT_RUN) flow/views_lef.tcl)
+	sed -i '1s|^# generated-by: .*|# Written by flow/views_lef.tcl (make views) from the routed layout|' \
+	  $(VIEWS_DIR)/$(DESIGN).lef
 
-views-lib-%: $(BUILD_DIR)/final.odb
+views-lib-%: $(BUILD_DIR)/final.odb handoff-sdc
 	$(call view_step,views_lib_$*,CORNER=$* $(LAYOUT_RUN) flow/views_lib.tcl)
+	sed -i '1s|^/\* generated-by: .* \*/|/* Written by flow/views_lib.tcl (make views) from the routed layout */|' \
+	  $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
-# The plain port delays of the hand-off SDC and their probe slacks; the
-# values are copied into the SDC by hand when the layout changes.
+# The plain port delays of each corner, with probe slacks against func.sdc's
+# helper, read with the template's clocks and boundary.
 views-budgets: $(addprefix views-budgets-,$(VIEWS_CORNERS))
 
-views-budgets-%:
-	$(call view_step,views_budgets_$*,CORNER=$* $(LAYOUT_RUN) flow/views_budgets.tcl)
+views-budgets-%: $(BUILD_DIR)/final.odb
+	$(call view_step,views_budgets_$*,CORNER=$* HANDOFF_SDC=$(HANDOFF_TEMPLATE) $(LAYOUT_RUN) flow/views_budgets.tcl)
 	@sed -n '/Plain delays/,$$p' $(VIEWS_DIR)/budgets_$*.rpt
 
+handoff-sdc: views-budgets
+	python3 scripts/handoff_sdc.py $(HANDOFF_TEMPLATE) $(VIEWS_DIR)/budgets_ss.sdc $(VIEWS_DIR)/budgets_ff.sdc \
+	  --out $(HANDOFF_SDC)
+
+# A delay line that does not parse must stop the hand-off SDC.
+handoff-sdc-test:
+	$(call expect_failure,handoff_bad_delay,python3 scripts/handoff_sdc.py $(HANDOFF_TEMPLATE) \
+	  tests/cases/handoff_bad_delay.sdc tests/cases/handoff_bad_delay.sdc --out $(CASE_LOG)/handoff.sdc,\
+	  handoff_bad_delay.sdc line 2: not a plain port delay)
+
 # ---------------------------------------------------------------- view checks
-views-flat-%:
+views-flat-%: handoff-sdc
 	$(call view_step,views_flat_$*,CORNER=$* $(LAYOUT_RUN) flow/views_flat.tcl)
 
 check-views: $(addprefix views-flat-,$(VIEWS_CORNERS))
@@ -357,7 +375,8 @@ CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
 ci:
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
 	  +function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
-	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test -- \
+	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test \
+	  handoff-faults=handoff-sdc-test picture-faults=picture-faults -- \
 	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
 
 # ---------------------------------------------------------------- simulation checks

@@ -69,20 +69,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fake*]
 
 # ---------------------------------------------------------------- budgets
 # func.sdc counts every budget from a reference register that its helper
-# picks near the mean clock arrival. The values below move that reference to
-# the clock port. An input -max adds the register's late arrival and an
-# input -min its early one, and outputs take the opposite sides off. For
-# clk_port the divider gate's source latency, which the timer adds, is taken
-# off again. flow/views_budgets.tcl read the arrivals (ps, derated, routed
-# parasitics, ideal edge at the port) and checks each group on one port.
-#
-#   corner  clock     late   early  gate late  gate early
-#   SS      clk_core  318.6  268.2        -          -
-#   SS      clk_port  314.7  265.9       86.8       71.0
-#   SS      clk_apb   146.4  124.3        -          -
-#   FF      clk_core  211.7  181.5        -          -
-#   FF      clk_port  211.9  178.0       56.5       47.0
-#   FF      clk_apb    97.9   83.9        -          -
+# picks near the mean clock arrival. The plain values below move that
+# reference to the clock port: an input -max adds the register's late
+# arrival and an input -min its early one, and outputs take the opposite
+# sides off. For clk_port the divider gate's source latency, which the timer
+# adds, is taken off again. flow/views_budgets.tcl reads these arrivals on
+# the routed layout for each corner, and scripts/handoff_sdc.py writes its
+# values into the corner blocks below, so the hand-off copy of this file
+# holds the delays of the layout it was built from.
 
 set mac_inputs  [get_ports {mac_rx_* mac_tx_ready}]
 set mac_outputs [get_ports {mac_tx_valid mac_tx_data* mac_tx_start* mac_tx_cont* mac_tx_frag*
@@ -94,35 +88,9 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1683.7 $mac_inputs
-  set_input_delay  -clock clk_port -min   179.1 $mac_inputs
-  set_output_delay -clock clk_port -max  1260.9 $mac_outputs
-  set_output_delay -clock clk_port -min  -243.7 $mac_outputs
-  set_input_delay  -clock clk_core -max   678.6 $fwd_inputs
-  set_input_delay  -clock clk_core -min   268.2 $fwd_inputs
-  set_output_delay -clock clk_core -max    91.8 $fwd_outputs
-  set_output_delay -clock clk_core -min  -318.6 $fwd_outputs
-  set_input_delay  -clock clk_core -max   718.6 $time_inputs
-  set_input_delay  -clock clk_core -min   268.2 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5146.4 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   124.3 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4875.7 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -146.4 $apb_outputs
-} else {
-  set_input_delay  -clock clk_port -max  1604.9 $mac_inputs
-  set_input_delay  -clock clk_port -min   121.5 $mac_inputs
-  set_output_delay -clock clk_port -max  1318.5 $mac_outputs
-  set_output_delay -clock clk_port -min  -164.9 $mac_outputs
-  set_input_delay  -clock clk_core -max   571.7 $fwd_inputs
-  set_input_delay  -clock clk_core -min   181.5 $fwd_inputs
-  set_output_delay -clock clk_core -max   178.5 $fwd_outputs
-  set_output_delay -clock clk_core -min  -211.7 $fwd_outputs
-  set_input_delay  -clock clk_core -max   611.7 $time_inputs
-  set_input_delay  -clock clk_core -min   181.5 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5097.9 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    83.9 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4916.1 $apb_outputs
-  set_output_delay -clock clk_apb  -min   -97.9 $apb_outputs
+  # port delays at SS, written by scripts/handoff_sdc.py
+} elseif {$::handoff_corner eq "FF"} {
+  # port delays at FF, written by scripts/handoff_sdc.py
 }
 
 # ============================================================================

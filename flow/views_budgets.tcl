@@ -129,4 +129,8 @@ puts $handle "Probe slacks (ps), reference pin against plain value"
 puts $handle [format "%-5s %-7s %-18s %9s %9s %9s %9s" group kind port "ref setup" "setup" "ref hold" "hold"]
 puts $handle [join $probes \n]
 close $handle
-puts "budgets_$corner.rpt written"
+# The plain delays alone, which the hand-off SDC takes for this corner
+set handle [open $views_dir/budgets_$corner.sdc w]
+puts $handle [join $lines \n]
+close $handle
+puts "budgets_$corner.rpt and budgets_$corner.sdc written"

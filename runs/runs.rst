@@ -26,6 +26,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 004    62e566b   g. route   +39.7       +133.9      +280.5   0         +7.3       202 edges    not run    139,975 / 165,491, 41,502
 005    a9e39de   sign-off   +77.7       +141.5      +237.6   0         +8.5       122 edges    0          140,080 / 177,123, 41,498
 006    6510856   sign-off   +58.1       +177.8      +277.0   0         +8.2       166 edges    0          142,667 / 186,554, 41,900
+007    b0ca25f   clocks     +53.0       +143.7      +271.3   0         +8.5       3 edges      0          142,667 (frozen RTL, run 006 placement)
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -39,3 +40,12 @@ failed), and the sizing of register bits that nothing read (the
 equivalence check found them unmatched). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and
 is recorded here.
+
+Commit dbfa2d8 changed the RTL after the freeze, for two review findings
+(design review P8 and P13): pairing drops a frame that finds its port's
+report places full, counts it in LATE_DROPS and discards its descriptor
+(it stalled before), and the core group keeps an answer given before its
+reset until the APB request is withdrawn, so a read caught by a core
+reset ends with PSLVERR exactly when the core group had not answered.
+Synthesis grew from 142,667 to 146,210 cells.
+
