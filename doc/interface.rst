@@ -523,8 +523,10 @@ rst_apb_n released          the configuration registers are copied to the core g
 both asserted (power-up)    as both rows, and the operational bank and copy flags of every port are reset
 ==========================  ==================================================================================
 
-After release, the first receive beat, descriptor and APB access are
-handled normally in the first cycle.
+After release, the first receive beat and descriptor are handled
+normally in the first cycle, and so is an APB access to an APB-side
+register. An access to a core-side register is handled normally once the
+APB side has seen the end of the core reset, which section 2.7 bounds.
 
 5.2 Preemption
 --------------

@@ -392,3 +392,61 @@ cell                           {group [9:8], index [7:0]}
 length fields                  bytes minus one, 12 bits
 beat fields                    as on the MAC ports, one port's width
 =============================  ==============================================================================
+
+8 Test plan
+===========
+
+The self-checking testbench drives the block at its ports only. A
+reference model of ingress, pairing, queues and gate schedules judges
+every beat sent, every counter and OPER_STATUS read, and every frame start
+against its gate, and the testbench adds its own checks of timing and
+register values. Each run is one simulation, selected by +test=NAME with
++seed=1, and sign-off runs all of them. The runs are listed below.
+
+=============  ==============================================================================
+Run            Drives
+=============  ==============================================================================
+workload       backlog on every port, then a window of 64-byte frames for line rate
+preemption     express frames against long preemptable ones, every fragment size
+gates          gate windows, guard band, lookahead, hold and release
+time_step      time steps forward and back, with and without a pending change
+config_change  list banks and copy, a change with no list writes, a far change, a stop
+apb            reset values, read-back, PSLVERR, interrupts, list access beside schedules
+reset_core     core reset alone in traffic and during a copy, reset sweep against APB accesses
+reset_apb      management reset alone in traffic, twice, with accesses at the release
+errors         receive rules, descriptor outcomes, buffer full and refill
+hot_spot       few free cells, line rate, link writes meeting fetches and frees
+random_ready   random frames with random mac_tx_ready and fragment sizes
+corner_cases   ingress, staging and hold corners found during design
+copy_change    CONFIG_CHANGE written inside a gate-list copy on five ports
+late_pairing   forwarding engine behind past the pairing places of a port
+admin_range    administrative and register values outside their ranges
+one_group      every free cell in one group, then line rate on those cells
+=============  ==============================================================================
+
+The reset cases are named below. In each, receive beats, descriptors and
+transmit beats are under way when the reset is asserted, which the
+testbench checks at that moment.
+
+==========================  ============  ==========================================================
+Case                        Run           Drives and checks
+==========================  ============  ==========================================================
+core reset                  reset_core    reset during a gate-list copy with phase_sync withheld;
+                                          at the release a core-side read in the first clk_apb
+                                          cycle, first beats of frames on ports 3 to 7 taken in the
+                                          first port cycle, descriptors offered from before it
+management reset            reset_apb     a transfer held off in reset; a read in the first clk_apb
+                                          cycle after the release
+second management reset     reset_apb     traffic through the release; a core-side read in the
+                                          first clk_apb cycle, first beats of frames on ports 4 to
+                                          6 in the first port cycle
+read caught by core reset   reset_core    96 resets from 100 ns before to 55 ns after an access;
+                                          read outcome and PRDATA by the times of fwd_reset
+resets in four states       make xcheck   no control output unknown from the release on, with
+                                          traffic before and between the resets
+==========================  ============  ==========================================================
+
+The four-state check runs on the simulator with every register unknown at
+the start. It releases both resets, then applies rst_core_n alone and
+rst_apb_n alone while every port receives and sends. The port-group reset
+is not a pin and follows rst_core_n.
