@@ -19,13 +19,23 @@ EQUIV_ENV     = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_F
 
 .PHONY: equiv-fault
 
+# The flat synthesis netlist is read as it stands, and is no prerequisite,
+# so that it stays the one that the placed netlist was built from.
 equiv: $(BUILD_DIR)/placed.v
-	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)
+	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_NETLIST) $(EQUIV_DIR)
 
 # The first row of EQUIV_FAULTS that matches goes into a copy of the
-# netlist, and the step passes only if the check tells the copy apart.
+# netlist, and the step passes only if the check tells the copy apart. A
+# gate whose clock reaches a buffer must stop the rewrite into enables.
+EQUIV_GATE_CASE = tests/cases/equiv_enables_gate_to_buffer.v
+
 equiv-fault: $(BUILD_DIR)/placed.v
-	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_STAGES) $(EQUIV_DIR)_fault $(EQUIV_FAULTS)
+	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_NETLIST) $(EQUIV_DIR)_fault $(EQUIV_FAULTS)
+	@if python3 tools/equiv_enables.py $(EQUIV_GATE_CASE) $(EQUIV_DIR)_fault/gate_case.v \
+	    > $(EQUIV_DIR)_fault/gate_case.log 2>&1; then \
+	  echo "equivalence: the rewrite took a gate that reaches a buffer"; exit 1; fi
+	@grep -q 'takes gated clock' $(EQUIV_DIR)_fault/gate_case.log
+	@echo "equivalence: the rewrite refuses a gate that reaches a buffer, as it must"
 
 # ---------------------------------------------------------------- simulation
 # Four states throughout. The gate-level command takes no timing from the
