@@ -5,6 +5,7 @@
 DESIGN         := oxblood_fb
 THREADS        ?= 8
 SIGNOFF_JOBS   ?= 2
+SIGNOFF_FLAGS  ?=
 BUILD_DIR      ?= build/$(DESIGN)
 LOG_DIR         = $(BUILD_DIR)/logs
 STAMP_DIR       = $(BUILD_DIR)/stamps
@@ -361,8 +362,10 @@ CI_DIR = build/ci
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+# The hand-off views are built first, since sign-off compares the committed
+# ones with them. SIGNOFF_FLAGS takes, for example, --release or --record.
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST) views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)

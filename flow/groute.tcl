@@ -34,6 +34,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# The incremental route after repair can leave a few overflowed edges that
+# a full route clears, so the guides for detailed routing come from one.
+global_route -congestion_report_file $report_dir/congestion_final.rpt -verbose
 check_placement -verbose -report_file_name $report_dir/check_placement_groute.rpt
 
 # ---------------------------------------------------------------- timing

@@ -142,45 +142,43 @@ proc branch_window {root} {
     target [expr {$low + $::branch_target_share * ($high - $low)}] mean [expr {$sum / ([llength $macros] / 2)}] macros $macros]
 }
 
-proc trim_stages {root} {
+proc trim_stages {prefix} {
   set stages {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match [$root getName]_trim_* [$inst getName]]} {
+    if {[string match ${prefix}_trim_* [$inst getName]]} {
       lappend stages $inst
     }
   }
   return $stages
 }
 
-# A stage goes in, or comes out, just ahead of the branch root, so the
-# divider gate's own net keeps its pins after the first one.
-proc add_trim_stage {root} {
+# A stage goes in, or comes out, just ahead of the input pin that a chain
+# delays, so the net that feeds the chain keeps its pins after the first.
+proc add_trim_stage {input prefix} {
   set block [ord::get_db_block]
   set index 0
-  while {[$block findInst [$root getName]_trim_$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_trim_$index] ne "NULL"} {
     incr index
   }
-  set name  [$root getName]_trim_$index
+  set name  ${prefix}_trim_$index
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_trim_buffer] $name]
   set net   [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
-  set input [$root findITerm A]
   set feed  [$input getNet]
   $input disconnect
   [$stage findITerm A] connect $feed
   [$stage findITerm Y] connect $net
   $input connect $net
-  lassign [$root getLocation] x y
+  lassign [[$input getInst] getLocation] x y
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
   lappend ::branch_nets $feed $net
   lappend ::branch_cells $stage
 }
 
-proc remove_trim_stage {root} {
-  set input [$root findITerm A]
+proc remove_trim_stage {input prefix} {
   set stage [[[$input getNet] getFirstOutput] getInst]
-  if {![string match [$root getName]_trim_* [$stage getName]]} {
+  if {![string match ${prefix}_trim_* [$stage getName]]} {
     return 0
   }
   set feed [[$stage findITerm A] getNet]
@@ -212,7 +210,7 @@ proc branch_line {root window} {
   return [format "%-12s %-9s registers %6.1f to %6.1f, target %6.1f; macros mean %6.1f (%+.1f), %d trim stages" \
     [$root getName] [dict get $window clock] [dict get $window low] [dict get $window high] \
     [dict get $window target] [dict get $window mean] \
-    [expr {[dict get $window mean] - [dict get $window target]}] [llength [trim_stages $root]]]
+    [expr {[dict get $window mean] - [dict get $window target]}] [llength [trim_stages [$root getName]]]]
 }
 
 # On estimated wires the stages go in one by one. On extracted wires,
@@ -224,17 +222,17 @@ proc trim_macro_branch {root mode} {
   if {$mode eq "placement"} {
     set step $::branch_trim_step
     while {[dict get $window target] - [dict get $window mean] > $step / 2.0} {
-      if {[llength [trim_stages $root]] >= $::branch_trim_limit} {
+      if {[llength [trim_stages [$root getName]]] >= $::branch_trim_limit} {
         fail "macro branch [$root getName] needs more than $::branch_trim_limit trim stages"
       }
       set before [dict get $window mean]
-      add_trim_stage $root
+      add_trim_stage [$root findITerm A] [$root getName]
       update_branch_parasitics $mode
       set window [branch_window $root]
       set step [expr {max(1.0, [dict get $window mean] - $before)}]
     }
   } else {
-    set stages [trim_stages $root]
+    set stages [trim_stages [$root getName]]
     set step $::branch_trim_step
     if {[llength $stages] > 0} {
       set stage [lindex $stages 0]
@@ -244,13 +242,13 @@ proc trim_macro_branch {root mode} {
     set count [expr {round(([dict get $window target] - [dict get $window mean]) / $step)}]
     puts [format "Macro branch: %s stage %.1f ps, %+d stages" [$root getName] $step $count]
     for {set i 0} {$i < $count} {incr i} {
-      if {[llength [trim_stages $root]] >= $::branch_trim_limit} {
+      if {[llength [trim_stages [$root getName]]] >= $::branch_trim_limit} {
         fail "macro branch [$root getName] needs more than $::branch_trim_limit trim stages"
       }
-      add_trim_stage $root
+      add_trim_stage [$root findITerm A] [$root getName]
     }
     for {set i 0} {$i < -$count} {incr i} {
-      if {![remove_trim_stage $root]} {
+      if {![remove_trim_stage [$root findITerm A] [$root getName]]} {
         break
       }
     }
@@ -271,4 +269,90 @@ proc report_macro_branches {file} {
     }
   }
   close $handle
+}
+
+# ---------------------------------------------------------------- APB tree in shift
+set scan_apb_input   B1
+set scan_core_root   u_clock_reset.u_core_mux.u_mux
+set scan_trim_limit  40
+
+# Register clock pins below a clock net, through the tree's buffers and
+# clock gates
+proc register_pins_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival of the APB registers, and the target in the window of
+# the registers below the core clock mux, in the mode loaded
+proc pin_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc scan_apb_window {apb_pins core_pins} {
+  set apb  [pin_arrivals $apb_pins]
+  set core [pin_arrivals $core_pins]
+  set low  [tcl::mathfunc::min {*}$core]
+  set high [tcl::mathfunc::max {*}$core]
+  set sum  0.0
+  foreach arrival $apb {
+    set sum [expr {$sum + $arrival}]
+  }
+  return [dict create low $low high $high \
+    target [expr {$low + $::branch_target_share * ($high - $low)}] \
+    mean [expr {$sum / [llength $apb]}]]
+}
+
+proc trim_scan_apb_branch {} {
+  set mux   [[ord::get_db_block] findInst $::scan_apb_root]
+  set input [$mux findITerm $::scan_apb_input]
+  set pins  [register_pins_below [[$mux findITerm Y] getNet]]
+  set core  [register_pins_below [[[[ord::get_db_block] findInst $::scan_core_root] findITerm Y] getNet]]
+  if {[llength $pins] == 0 || [llength $core] == 0} {
+    fail "no register below $::scan_apb_root or $::scan_core_root"
+  }
+  set window [scan_apb_window $pins $core]
+  set step   $::branch_trim_step
+  puts [format "Scan APB branch: %d registers, mean %.1f, core registers %.1f to %.1f, target %.1f" \
+    [llength $pins] [dict get $window mean] [dict get $window low] [dict get $window high] [dict get $window target]]
+  while {[dict get $window target] - [dict get $window mean] > $step / 2.0} {
+    if {[llength [trim_stages clkscan_apb]] >= $::scan_trim_limit} {
+      fail "the APB scan branch needs more than $::scan_trim_limit trim stages"
+    }
+    # After the first stage has shown its delay, the rest go in together.
+    set count [expr {[llength [trim_stages clkscan_apb]] == 0 ? 1 : \
+      max(1, int(([dict get $window target] - [dict get $window mean]) / $step))}]
+    set before [dict get $window mean]
+    for {set index 0} {$index < $count} {incr index} {
+      add_trim_stage $input clkscan_apb
+    }
+    estimate_parasitics -placement
+    set window [scan_apb_window $pins $core]
+    set step [expr {max(1.0, ([dict get $window mean] - $before) / $count)}]
+  }
+  puts [format "Scan APB branch: mean %.1f against target %.1f after %d trim stages" \
+    [dict get $window mean] [dict get $window target] [llength [trim_stages clkscan_apb]]]
 }

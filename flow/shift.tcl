@@ -12,11 +12,19 @@ read_constraints $::env(SDC_SHIFT)
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 
+# ---------------------------------------------------------------- APB tree in shift
+# In shift the scan clock reaches the APB registers through the APB mux and
+# a tree far shorter than the core tree, and each path from them into a
+# core register would need hold delay. The mux's scan clock input gets a
+# chain of its own, trimmed into the core registers' window, which the
+# functional clock never passes.
+estimate_parasitics -placement
+trim_scan_apb_branch
+detailed_placement
+
 # ---------------------------------------------------------------- repair
-# In shift every register runs on clk_scan, through the core tree or the
-# much shorter APB tree, so links from APB registers into core ones and
-# the APB outputs need hold delay. Only delay is added, on shift paths
-# and APB outputs, whose functional budgets are wide.
+# In shift every register runs on clk_scan. Only delay is added, on shift
+# paths and outputs, whose functional budgets are wide.
 estimate_parasitics -placement
 write_timing_summary $report_dir/shift_before_repair.rpt
 repair_timing -hold -hold_margin $shift_hold_margin
