@@ -36,7 +36,7 @@ export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC S
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan global stitch place cts shift groute droute eco final gds picture \
+.PHONY: all synth floorplan grid scan global stitch place cts shift groute droute eco eco_shift final gds picture \
         check-floorplan check-function early ci equiv model signoff clean FORCE
 
 .DEFAULT_GOAL := all
@@ -55,6 +55,7 @@ shift:     $(BUILD_DIR)/shift.odb
 groute:    $(BUILD_DIR)/groute.odb
 droute:    $(BUILD_DIR)/routed.odb
 eco:       $(BUILD_DIR)/eco.odb
+eco_shift: $(BUILD_DIR)/eco_shift.odb
 final:     $(BUILD_DIR)/final.odb
 gds:       $(BUILD_DIR)/final.gds
 picture:   $(PICTURE)
@@ -171,8 +172,16 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.md5
 	$(call run_stage,eco,$(LAYOUT_RUN) flow/eco.tcl)
 	@cat $(REPORT_DIR)/eco_summary.rpt
 
+# ---------------------------------------------------------------- routed shift hold
+$(STAMP_DIR)/eco_shift.md5: $(BUILD_DIR)/eco.odb $(SDC_SHIFT) $(FLOW_LATE) flow/eco_shift.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.md5
+	$(call run_stage,eco_shift,$(LAYOUT_RUN) flow/eco_shift.tcl)
+	@cat $(REPORT_DIR)/eco_shift_summary.rpt
+
 # ---------------------------------------------------------------- fill and views
-$(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
+$(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco_shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMP_DIR)/final.md5

@@ -6,7 +6,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/late.tcl
 
 read_both_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_shift.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -17,6 +17,27 @@ global_connect
 check_supply_pins
 
 # ---------------------------------------------------------------- checks
+# Every signal port must meet a buffer, not logic, as place.tcl left it.
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || \
+        ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+      lappend bare_ports [$bterm getName]
+    }
+  }
+}
+if {[llength $bare_ports] > 0} {
+  fail "[llength $bare_ports] ports meet logic without a buffer: [lrange [lsort -unique $bare_ports] 0 9]"
+}
+
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 check_antennas -report_file $report_dir/final_antenna.rpt
 

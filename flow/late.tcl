@@ -30,6 +30,8 @@ set shift_hold_margin 15
 
 # ---------------------------------------------------------------- routed repair and fill
 set eco_rounds      3
+set eco_shift_rounds      2
+set eco_shift_hold_margin 5
 # Each threshold flavour has its own fillers, which go beside cells of the
 # same flavour.
 set fill_cells      {}

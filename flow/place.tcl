@@ -11,7 +11,25 @@ read_constraints $::env(SDC_FUNC)
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 
 # ---------------------------------------------------------------- port buffers
+# Later timing repair removes buffers that it finds of no use, port buffers
+# too, and sign-off wants one between every port and the logic, so they
+# are kept from it.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "Port buffers: $port_buffers kept from repair"
 
 # ---------------------------------------------------------------- repair and legalize
 # scan_en reaches every scan flop and inferred clock gate. Repair would
