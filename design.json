@@ -96,11 +96,7 @@
       "+test=errors +seed=1",
       "+test=hot_spot +seed=1",
       "+test=random_ready +seed=1",
-      "+test=corner_cases +seed=1",
-      "+test=copy_change +seed=1",
-      "+test=late_pairing +seed=1",
-      "+test=admin_range +seed=1",
-      "+test=one_group +seed=1"
+      "+test=corner_cases +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -111,7 +111,7 @@ before the units concerned were written.
      - Rotating allocation leaves free cells in one group, whose link memory then needs more than one access per cycle
      - medium
      - Spare cells from the group with the most free cells, and a free-cell cache per group in registers
-     - hot_spot; one_group (every free cell left in one group, then line rate on those cells; the testbench cannot see groups, so the state was confirmed by a probe outside the bench)
+     - hot_spot (one_group case: every free cell left in one group, then line rate on those cells; the testbench cannot see groups, so the state was confirmed by a probe outside the bench)
    * - S4
      - Reset assertion reaches synchronous logic untimed and can write a wrong gate-list entry
      - high
@@ -182,7 +182,7 @@ out, with their cover.
      - With 32 completed frames of one ingress port waiting for descriptors, a frame whose descriptor then arrives is never sent, because pairing holds six frame reports per ingress port for both classes, and a report that finds no place is lost with its cells
      - medium
      - Closed: a completed frame that finds fewer than two free places of its port is dropped and freed, counted in LATE_DROPS of the port, and sets DESC_ERROR; after a drop, descriptors not newer than the last frame reported are discarded at once by sequence number (DESC_STALE), and later frames pair normally (Interface Datasheet, section 2.4)
-     - late_pairing (the datasheet example on port 0 and mixed classes on port 2; fails with the pairing stall on the RTL of 7d38d13)
+     - errors (late_pairing case: the datasheet example on port 0 and mixed classes on port 2; fails with the pairing stall on the RTL of 7d38d13)
    * - P9
      - The simulator computed an int modulo of the queue field wrongly, so queue fields 5 to 7 were not mapped with four queues per port
      - medium
@@ -212,9 +212,9 @@ out, with their cover.
      - The datasheet bounded ADMIN_CYCLE, ADMIN_LENGTH and INTERVAL without saying what a value outside the bound does
      - low
      - No RTL change: nothing is refused for its value, a value is stored and read back as written and run clamped (cycle time 64 ns, 1 to 64 entries, interval 32 ns), as a table states (Interface Datasheet, section 3.2)
-     - admin_range
+     - apb (admin_range case)
    * - P15
      - The datasheet delayed a configuration change whose change time falls during a gate-list copy, but no change can be pending during a copy, because the CONFIG_CHANGE write waits for the copy to end and its change time is found only then
      - low
      - No RTL change: the text gives the copy's length, what OPER_STATUS and GATE_CONTROL show during it, and how the change time is found after the wait (Interface Datasheet, section 4.5)
-     - copy_change (CONFIG_CHANGE written inside the copy on five ports)
+     - config_change (copy_change case: CONFIG_CHANGE written inside the copy on five ports)

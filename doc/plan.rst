@@ -401,7 +401,10 @@ reference model of ingress, pairing, queues and gate schedules judges
 every beat sent, every counter and OPER_STATUS read, and every frame start
 against its gate, and the testbench adds its own checks of timing and
 register values. Each run is one simulation, selected by +test=NAME with
-+seed=1, and sign-off runs all of them. The runs are listed below.
++seed=1, and sign-off runs all of them. A run can hold several cases in
+turn. A case that needs the block as it leaves reset starts with both
+resets, and the checks that end a run are made on the part before it. The
+runs are listed below.
 
 =============  ==============================================================================
 Run            Drives
@@ -410,18 +413,18 @@ workload       backlog on every port, then a window of 64-byte frames for line r
 preemption     express frames against long preemptable ones, every fragment size
 gates          gate windows, guard band, lookahead, hold and release
 time_step      time steps forward and back, with and without a pending change
-config_change  list banks and copy, a change with no list writes, a far change, a stop
-apb            reset values, read-back, PSLVERR, interrupts, list access beside schedules
+config_change  list banks and copy, a change with no list writes, a far change, a stop, and
+               CONFIG_CHANGE written inside a gate-list copy on five ports (copy_change case)
+apb            reset values, read-back, PSLVERR, interrupts, list access beside schedules,
+               administrative and register values outside their ranges (admin_range case)
 reset_core     core reset alone in traffic and during a copy, reset sweep against APB accesses
 reset_apb      management reset alone in traffic, twice, with accesses at the release
-errors         receive rules, descriptor outcomes, buffer full and refill
-hot_spot       few free cells, line rate, link writes meeting fetches and frees
+errors         receive rules, descriptor outcomes, buffer full and refill, and a forwarding
+               engine behind past the pairing places of a port (late_pairing case)
+hot_spot       few free cells, line rate, link writes meeting fetches and frees, then both
+               resets and line rate with every free cell in one group (one_group case)
 random_ready   random frames with random mac_tx_ready and fragment sizes
 corner_cases   ingress, staging and hold corners found during design
-copy_change    CONFIG_CHANGE written inside a gate-list copy on five ports
-late_pairing   forwarding engine behind past the pairing places of a port
-admin_range    administrative and register values outside their ranges
-one_group      every free cell in one group, then line rate on those cells
 =============  ==============================================================================
 
 The reset cases are named below. In each, receive beats, descriptors and
