@@ -18,7 +18,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   foreach iterm [$net getITerms] {
