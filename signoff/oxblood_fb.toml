@@ -99,3 +99,18 @@ workload = "test=workload,seed=1"
 module = "oxb_qm_slot"
 text   = ["default: begin"]
 reason = "state is loaded only by reset and from state_next, which takes the five named codes, so the three other codes of its three bits never occur"
+
+# ---------------------------------------------------------------- hand-off views
+# The views that chip integration reads without the tools are committed as
+# generated files, and must equal the ones that make views has just built.
+[[rebuilt]]
+committed = "views/oxblood_fb.lef"
+built     = "build/oxblood_fb/views/oxblood_fb.lef"
+
+[[rebuilt]]
+committed = "views/oxblood_fb_*.lib"
+built     = "build/oxblood_fb/views/oxblood_fb_*.lib"
+
+[[rebuilt]]
+committed = "views/oxblood_fb.sdc"
+built     = "build/oxblood_fb/views/oxblood_fb.sdc"
