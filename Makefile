@@ -249,6 +249,7 @@ unit-picture:
 
 congestion-map:
 	python3 scripts/congestion_map.py $(REPORT_DIR)/congestion.rpt $(REPORT_DIR)/congestion_repair.rpt \
+	  $(REPORT_DIR)/congestion_final.rpt \
 	  --def $(BUILD_DIR)/placed.def --layers $(LOG_DIR)/groute.log --netlist $(SYNTH_NETLIST) \
 	  $(PICTURE_LEFS) --out $(PICTURE_DIR)
 
