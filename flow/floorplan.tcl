@@ -18,10 +18,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ---------------------------------------------------------------- outline
-# The core holds the synthesized cells and the macros at the starting
-# utilization, and the die keeps the aspect ratio around it. Flops count
-# at the size of the scan twins that replace them after the floorplan, so
-# the scan step does not raise the utilization.
+# The outline was sized so that the core held the synthesized cells and
+# the macros at the starting utilization, with the die at the aspect ratio
+# around it, and was frozen with the RTL. The sizing still runs, and the
+# floorplan reports the outline it would give beside the frozen one. Flops
+# count at the size of the scan twins that replace them after the
+# floorplan.
 set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
@@ -46,12 +48,15 @@ set b [expr {-2.0 * $m * ($aspect + 1.0)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-set rows       [expr {int(round(($die_height - 2 * $m) / $row_height))}]
+set sized_rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
+set rows       $outline_rows
 set core_h     [expr {$rows * $row_height}]
 set die_h      [expr {$core_h + 2 * $m}]
-set sites      [expr {int(round(($aspect * $die_h - 2 * $m) / $site_width))}]
+set sites      $outline_sites
 set core_w     [expr {$sites * $site_width}]
 set die_w      [expr {$core_w + 2 * $m}]
+puts [format "Outline: frozen %d rows, %d sites; the sizing gives %d rows; utilization %.1f%%" \
+  $rows $sites $sized_rows [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_w $die_h] \

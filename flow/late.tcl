@@ -241,7 +241,15 @@ proc trim_macro_branch {root mode} {
       set step [expr {[get_property [get_pins [$stage getName]/Y] arrival_max_rise] \
         - [get_property [get_pins [$stage getName]/A] arrival_max_rise]}]
     }
-    set count [expr {round(([dict get $window target] - [dict get $window mean]) / $step)}]
+    # The nearest count, unless it leaves the branch outside the registers'
+    # window where one stage more or less would not.
+    set mean  [dict get $window mean]
+    set count [expr {round(([dict get $window target] - $mean) / $step)}]
+    if {$mean + $count * $step < [dict get $window low]} {
+      incr count
+    } elseif {$mean + $count * $step > [dict get $window high]} {
+      incr count -1
+    }
     puts [format "Macro branch: %s stage %.1f ps, %+d stages" [$root getName] $step $count]
     for {set i 0} {$i < $count} {incr i} {
       if {[llength [trim_stages [$root getName]]] >= $::branch_trim_limit} {

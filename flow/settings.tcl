@@ -13,6 +13,10 @@ file mkdir $report_dir
 # ---------------------------------------------------------------- floorplan
 set aspect          1.6
 set utilization     0.52
+# Outline frozen with the RTL at 52% (374.112 x 233.820 um), which the
+# limits hold as the die area goal; later RTL fills it a little more.
+set outline_rows    858
+set outline_sites   6888
 set core_margin     1.08
 set row_height      0.270
 set site_width      0.054
