@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1685.5 $mac_inputs
-  set_input_delay  -clock clk_port -min   174.3 $mac_inputs
-  set_output_delay -clock clk_port -max  1265.7 $mac_outputs
-  set_output_delay -clock clk_port -min  -245.5 $mac_outputs
-  set_input_delay  -clock clk_core -max   674.7 $fwd_inputs
-  set_input_delay  -clock clk_core -min   266.1 $fwd_inputs
-  set_output_delay -clock clk_core -max    93.9 $fwd_outputs
-  set_output_delay -clock clk_core -min  -314.7 $fwd_outputs
-  set_input_delay  -clock clk_core -max   714.7 $time_inputs
-  set_input_delay  -clock clk_core -min   266.1 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5161.8 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   137.7 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4862.3 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -161.8 $apb_outputs
+  set_input_delay  -clock clk_port -max  1691.0 $mac_inputs
+  set_input_delay  -clock clk_port -min   185.3 $mac_inputs
+  set_output_delay -clock clk_port -max  1254.7 $mac_outputs
+  set_output_delay -clock clk_port -min  -251.0 $mac_outputs
+  set_input_delay  -clock clk_core -max   681.4 $fwd_inputs
+  set_input_delay  -clock clk_core -min   272.7 $fwd_inputs
+  set_output_delay -clock clk_core -max    87.3 $fwd_outputs
+  set_output_delay -clock clk_core -min  -321.4 $fwd_outputs
+  set_input_delay  -clock clk_core -max   721.4 $time_inputs
+  set_input_delay  -clock clk_core -min   272.7 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5142.0 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   120.1 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4879.9 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -142.0 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1599.1 $mac_inputs
-  set_input_delay  -clock clk_port -min   118.6 $mac_inputs
-  set_output_delay -clock clk_port -max  1321.4 $mac_outputs
-  set_output_delay -clock clk_port -min  -159.1 $mac_outputs
-  set_input_delay  -clock clk_core -max   568.4 $fwd_inputs
-  set_input_delay  -clock clk_core -min   178.8 $fwd_inputs
-  set_output_delay -clock clk_core -max   181.2 $fwd_outputs
-  set_output_delay -clock clk_core -min  -208.4 $fwd_outputs
-  set_input_delay  -clock clk_core -max   608.4 $time_inputs
-  set_input_delay  -clock clk_core -min   178.8 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5108.9 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    93.6 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4906.4 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -108.9 $apb_outputs
+  set_input_delay  -clock clk_port -max  1605.7 $mac_inputs
+  set_input_delay  -clock clk_port -min   124.7 $mac_inputs
+  set_output_delay -clock clk_port -max  1315.3 $mac_outputs
+  set_output_delay -clock clk_port -min  -165.7 $mac_outputs
+  set_input_delay  -clock clk_core -max   569.1 $fwd_inputs
+  set_input_delay  -clock clk_core -min   178.9 $fwd_inputs
+  set_output_delay -clock clk_core -max   181.1 $fwd_outputs
+  set_output_delay -clock clk_core -min  -209.1 $fwd_outputs
+  set_input_delay  -clock clk_core -max   609.1 $time_inputs
+  set_input_delay  -clock clk_core -min   178.9 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5096.9 $apb_inputs
+  set_input_delay  -clock clk_apb  -min    82.7 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4917.3 $apb_outputs
+  set_output_delay -clock clk_apb  -min   -96.9 $apb_outputs
 }
 
 # ============================================================================
