@@ -9,14 +9,21 @@ OXBLOOD-FB Integration Notes
 1 Design
 ========
 
-OXBLOOD-FB is delivered to the chip as one hard block, oxblood_fb, built
-in ASAP7 at 1.25 GHz with 20 SRAM macros. It takes its supplies on M7
-and leaves M8 and M9 to the chip. The chip provides two functional clocks
-(clk_core and clk_apb), the scan clock, two asynchronous resets and the
-phase_sync pulse that aligns the block's divided clocks with the MAC
-ring. The ports, their formats and the registers are given in the
-OXBLOOD-FB Interface Datasheet. The clocks, the floorplan and the power
-grid are derived in the OXBLOOD-FB Design Plan.
+OXBLOOD-FB is delivered to the chip as one flat hard block, oxblood_fb,
+built in ASAP7 at 1.25 GHz with 20 SRAM macros. It takes its supplies on
+M7 and leaves M8 and M9 to the chip. The chip provides two functional
+clocks (clk_core and clk_apb), the scan clock, two asynchronous resets
+and the phase_sync pulse that aligns the block's divided clocks with the
+MAC ring. Ports, formats and registers are defined in the OXBLOOD-FB
+Interface Datasheet, and the clocks, floorplan and power grid are derived
+in the OXBLOOD-FB Design Plan.
+
+The figures in these notes come from the release layout (run 009) unless
+they name another run. Its RTL is that of commit dbfa2d8, which synthesis
+maps to 146,210 cells. It was built by ``make gds`` and ``make views``
+with the flow of commit 31d331b, and its hand-off views were committed in
+commit 640d66e. Each table names the file it was read from, under
+build/oxblood_fb/ unless a path says otherwise.
 
 2 Outline and pins
 ==================
@@ -24,285 +31,484 @@ grid are derived in the OXBLOOD-FB Design Plan.
 2.1 Outline
 -----------
 
-The outline is sized from the synthesized cell area at 52% starting
-utilization and a width of 1.6 times the height (Design Plan, section 5),
-so it changes with every synthesis and is not frozen yet. The figures
-below come from the floorplan log of run 006 (commit 6510856). Run 001
-had given 375.8 by 234.9 um, and run 005 372.4 by 232.7 um.
+The outline was sized from the synthesized cell area at 52% starting
+utilization, with a width of 1.6 times the height (Design Plan, section
+5), and was frozen with the RTL at 858 rows of 6,888 sites. The later RTL
+of commit dbfa2d8 fills it a little more, and the sizing would now give
+864 rows. The figures below are read from logs/floorplan.log and
+final.def of the release layout (run 009).
 
-==============================  ===================================
+==============================  ================================================
 Item                            Value
-==============================  ===================================
-Die                             374.112 x 233.820 um
-Core                            371.952 x 231.660 um, 1.080 um in
-Rows                            858 rows of 0.270 um
-Standard cells (scan size)      23,880.6 um2
+==============================  ================================================
+Die                             374.112 x 233.820 um (87,475 um2)
+Core                            371.952 x 231.660 um, 1.080 um inside the die
+Rows                            858 rows of 0.270 um, cut into 4,012 around the
+                                macros and the keep-out
+Standard cells (scan size)      24,436.4 um2
 Macros                          20,950.2 um2
-Starting utilization            52%
+Starting utilization            52.7% of a core area of 86,166.4 um2
 Top routing layer               M7 (signals and supplies)
-==============================  ===================================
+==============================  ================================================
 
-2.2 Pin edges
--------------
+The die area therefore stays within the goal of 87,475 um2 that was set
+at RTL freeze.
 
-Every signal pin lies on the north, south or east edge, as listed below.
-The west edge carries no pin. Exact pin positions are in the layout's
-DEF and will be in the LEF abstract.
+The block keeps an 18 by 18 um area free for the chip's thermal monitor.
+It is centred one third of the die width from the west edge at mid-height,
+at x = 115.704 to 133.704 um and y = 107.910 to 125.910 um. No cell is
+placed in it, and the block routes nothing there on M1 to M4. The block's
+M5 to M7 straps and signals cross it. How the chip connects to the
+monitor is not agreed yet.
 
-=====  ====  ========  ==========================================================================
-Edge   Pins  Layers    Ports
-=====  ====  ========  ==========================================================================
-North  110   M5        clk_core (at x = 187.07 um), fwd_*, time_ns, phase_sync, rst_core_n
-South  688   M5        mac_rx_* and mac_tx_* of all eight ports
-East   111   M4, M6    apb_*, clk_apb, rst_apb_n, clk_scan, scan_mode, scan_en, scan_in, scan_out
-=====  ====  ========  ==========================================================================
+2.2 Pin map
+-----------
+
+The block has 909 signal pins and the two supply pins of section 6.1. The
+signal pins lie on three edges, as listed below from the PINS section of
+final.def. The LEF abstract carries the same shapes. The north edge holds
+110 pins on M5, the south edge 688 on M5 and the east edge 111, of which 70
+are on M4 and 41 on M6. The west edge carries no pin.
+
+=====  ======  ========================================  ======================
+Edge   Layer   Ports                                     Span (um)
+=====  ======  ========================================  ======================
+North  M5      fwd_desc, fwd_valid, fwd_ready            x = 2.0 to 20.6
+North  M5      clk_core, rst_core_n, phase_sync,         x = 187.1 to 241.2
+               fwd_reset
+North  M5      time_ns                                   x = 351.1 to 365.5
+South  M5      mac_rx_* and mac_tx_* of all eight ports  x = 35.2 to 335.7
+East   M4, M6  apb_*                                     y = 71.7 to 231.8
+East   M4, M6  scan_mode, clk_scan, clk_apb              y = 72.7 to 72.8
+East   M4, M6  scan_in                                   y = 2.0 to 231.5
+East   M4, M6  scan_out                                  y = 217.9 to 219.2
+East   M6      rst_apb_n, scan_en                        y = 167.7 and 188.6
+=====  ======  ========================================  ======================
+
+The clock, reset and mode pins are placed as below (pin centres, from
+final.def).
+
+==========  =====  =====  =============
+Pin         Edge   Layer  Position (um)
+==========  =====  =====  =============
+clk_core    north  M5     x = 187.068
+rst_core_n  north  M5     x = 239.532
+phase_sync  north  M5     x = 240.300
+fwd_reset   north  M5     x = 241.164
+scan_mode   east   M4     y = 72.684
+clk_scan    east   M4     y = 72.780
+clk_apb     east   M6     y = 72.848
+rst_apb_n   east   M6     y = 167.696
+scan_en     east   M6     y = 188.560
+==========  =====  =====  =============
 
 The MAC pins are grouped by port, in port order from west to east. Port p
-owns the p-th eighth of the south edge, given below in um from the west
-edge.
+may use the p-th eighth of the south edge (the region set in
+logs/floorplan.log), and its 86 pins take the span that final.def gives.
+Both are listed below in um from the west edge.
 
-====  ================  ====  ================
-Port  Region (um)       Port  Region (um)
-====  ================  ====  ================
-0     2.08 to 46.57     4     188.06 to 232.55
-1     48.57 to 93.07    5     234.55 to 279.04
-2     95.07 to 139.56   6     281.04 to 325.54
-3     141.56 to 186.06  7     327.54 to 372.03
-====  ================  ====  ================
+====  ================  ================
+Port  Region            Pins
+====  ================  ================
+0     2.08 to 46.57     35.24 to 46.57
+1     48.57 to 93.07    81.71 to 93.04
+2     95.07 to 139.56   95.15 to 135.08
+3     141.56 to 186.06  141.61 to 163.12
+4     188.06 to 232.55  188.08 to 232.52
+5     234.55 to 279.04  234.64 to 271.79
+6     281.04 to 325.54  281.10 to 297.23
+7     327.54 to 372.03  327.56 to 335.72
+====  ================  ================
 
-3 Power
-=======
-
-3.1 Block grid
---------------
-
-The block's grid is made of the layers below. Offsets count from the core
-edge. The M1 and M2 rails stop at the thermal keep-out, and the straps
-cross it. Over each macro, M5 straps of the macro's own (offset 0.100 um)
-join its M4 supply bars to the M6 straps.
-
-=====  ==========  ==========  ============  ==========  ===========  ==============================
-Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
-=====  ==========  ==========  ============  ==========  ===========  ==============================
-M1     horizontal  0.018       \-            0.54        0            rails along the rows
-M2     horizontal  0.018       \-            0.54        0            rails along the rows
-M5     vertical    0.120       0.072         5.40        0.300        straps, VDD and VSS in pairs
-M6     horizontal  0.288       0.096         5.40        0.513        straps, VDD and VSS in pairs
-M7     vertical    0.544       0.128         10.80       2.000        straps and the block's pins
-=====  ==========  ==========  ============  ==========  ===========  ==============================
-
-Each M7 strap is a supply pin of the block. In the current run there are
-35 straps of each net over the full core height (y = 1.071 to 232.749 um),
-VSS at x = 3.080 + 10.8 k um and VDD at x = 3.752 + 10.8 k um, for k = 0
-to 34. M8 and M9 belong to the chip, and the block draws nothing above M7.
-
-3.2 Chip M8 and feed points
----------------------------
-
-The chip connects to the block through its M8 straps, which run
-horizontally across the block's vertical M7 straps. Sign-off's IR-drop
-check feeds each supply net at the points named in its configuration,
-so the block is checked as it will be fed by the chip and not over the
-full length of its M7 pins. Until the chip's grid is known, the M8 grid
-below is assumed.
-
-==============================  ==================================================================
-Item                            Assumption
-==============================  ==================================================================
-M8 straps                       horizontal, VDD and VSS alternating
-Pitch of each net               21.6 um (10.8 um between a VDD strap and the next VSS strap)
-Position                        centred on the M7 straps, VDD at y = 3.510 + 21.6 k um and VSS at
-                                y = 14.310 + 21.6 k um, for k = 0 to 10
-Feed points                     one at each crossing of an M7 strap with an M8 strap of the same
-                                net, on the M7 strap's centre line, 385 per net
-==============================  ==================================================================
-
-The pitch of 21.6 um is twice the M7 pitch. As a multiple of the M7
-pitch, every M7 strap of a net meets every M8 strap of that net at the
-same place in the grid, and the two nets alternate at 10.8 um, the rhythm
-of the block's own M7 pairs. Current in an M7 strap then travels at most
-10.8 um along it to a feed point, which is also the distance between two
-M7 straps of one net. A sparser M8 grid would raise the block's drop, so
-the chip's M8 must be at least this dense, or the feed points must be
-generated again with the chip's pitch and origin and the IR check rerun.
-
-The points are generated from the routed DEF with ``make feed-points``.
-The generator fails when a net has no M7 straps, when a crossing would
-fall off its strap, or when the DEF's special nets cannot be read.
-
-3.3 IR-drop budget
-------------------
-
-The specification gives this block a static drop of at most 2% of the
-supply per rail at SS in func, that is 12.6 mV of 0.63 V on VDD and on
-VSS, measured from the feed points. The macro powers that the check
-adds are 2.5 mW (256x128), 1.0 mW (256x64), 0.6 mW (256x32) and 0.8 mW
-(queue table). In the chip the drop from the bumps down to the M8 straps
-comes on top of the block's 2%, and the chip's own budget must hold both.
-The IR check has not been run yet, because there is no routed layout.
-
-4 Clocks
+3 Clocks
 ========
 
-4.1 Clocks at the pins
+3.1 Clocks at the pins
 ----------------------
 
-The chip must deliver the clocks below. clk_buf (1.6 ns) and clk_port
-(3.2 ns) are made inside the block by clock gates close to the clk_core
-root and have no pin.
+The chip must deliver the clocks below, as the hand-off SDC
+(views/oxblood_fb.sdc) defines them. clk_buf (1.6 ns, 48 ps setup
+uncertainty) and clk_port (3.2 ns, 96 ps) are made inside the block by
+divider gates close to the clk_core root and have no pin. Their rising
+edges are clk_core rising edges.
 
-=========  ======  =======  ====================  ==========================================
-Clock      Edge    Period   Setup uncertainty     Use
-=========  ======  =======  ====================  ==========================================
-clk_core   north   0.8 ns   24 ps                 root of clk_core, clk_buf and clk_port
-clk_apb    east    10 ns    300 ps                APB registers
-clk_scan   east    10 ns    300 ps                every register, in scan shift only
-=========  ======  =======  ====================  ==========================================
+=========  =====  =======  =================  ======================================
+Clock      Edge   Period   Setup uncertainty  Use
+=========  =====  =======  =================  ======================================
+clk_core   north  0.8 ns   24 ps              root of clk_core, clk_buf and clk_port
+clk_apb    east   10 ns    300 ps             APB registers
+clk_scan   east   10 ns    300 ps             every register, in scan shift only
+=========  =====  =======  =================  ======================================
 
 Hold uncertainty is 10 ps on every clock. clk_apb is asynchronous to
 clk_core, and the block crosses between them by its own handshake.
 
-4.2 Latency and balancing
--------------------------
+3.2 Insertion delay
+-------------------
 
-One clock tree serves clk_core, clk_buf and clk_port. Its target is a
-common latency of about 300 ps at SS from the clk_core pin, within 40 ps
-either way, which keeps insertion under 350 ps for clk_core and 420 ps for
-the divided clocks. The routed latencies do not exist yet. Each figure
-is to be taken from the sign-off timing model.
+The insertion delays below are those that the Liberty models carry in
+their comment line, from views/oxblood_fb_ss.insertion.rpt and
+views/oxblood_fb_ff.insertion.rpt of the release layout (run 009). They
+are arrivals at the register and SRAM clock pins on the routed
+parasitics, from an ideal edge at the clk_core or clk_apb pin, with the
+late and early derates applied. The mean is taken over the late and the
+early arrival of every sink.
 
-Every port budget counts from the block's mean clock arrival at its
-registers, not from the clock pin. The chip must therefore clock the
-logic on the other side of each interface with the same latency as the
-block's registers. This holds in particular for the MAC ring, which runs
-on the chip's own divide-by-4 copy of clk_core. That copy must rise at
-the same clk_core edges as the block's clk_port and reach the MAC
-registers with the block's clk_port latency, to be taken from the
-sign-off timing model. The budgets are given below.
+=========  ======  =====================  =====================
+Clock      Sinks   SS (ps), earliest /    FF (ps), earliest /
+                   mean / latest          mean / latest
+=========  ======  =====================  =====================
+clk_core   3,506   258.0 / 297.0 / 333.0  171.6 / 194.0 / 217.4
+clk_buf    13,002  270.2 / 306.3 / 351.4  175.1 / 199.5 / 225.5
+clk_port   17,555  263.0 / 300.6 / 340.5  175.8 / 198.9 / 228.3
+clk_apb    1,158   118.3 / 131.1 / 144.0  80.7 / 89.8 / 98.8
+=========  ======  =====================  =====================
 
-=====================  ========  =====================  =====================
-Ports                  Clock     Input max / min (ps)   Output max / min (ps)
-=====================  ========  =====================  =====================
-mac_*                  clk_port  1440 / 0               1440 / 0
-fwd_*                  clk_core  360 / 0                360 / 0
-time_ns, phase_sync    clk_core  400 / 0                \-
-apb_*                  clk_apb   5000 / 0               5000 / 0
-every port, in shift   clk_scan  4000 / 0               4000 / 0
-=====================  ========  =====================  =====================
+The clock report (``make clock-report``, reports/clocks_ss.rpt and
+reports/clocks_ff.rpt) reads the same layout with the block's own
+constraints, which drive every input pin with a BUFx4_ASAP7_75t_R, so its
+arrivals are 13 to 16 ps later at SS and 6 to 7 ps later at FF. It checks
+the figures below, with the SRAM clock pins among the sinks, and passes
+at both corners. Note that clk_core's latest arrival at SS is 0.8 ps
+inside its limit.
 
-An input budget is the time the chip may take from its clock edge to the
-block's pin, and an output budget is the time the chip needs from the pin
-to its own capturing register. Inputs are timed as driven by a
-BUFx4_ASAP7_75t_R and outputs with a load of 10 fF.
+=============================  =======  =======  =========
+Figure                         SS (ps)  FF (ps)  Limit (ps)
+=============================  =======  =======  =========
+clk_core latest arrival        349.2    224.3    350
+clk_buf latest arrival         367.6    232.5    420
+clk_port latest arrival        356.7    235.3    420
+clk_core skew                  29.6     16.8     80
+clk_buf skew                   30.7     20.0     80
+clk_port skew                  29.5     23.1     80
+Worst crossing pair            34.1     22.5     80
+=============================  =======  =======  =========
 
-4.3 phase_sync
+The SRAM clock pins arrive inside their registers' window (section 8.1),
+so every figure is the same without them. The worst crossing pair runs
+from clk_buf to clk_core at SS and from clk_core to clk_port at FF.
+
+3.3 Balancing the MAC ring's clock
+----------------------------------
+
+Every port budget of the Design Plan counts from the block's mean clock
+arrival at its registers, so the chip must clock the logic on the other
+side of each interface with the block's mean latency of section 3.2. The
+MAC ring runs on the chip's own divide-by-4 copy of clk_core. That copy
+must rise at the same clk_core edges as the block's clk_port, which
+phase_sync ensures (section 4.1), and it must reach the MAC registers
+300.6 ps after the clk_core edge at the block's pin at SS and 198.9 ps
+after it at FF. The two targets are about 100 ps apart, so the copy must
+track the block's tree from SS to FF rather than hold a fixed delay. At
+that latency the chip's side of every MAC path keeps about 1440 ps, as
+the budgets of section 5 assume.
+
+The forwarding engine and the time source are balanced in the same way to
+clk_core (297.0 ps at SS, 194.0 ps at FF), and the APB requester to
+clk_apb (131.1 ps and 89.8 ps).
+
+4 phase_sync and resets
+=======================
+
+4.1 phase_sync
 --------------
 
 phase_sync is a one-cycle pulse on clk_core, high in the core cycle that
-ends at a rising edge of the chip's divide-by-4 copy. The block registers
-it and loads its phase counter from it while the core group is in reset,
-so that its clk_port rises at the same clk_core edges as the MAC ring's
-copy. A steady pulse in every port period is the normal case. Outside
-reset the counter is never reloaded, and a pulse in any other core cycle
-sets PHASE_ERROR.
+ends at a rising edge of the chip's divide-by-4 copy, and it is timed like
+time_ns. The block registers it and loads its two-bit phase counter from
+it only while the core group is in reset, so that clk_port then rises at
+the same clk_core edges as the MAC ring's copy. The counter has no reset
+and is not reloaded in operation, so a divided period is not shortened.
+Outside reset a pulse in any other core cycle sets PHASE_ERROR. A steady
+pulse in every port period is the normal case. At least one pulse must
+come while rst_core_n is asserted, because the core group does not leave
+reset before one has.
 
-5 Resets
-========
+4.2 Resets
+----------
 
-Both resets are asynchronous and active low, and each is sampled by a
-two-flop synchronizer on its own clock, so assertion and release both
-take effect on clock edges. The registers behind them use synchronous
-resets, so the clocks must run while a reset is asserted.
+Both resets are asynchronous and active low. Each is sampled by a two-flop
+synchronizer on its own clock, so assertion and release take effect on
+clock edges, and the registers behind them reset synchronously. The
+clocks must therefore run while a reset is asserted. Each pin is bounded
+to one period of its clock, from the pin to the synchronizer's first
+stage, without a hold check. The outcome of each reset alone is given in
+the Interface Datasheet, section 5.1, and summarized below.
 
-==========  ======  ========  ===============  ==================================================
-Reset       Edge    Clock     Bound (ps)       Outcome
-==========  ======  ========  ===============  ==================================================
-rst_core_n  north   clk_core  800, no hold     core group reset; released on a clk_port edge once
-                                               a phase_sync pulse has loaded the phase counter
-                                               and one full port period has followed
-rst_apb_n   east    clk_apb   10000, no hold   management domain reset
-==========  ======  ========  ===============  ==================================================
+==========  =====  ========  ==========  ==================================================
+Reset       Edge   Clock     Bound (ps)  Outcome
+==========  =====  ========  ==========  ==================================================
+rst_core_n  north  clk_core  800         the core group stops within two port cycles and
+                                         loses its frames and descriptors, and the gate
+                                         lists, operational bank and a pending copy are
+                                         kept. It is released on a clk_port edge once a
+                                         phase_sync pulse has loaded the phase counter and
+                                         one full port period has followed
+rst_apb_n   east   clk_apb   10000       no APB transfer is accepted and the configuration
+                                         registers reset on the APB side only, while
+                                         traffic goes on. On release the configuration is
+                                         copied to the core group
+==========  =====  ========  ==========  ==================================================
 
-fwd_reset is 1 while the core group is in reset and tells the forwarding
-engine to restart its sequence numbers (Interface Datasheet, section
-2.3). At power-up both resets must be asserted together, because only
-then are the retained gate-list state and its copy flags reset.
+At power-up both resets must be asserted together, with clk_core, clk_apb
+and phase_sync running, because the retained gate-list state (operational
+bank and copy flags of each port) is reset only then. Afterwards either
+reset can be asserted alone.
 
-6 Scan
+fwd_reset is 1 from the first port cycle of a core reset and falls at the
+clk_port edge that ends it. The forwarding engine must then drop the
+descriptors it holds for the block and restart its sequence numbers with
+the first frame whose first beat is presented while fwd_reset is 0
+(Interface Datasheet, section 2.3).
+
+A core-side APB access that a core reset catches ends as the Interface
+Datasheet, section 2.7, gives. An answer that the core group gave by the
+clk_port edge after the one at which fwd_reset rose stands, and a read
+then returns the value from before the reset. Every other core-side access
+that is waiting when fwd_reset rises ends with PSLVERR and PRDATA 0, and a
+write has no effect. Until the APB side has seen the end of the reset, at
+most 40 ns after fwd_reset falls or 80 ns after it rose, whichever is
+later, every new core-side access also ends with PSLVERR. After a core
+reset the chip's software must therefore start core-side accesses no
+earlier than that, or repeat one that ends with PSLVERR. APB-side
+registers are not affected by a core reset.
+
+5 Port budgets
+==============
+
+The port budgets of the Design Plan count from the block's mean register
+clock arrival, with 1440 ps on the MAC ports, 360 ps on the forwarding
+ports, 400 ps on time_ns and phase_sync, 5000 ps on the APB ports and 0
+for hold. The hand-off SDC (views/oxblood_fb.sdc) gives them as plain
+delays from the clock's edge at the block's clk_core or clk_apb pin, using
+the register arrivals of each corner that views/budgets_ss.rpt and
+views/budgets_ff.rpt read on the routed layout. The file must be read with
+handoff_corner set to SS or FF, and it stops with an error otherwise. Its
+values are listed below.
+
+=====================  ========  ======  =====================  =====================
+Ports                  Clock     Corner  Input max / min (ps)   Output max / min (ps)
+=====================  ========  ======  =====================  =====================
+mac_rx_*, mac_tx_*     clk_port  SS      1691.0 / 185.3         1254.7 / -251.0
+\                      \         FF      1605.7 / 124.7         1315.3 / -165.7
+fwd_*                  clk_core  SS      681.4 / 272.7          87.3 / -321.4
+\                      \         FF      569.1 / 178.9          181.1 / -209.1
+time_ns, phase_sync    clk_core  SS      721.4 / 272.7          \-
+\                      \         FF      609.1 / 178.9          \-
+apb_*                  clk_apb   SS      5142.0 / 120.1         4879.9 / -142.0
+\                      \         FF      5096.9 / 82.7          4917.3 / -96.9
+=====================  ========  ======  =====================  =====================
+
+An input's max is the latest arrival allowed at its pin after the clock's
+edge at the block's clock pin, and its min the earliest. An output's max is the
+time that the chip's path from the pin to its capturing register may take,
+and a negative min is how long after the edge the output must still hold
+its old value. mac_tx_ready counts among the MAC inputs, and fwd_reset
+among the forwarding outputs. For clk_port the timer adds the divider
+gate's latency to each port delay, and the values take it off again.
+Outputs are timed with a load of 10 fF. The SDC sets no driving cell, so
+the chip times its own drivers.
+
+Besides the reset pins of section 4.2, the paths below have bounds in
+place of budgets, each without a hold check:
+
+- scan_in and scan_out, 800 ps in function, where the chip does not use them
+- every path between clk_apb and the core group, 10,000 ps in both
+  directions
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+Each supply net has 35 M7 straps of 0.544 um that run over the full core
+height (y = 1.071 to 232.749 um), VSS at x = 3.080 + 10.8 k um and VDD at
+x = 3.752 + 10.8 k um for k = 0 to 34, as final.def gives them. Each strap
+is a pin of the block. Below them the block has M1 and M2 rails and M5
+and M6 straps (Design Plan, section 6), and over each macro M5 straps of
+its own join the macro's M4 supply bars to M6. The block draws nothing
+above M7.
+
+6.2 Feed points
+---------------
+
+The chip feeds the block from its M8 straps, which run horizontally across
+the M7 pins. Sign-off's IR check feeds each net at the crossings with the
+assumed M8 grid below, so the block is checked as the chip will feed it
+and not over the full length of its pins. The positions are those that
+``make feed-points`` writes from final.def of the release layout.
+
+==============================  ===========================================================
+Item                            Assumption
+==============================  ===========================================================
+M8 straps                       horizontal, VDD and VSS alternating
+Pitch of each net               21.6 um, with 10.8 um between a VDD strap and the next VSS
+                                strap
+Position                        centred on the M7 straps, VDD at y = 3.510 + 21.6 k um and
+                                VSS at y = 14.310 + 21.6 k um, for k = 0 to 10
+Feed points                     one at each crossing of an M7 strap with an M8 strap of the
+                                same net, 385 per net
+==============================  ===========================================================
+
+Current in an M7 strap then travels at most 10.8 um along it to a feed
+point. A sparser chip M8 would raise the block's drop, so the chip's M8
+must be at least this dense, or the points must be written again with the
+chip's pitch and origin and the IR check run again.
+
+6.3 IR-drop share
+-----------------
+
+The block may drop at most 2% of the supply per rail at SS in func, that
+is 12.6 mV of 0.63 V on VDD and on VSS, measured from the feed points with
+the macro powers of the Design Plan, section 6. The block is flat, so this
+limit is the block's alone and no inner level shares it. The chip's drop
+from its bumps down to the M8 straps comes on top of it, and the chip's
+budget must hold both.
+
+No IR figure exists yet for the release layout, which will get one from
+its sign-off. The latest is that of run 006, 10.1 mV on VDD (1.60%) and
+10.0 mV on VSS (1.59%) at SS (Run 006: Full Sign-Off of Frozen RTL,
+section 4).
+
+7 Scan
 ======
 
-Eight scan chains run from scan_in[7:0] to scan_out[7:0]. The chains are
-stitched by location after placement, and in the current run they hold
-4,226 or 4,227 flops each (33,814 in all). The clock and reset unit (phase
-counter, clock enables, reset synchronizers), the cold-start synchronizer
-and the nine asynchronously cleared handshake registers are not in any
-chain. The test ports are listed below.
+Eight scan chains run from scan_in[7:0] to scan_out[7:0]. They are
+stitched by location after placement and hold 35,183 flops, 4,397 in
+chain 0 and 4,398 in each other chain (reports/scan_chains.rpt). Nine
+flops are left out by name (the reset synchronizers, the cold-start
+synchronizer and the phase counter), and so are the nine asynchronously
+cleared handshake registers. The 1,306 inferred clock gates take scan_en
+on their test enable (reports/scan.rpt). The test ports are listed below.
 
-=========  ===========  ==================================================================
-Port       Timing       Use
-=========  ===========  ==================================================================
-scan_mode  static       1 in scan test, 0 in function
-scan_en    clk_scan     1 while shifting, 0 in function
-scan_in    clk_scan     chain inputs, 8 bits
-scan_out   clk_scan     chain outputs, 8 bits
-clk_scan   clock        shift clock, 10 ns
-=========  ===========  ==================================================================
+=========  ========  ============================
+Port       Timing    Use
+=========  ========  ============================
+scan_mode  static    1 in scan test, 0 in function
+scan_en    clk_scan  1 while shifting, 0 in function
+scan_in    clk_scan  chain inputs, 8 bits
+scan_out   clk_scan  chain outputs, 8 bits
+clk_scan   clock     shift clock, 10 ns
+=========  ========  ============================
 
-In shift (scan_mode and scan_en both 1) clk_scan drives the clk_core and
-clk_apb roots through the block's clock muxes, the divider gates are held
-open, every register shifts on clk_scan through the same tree, and every
-macro enable is held off. Shift is timed at 10 ns with the 4000 ps budgets
-of section 4.2 on every port. One load of a chain takes 4,227 shift
-cycles, or 42.3 us. In function both pins are 0, and the scan ports are
-only bounded to 800 ps, without hold. Capture is not timed as a mode of
-its own.
+In shift, scan_mode and scan_en are both 1. clk_scan then drives the
+clk_core and clk_apb roots through the block's root muxes, the divider
+gates are held open, every register shifts on clk_scan through the
+functional tree, and every macro enable is held off. The APB registers'
+tree is far shorter than the core tree, so in shift a buffer chain on the
+APB mux's scan-clock input delays it into the core registers' window. The
+functional clk_apb does not pass through that chain. In the release layout
+the chain has 13 stages and brings the APB registers' mean arrival from
+261.7 to 556.8 ps against a target of 558.4 ps, with the core registers
+at 546.0 to 596.0 ps (logs/shift.log, on estimated wires). The APB
+registers therefore shift with the core registers. Shift hold is repaired
+again on the routed wires (1,402 buffers, logs/eco_shift.log), and shift
+ends at +4424.9 ps setup at SS and +11.7 ps hold at FF
+(reports/eco_shift_slow.rpt and reports/eco_shift_fast.rpt).
 
-7 Thermal monitor keep-out
-==========================
+The hand-off SDC and the Liberty models cover function only. In shift the
+block is timed with its own shift constraints, which give every port
+4000 ps for setup and 0 for hold from the mean clk_scan arrival at its
+registers, with a BUFx4_ASAP7_75t_R driving each input and 10 fF on each
+output. The chip's scan paths must keep within these budgets. One load of
+the longest chain takes 4,398 shift cycles, or 44.0 us at 10 ns. Capture
+is not timed as a mode of its own. The scan flush (``make scan-flush``)
+passes on the release netlist, and every chain delivers its pattern after
+as many shifts as it holds flops, without error (scan_flush/sim.log).
 
-The block keeps an 18 by 18 um area free for the chip's thermal monitor.
-It is centred one third of the die width from the west edge at
-mid-height, which in run 006 puts it at x = 115.704 to 133.704 um and
-y = 107.910 to 125.910 um. No cell is placed in it, and the block
-has routing blockages on M1 to M4 over it. Rows are cut 2 um around it.
-The block's M5, M6 and M7 straps cross it, and block signals may be routed
-over it on M5 to M7.
+8 SRAMs
+=======
 
-8 Hand-off views
+8.1 SRAM clock branches
+-----------------------
+
+The tree builder leaves the SRAM clock pins out. Each divided clock's SRAM
+pins hang on a branch of their own, whose root buffer stands beside the
+clock's divider gate. A branch is balanced among its pins and delayed at
+its root by trim buffers, toward a target a quarter into its registers'
+arrival window from the early end, which leaves the SRAM inputs more hold
+slack. The routed repair stage measures each branch on extracted wires and
+adds or removes whole stages. It takes the count nearest the target,
+which can leave a branch up to half a stage from it, and takes one stage
+more or less only where that alone keeps the branch inside its registers'
+window. The branches of the release layout are listed below, from
+reports/branches_eco.rpt (late arrivals at SS from the clk_core pin).
+
+===========  ========  ===========================  ==============  ======  =============  ======
+Branch       Clock     SRAM clock pins              Registers       Target  Pins, mean     Trim
+                                                    (ps)            (ps)    (ps)           stages
+===========  ========  ===========================  ==============  ======  =============  ======
+clkbranch_1  clk_buf   12 cell banks, 3 link        336.9 to 367.5  344.5   346.5 (+2.0)   1
+                       memories, queue table (wclk
+                       and rclk)
+clkbranch_0  clk_port  4 gate lists                 327.1 to 356.6  334.5   340.6 (+6.2)   3
+===========  ========  ===========================  ==============  ======  =============  ======
+
+The trim stages were set when the tree was built. On the extracted wires
+a stage measured 28.1 ps on the clk_port branch and 29.3 ps on the
+clk_buf branch, and both branches lay within half a stage of their
+targets, so the routed repair kept their counts (logs/eco.log). The clock
+report places every SRAM clock pin inside its registers' window at both
+corners, on the late and on the early side, at most 13.1 ps from the
+middle of the window at SS and 6.2 ps at FF. The layout's own timing
+includes these arrivals and meets setup and hold at SS and FF
+(reports/final_summary.rpt), so the branches ask nothing of the chip.
+
+8.2 SRAM views
+--------------
+
+The 20 macros (12 fakeram_256x128 cell banks, 3 fakeram7_256x32 link
+memories, the fakeregfile_64x64 queue table and 4 fakeram_256x64 gate
+lists) have a single, typical timing view, which the block uses at every
+corner with a derate of 10% in place of 5%. Every figure that rests on
+them is therefore an estimate. This holds for the SRAM clock pin arrivals
+of section 8.1, the paths into and out of the macros, and the macro powers
+of the IR check. The GDS holds the macro cells empty, because the kit has
+no layout for them.
+
+9 Hand-off views
 ================
 
-The views below are handed to the chip. Only the GDS and the netlist are
-made by the layout flow today. The LEF abstract and the Liberty timing
-models are not yet built by any step.
+The views below are written by ``make views`` from the routed layout
+(final.odb with final.spef) into build/oxblood_fb/views/. The LEF, the two
+Liberty models and the hand-off SDC are committed under views/ as
+generated files, and sign-off's rebuilt check compares each with the copy
+that ``make views`` has just built. The committed copies are those of the
+release layout.
 
-=====================  ====================================  =============================================
-View                   Content                               State
-=====================  ====================================  =============================================
-GDS                    full layout, macro cells left empty   made by the flow's last stage, not yet produced
-LEF abstract           outline, pins, blockages              not yet built
-Liberty, SS            timing model at SS                    not yet built
-Liberty, FF            timing model at FF                    not yet built
-Verilog netlist        final gate-level netlist              made by the flow's last stage, not yet produced
-SDC                    func and shift constraints            exists, the block's own constraints
-SPEF                   parasitics of the routed block        not written (the last stage extracts
-                                                             parasitics for its own timing only)
-=====================  ====================================  =============================================
+==============  ====================  =========  ===========================================
+View            File                  Committed  Content
+==============  ====================  =========  ===========================================
+LEF abstract    oxblood_fb.lef        yes        outline, 909 signal pins, VDD and VSS on
+                                                 M7, obstructions on M1 to M7 with the
+                                                 keep-out open on M1 to M4
+Liberty, SS     oxblood_fb_ss.lib     yes        timing model at SS, insertion delays in its
+                                                 comment line
+Liberty, FF     oxblood_fb_ff.lib     yes        timing model at FF, likewise
+Hand-off SDC    oxblood_fb.sdc        yes        func clocks, port delays of each corner,
+                                                 bounds and crossing exceptions
+Netlist         oxblood_fb.v          no         final gate-level netlist
+SPEF            oxblood_fb.spef       no         parasitics of the routed block
+GDS             oxblood_fb.gds        no         full layout, macro cells empty
+==============  ====================  =========  ===========================================
 
-9 Open points
-=============
+Each Liberty model is written in a session of its own for its corner, from
+the hand-off SDC. That SDC sets no driving cell, which the model would
+otherwise count into every arc. Early times stand in the groups with an
+sdf_cond. The model writer leaves out exceptions with -through or -to, so
+the arcs to scan_out, which the SDC bounds to 800 ps in function, may be
+tighter than the block's own timing (views/logs/views_lib_ss.log).
 
-The points below are still open.
+``make check-views`` checks the LEF against final.def (outline, pins by
+name, layer and shape, obstructions and the open keep-out) and every arc
+of each Liberty model against flat timing of the routed layout with the
+hand-off SDC, within 5 ps or 2%, whichever is larger. ``make
+check-views-faults`` damages the views in six ways and requires the check
+to fail on each. On the release layout the check passes, with 3,600 arcs
+a corner within 1.15 ps of flat timing at SS and 0.55 ps at FF.
 
-- The outline is not frozen, so the pin regions, the keep-out position
-  and the feed points move with it.
-- The M8 grid of section 3.2 is assumed. The chip's pitch and origin
-  must replace it before the IR result can be relied on.
-- No latency figure exists until the clock tree is routed and the
-  sign-off timing model is built.
-- The chip's connection to the thermal monitor is not agreed. The block
-  leaves the keep-out free only on M1 to M4, and its M5 to M7 straps and
-  signals cross it.
-- Capture in scan test is not timed.
-- The SDC takes the reference pins of its budgets from a helper script
-  of the sign-off installation, so the chip's timer needs that script
-  or a copy of the constraints with the pins written out.
+10 What is not signed off
+=========================
+
+To be completed from the release run.

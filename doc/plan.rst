@@ -61,10 +61,14 @@ nearest the die centre, so each branch reaches the corners over about
 half the die. They and every gate that synthesis infers are SLVT cells,
 because each clock path passes through the mux, a branch gate and, for
 most registers, an inferred gate. The tree builder leaves the SRAM clock
-pins out, since it would give them a tree of their own that runs ahead
-of the registers. Each SRAM clock pin then gets a buffer of its own
-beside it, tapped from the tree node whose arrival plus the buffer's
-delay is nearest the mean arrival of that clock's registers.
+pins out of the register tree, since it would give them a tree of their
+own that runs ahead of the registers. Once the register tree stands, the
+SRAM pins of each divided clock get a branch of their own from the
+divider gate, built by the tree builder for them alone and delayed at its
+root by buffer stages, so that they land a quarter into the window of
+their registers' arrivals. The stages are set on estimated wires after
+the tree and set again on the extracted wires after routing, and a stage
+never moves a register.
 
 2.2 Phases and crossings among the synchronous clocks
 -----------------------------------------------------
@@ -337,8 +341,9 @@ is an estimate.
 
 The outline is a rectangle with width 1.6 times its height, sized for
 52% starting utilization of standard cells and macros. The macros take
-20,950 um2. The standard-cell area comes from synthesis and sets the
-outline, which the floorplan script derives.
+20,950 um2. The standard-cell area of the frozen RTL set the outline at
+374.112 by 233.820 um, which is kept since: the later RTL changes fill
+it to 52.7%.
 
 The planned size is about 143,000 cells after synthesis and 187,000
 placed instances, taps, end caps and repair buffers included. An early
