@@ -366,10 +366,10 @@ limit is the block's alone and no inner level shares it. The chip's drop
 from its bumps down to the M8 straps comes on top of it, and the chip's
 budget must hold both.
 
-No IR figure exists yet for the release layout, which will get one from
-its sign-off. The latest is that of run 006, 10.1 mV on VDD (1.60%) and
-10.0 mV on VSS (1.59%) at SS (Run 006: Full Sign-Off of Frozen RTL,
-section 4).
+The release layout drops 10.1 mV (1.60% of VDD) at SS from these feed
+points, at 102.6 mW, of which 71.4 mW are the SRAMs' Liberty figures
+(Run 009: Full Sign-Off of the Release, section 4). The SRAMs have no
+power view of their own, so the figure is an estimate.
 
 7 Scan
 ======
@@ -511,4 +511,19 @@ a corner within 1.15 ps of flat timing at SS and 0.55 ps at FF.
 10 What is not signed off
 =========================
 
-To be completed from the release run.
+The release layout passed the full sign-off in both modes at SS, TT and
+FF (Run 009, section 4). The following are not covered by it or stand as
+estimates:
+
+* The run with sign-off's release bars has not been made yet.
+* SRAM timing, power and IR drop rest on the SRAMs' typical-only views.
+* LVS traced the metal of the GDS to the cells' pins; the kit has no LVS
+  deck, and the SRAMs are black boxes with their LEF pins.
+* DRC ran on 183 of the die's 912 windows, as sign-off draws them, and
+  93,492 markers in 15 rules that stock blocks also break were not
+  judged.
+* The timing models carry no exception with -through or -to, so the
+  scan_out arcs may be tighter than the block's own timing.
+* clk_core insertion at SS is 0.8 ps under its 350 ps limit, so the chip
+  should balance to the insertion given in section 3 rather than to the
+  limit.

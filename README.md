@@ -12,103 +12,138 @@ one flat level, `oxblood_fb`, with 20 SRAM macros.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. Figures that rest on the
-macros' typical-only timing views are estimates.
+The table gives each target of the specification against the measured
+figure and the run that made it. Run 009 is the full sign-off of the
+layout of commit 31d331b, built in a clean clone and run there at commit
+63d440c; the project's own checks ran on the same layout built in the
+work tree (the two DEFs are identical). Figures that rest on the macros'
+typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | 0.8 / 1.6 / 3.2 ns met | +58.1 / +177.8 / +277.0 ps (routed repair stage); sign-off +56.5 ps design-wide, all modes and corners met | runs/006 |
-| Hold at SS and FF, routed | met | sign-off +30.9 (SS), +6.5 (FF) in func, +1.2 (FF) in shift, all met | runs/006 |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 343.4 / 409.8 / 372.5 ps (core / buf / port) | runs/006 |
-| Skew per domain, SS and FF | 80 ps | 22.9 / 89.8 / 54.5 ps at SS, 60.0 at FF worst (clk_buf with its SRAMs misses at SS) | runs/006 |
-| Crossing flop pairs, SS and FF | 80 ps | 80.0 ps at SS, 50.0 ps at FF | runs/006 |
-| Static IR drop at SS | 2% per rail | 1.60% VDD, 1.59% VSS (102 mW, feed points at an assumed 21.6 um M8 pitch) | runs/006 |
-| SLVT share | at most 28% | 2.2% of cells (0.9% of all instances with fill) | runs/006 |
-| Placed instances | about 50,000 | 186,554 (175,472 cells, 11,062 taps, 20 macros); 142,667 synthesized | runs/006 |
-| Outline | 1.6 to 1, 52% starting utilization | 374.1 x 233.8 um, 52%; 55.6% routed | runs/006 |
-| Layers | M1 to M7 | M1 to M7, none above | runs/006 |
-| Line rate, 64-byte frames | at least 99% | 100% | sign-off bench, runs/006 |
-| Preemption latency | at most 8 port cycles | 2 port cycles | sign-off bench, runs/006 |
-| Coverage | 90% of lines and branches | 99.8% / 99.7% (3 of 1,205 points missed) | runs/006 |
+| Setup at SS, routed | 0.8 / 1.6 / 3.2 ns met | sign-off +94.0 (SS), +191.2 (TT), +238.7 (FF) ps in func; shift +4454.9 ps at SS | 009 sign-off |
+| Hold at SS and FF, routed | met | sign-off +33.8 (SS), +21.7 (TT), +11.2 (FF) ps in func and in shift | 009 sign-off |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 349.2 / 367.6 / 356.7 ps (core / buf / port); FF 224.3 / 232.5 / 235.3 | 009, clock report |
+| Skew per domain, SS and FF | 80 ps | 29.6 / 30.7 / 29.5 ps at SS, 23.1 ps at FF worst, SRAM clock pins included | 009, clock report |
+| Crossing flop pairs, SS and FF | 80 ps | 34.1 ps at SS, 22.5 ps at FF | 009, clock report |
+| Static IR drop at SS | 2% per rail | 1.60% (10.1 mV) at 385 feed points a net (assumed 21.6 um chip M8 pitch); 102.6 mW | 009 sign-off |
+| SLVT share | at most 28% | 1.1% of cells | 009 |
+| Placed instances | about 143,000 synthesized, 187,000 placed (corrected plan) | 146,210 synthesized (ceiling 150,000); 189,357 placed (178,275 cells, 11,062 taps, 20 macros) | 009 |
+| Outline | 1.6 to 1, die area at most 87,475 um2 | 374.112 x 233.820 um (87,475 um2), 52.7% at the start | 009 |
+| Layers | M1 to M7 | M1 to M7, none above; keep-out clear on M1 to M4 | 009, layout check |
+| Line rate, 64-byte frames | at least 99% | 100% | 009 bench |
+| Preemption latency | at most 8 port cycles | 2 port cycles | 009 bench |
+| Coverage | 90% of lines and branches | 99.8% / 99.7% | 009 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) / 90% (18 of 20) | 009 sign-off |
+| Global routing overflow | none before detailed routing | 5 gcell edges, one track each (166 in run 006) | 009 |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 7d38d13
-(runs/runs.rst); any later RTL change needs a reason from a report, a
-review finding or a failing test.
+The block is signed off: `make signoff` on a clean clone ended SIGNOFF
+PASS in both modes at SS, TT and FF, with 28 checks passed and six not
+applicable (run 009, runs/009_release_signoff.rst). The project's own
+checks pass on the same layout: the clock report at SS and FF, the
+layout check, the scan flush, the four-state reset run, equivalence and
+the view check. Release 1.0 is not tagged yet: the run with sign-off's
+release bars (`--release`) compares the figures with runs/signoff.csv,
+which run 009 wrote, and has not been run.
 
-Closed: the full-size design runs from RTL to a routed, filled GDS with
-`make gds` in about 25 minutes on eight threads, and the full sign-off
-has run on it in both modes at SS, TT and FF (run 006, commit 6510856):
-SIGNOFF FAIL, with 25 checks passed and electrical and mutants failed.
-In that run setup and hold are met in every mode at SS, TT and FF on
-the extracted layout, and the bench (17 of 17 items, on the RTL and on
-both netlists), coverage, structure, crossings, equivalence of the final
-netlist to the synthesized one, the RTL match, placement, macros, grid,
-parasitics, routing, DRC (markers only in rules that stock blocks break),
-clocks, SDC, constraints, exceptions, power and static IR drop pass. The project's own checks pass
-on it: the layout check (SLVT share, utilization, keep-out, pin edges
-and order, layers), the scan flush through all eight chains of the final
-netlist, and the cold four-state reset simulation.
+Closed in this round:
 
-Open, each listed in `signoff/pending` where it is a check:
+- SRAM clocks: each divided clock's SRAM pins hang on a branch of their
+  own from the divider gate, trimmed at its root on estimated and then on
+  extracted wires; every skew and crossing pair is within 35 ps at SS
+  and 24 ps at FF (89.8 and 80.0 ps in run 006; runs/007).
+- Electrical: no pin is over a limit, also with the scan enable and mux
+  select case analysis lifted; port buffers are kept from repair.
+- Shift mode: the APB tree is balanced to the core tree by a chain on the
+  APB mux's scan-clock input, and shift hold is repaired again on the
+  routed wires (hold buffers of shift 4,711 against 5,583 in run 006).
+- Equivalence: `make equiv` proves the placed netlist equal to the RTL
+  in 20 steps, each exit 0 (tools/README.rst gives what each step proves
+  and what it assumes).
+- Function: pairing drops frames late for descriptors by a stated rule
+  (review P8), an APB read caught by a core reset has one stated outcome
+  (P13), out-of-range administrative values and a change during a list
+  copy are specified and run (P14, P15), resets are driven in traffic,
+  and the four-state reset run carries traffic; mutants 28 of 30 and 18
+  of 20 of the control draw.
+- Hand-off views: `make views` builds the LEF abstract, the Liberty
+  models at SS and FF (each in a session of its own, from an SDC without
+  set_driving_cell), the hand-off SDC with each corner's plain port
+  budgets, the netlist, SPEF and GDS; `make check-views` passes and fails
+  on six damaged views. The integration notes (doc/integration.rst) are
+  written from the release layout.
+- CI: the function step runs beside both phases; a clean-clone rehearsal
+  of commit 63d440c passed all 13 steps in 19 minutes.
 
-- The clock report misses one figure: clk_buf skew with its SRAM clock
-  pins is 89.8 ps at SS against 80, and the worst crossing pair is at
-  the limit (80.0 ps at SS). The SRAM clock taps land up to about 50 ps
-  late; two corrections tried at the tree stage did not converge
-  (runs/006).
-- Electrical: 3 pins of the APB clock mux's select net are over the
-  320 ps slew limit at SS (361 ps).
-- The project's equivalence step gives no answer on the clock-gated
-  netlist (sign-off's own equivalence and RTL checks pass).
-- The instance count is 3.7 times the plan's estimate of 50,000
-  (runs/001 and runs/006 give the causes); synthesis is within the
-  size ceiling of 150,000.
-- Mutants: the full run on commit 6510856 caught 13 of 20 control
-  mutants (bar 14); the cases added in commit 3421e6f catch 15 of 20
-  and 27 of 30 of all, in the CI rehearsal of commit c67bf6a.
-- Pairing stalls when more than six completed frames of one port and
-  class wait for descriptors (doc/design_review.rst, P8).
-- The LEF abstract and the SS and FF timing models of the hand-off are
-  not built yet.
-- CI takes about 28 minutes against its 20-minute aim: the early
-  sign-off takes about 16 and runs beside equivalence.
+Open:
 
-Layout and sign-off figures come from run 006 (commit 6510856), the
-mutant figures from commit 3421e6f.
+- The run with the release bars, which is release 1.0, is still to be
+  made on the commit that holds run 009's figures.
+- Global routing leaves 5 overflowed gcell edges (one track each, all
+  with free tracks) before detailed routing, where run 006 left 166.
+  They lie where the SRAM read buses leave the middle banks; reduced
+  reserve on M5 to M7, a wider macro halo and a low-density read channel
+  were tried (runs/007), and detailed routing ends with no violation.
+- clk_core insertion at SS is 349.2 ps, 0.8 ps under its 350 ps limit.
+- Four mutants survive (0, 10, 101, 108); the run record of the
+  testbench work and the review table give why no datasheet check sees
+  them. The reference model waits one cycle more than the datasheet
+  after a time step that ends exactly on a cycle start.
+- Equivalence assumes that an inferred clock gate acts as an enable, and
+  joins the unit proofs on the reset being held for a tick; glitches and
+  clock crossings are left to sign-off's crossing check.
+- Pairing can still lose a report (and leak its cells) when a second
+  frame must be freed while the places are full, which a simulation
+  assertion catches; two DESC_ERROR events within one clk_apb period
+  raise the interrupt once.
+- The SRAMs have typical-only timing and no power view, so SRAM paths,
+  power and IR drop are estimates.
+
+Layout figures come from the release layout of commit 31d331b (the flow
+of that commit; later commits change documents, views and records only),
+built in a clean clone and in the work tree with identical DEFs.
+Sign-off figures come from run 009.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design plan, interface datasheet, review table |
+| `doc/` | design plan, interface datasheet, review table, integration notes |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | reference model (SystemVerilog) and Murphi protocol models |
 | `tb/` | self-checking top-level testbench and macro models |
-| `constraints/` | timing constraints by mode |
-| `flow/` | layout scripts, one per stage |
-| `tools/` | tool commands, synthesis script, tool versions |
-| `scripts/` | project checks |
-| `signoff/` | sign-off configuration and locked limits |
-| `runs/` | run table, run records, layout picture |
+| `constraints/` | timing constraints by mode, and the template of the hand-off SDC |
+| `flow/` | layout scripts, one per stage, and the view scripts |
+| `tools/` | tool commands, synthesis script, equivalence steps, tool versions |
+| `scripts/` | project checks and pictures |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending list |
+| `views/` | hand-off LEF, Liberty models at SS and FF, hand-off SDC (generated) |
+| `runs/` | run table, run records, pictures, sign-off figures |
 
 ## Building and checking
 
 The installed `signoff` command is the project's sign-off; only its
 SIGNOFF PASS counts as signed off. The build also needs the tools listed
-in `tools/README.rst`, which says which tool runs each step. The design
-is not signed off.
+in `tools/README.rst`, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks (the test command) |
 | `make place` | synthesis, floorplan, grid, scan swap, chains and placement |
 | `make gds` | every layout stage to the routed, filled GDS |
-| `make signoff` | the layout and the full sign-off run |
-| `make clock-report` | insertion, skew, crossing pairs and crossing paths at SS and FF |
+| `make views` | the hand-off views: LEF, Liberty at SS and FF, SDC, netlist, SPEF and GDS in `build/oxblood_fb/views/` |
+| `make signoff` | the layout, the views and the full sign-off run (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make clock-report` | insertion, skew, SRAM clock pins, crossing pairs and crossing paths at SS and FF |
+| `make check-views` | the Liberty models' port arcs against flat timing, and the LEF against the DEF |
 | `make check-layout` | SLVT share, utilization, keep-out, pin edges and layers of the routed DEF |
-| `make xcheck` | the four-state reset simulation of the RTL |
+| `make equiv` | the placed netlist against the RTL, unit by unit |
+| `make xcheck` | the four-state reset simulation of the RTL, with traffic between the resets |
 | `make scan-flush` | the shift simulation through every chain of the final netlist |
+| `make hold-causes` | the cause of every hold buffer that the tree and shift stages add |
+| `make unit-picture`, `make congestion-map` | the placement by unit and the global router's overflow |
 | `make model` | the Murphi protocol models (not in CI) |
+
+The committed views in `views/` are written by `make views`, and sign-off
+compares them with the ones it has just built.
