@@ -22,7 +22,8 @@ The figures in these notes come from the release layout (run 009) unless
 they name another run. Its RTL is that of commit dbfa2d8, which synthesis
 maps to 146,210 cells. It was built by ``make gds`` and ``make views``
 with the flow of commit 31d331b, and its hand-off views were committed in
-commit 640d66e. Each table names the file it was read from, under
+commit 640d66e. Release 1.0 is commit b6049d8, whose fresh build gave the
+same layout (run 010). Each table names the file it was read from, under
 build/oxblood_fb/ unless a path says otherwise.
 
 2 Outline and pins
@@ -512,10 +513,13 @@ a corner within 1.15 ps of flat timing at SS and 0.55 ps at FF.
 =========================
 
 The release layout passed the full sign-off in both modes at SS, TT and
-FF (Run 009, section 4). The following are not covered by it or stand as
-estimates:
+FF (Run 009, section 4), and again with sign-off's release bars as
+release 1.0, commit b6049d8, built from a fresh clone (Run 010: Release
+1.0, Sign-Off with the Release Bars, section 2). The following are not
+covered by it or stand as estimates:
 
-* The run with sign-off's release bars has not been made yet.
+* Global routing left 5 overflowed gcell edges, one track each, before
+  detailed routing, which ended with no violation.
 * SRAM timing, power and IR drop rest on the SRAMs' typical-only views.
 * LVS traced the metal of the GDS to the cells' pins; the kit has no LVS
   deck, and the SRAMs are black boxes with their LEF pins.

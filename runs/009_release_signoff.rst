@@ -95,8 +95,9 @@ the whole path.
 5 Not checked
 =============
 
-No run with the release bars (``--release``) has been made, since its
-record check needs the figures that this run wrote. Global routing still
+No run with the release bars (``--release``) was made in this run, since
+its record check needs the figures that this run wrote (it followed as
+run 010). Global routing still
 leaves 5 overflowed gcell edges, one track each, before detailed routing
 (three different attempts are in run 007). clk_core insertion at SS is
 0.8 ps under its limit in the clock report. Four mutants survive (0, 10,

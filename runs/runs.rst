@@ -29,6 +29,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 007    b0ca25f   clocks     +53.0       +143.7      +271.3   0         +8.5       3 edges      0          142,667 (frozen RTL, run 006 placement)
 008    57f9a9b   slack      +72.9       +134.5      +244.7   0         +10.8      4 edges      0          146,210 (RTL of dbfa2d8); shift hold and port buffers missed
 009    31d331b   sign-off   +88.9       +89.3       +200.5   0         +11.7      5 edges      0          146,190 / 189,357, 27,388; SIGNOFF PASS
+010    b6049d8   release    +88.9       +89.3       +200.5   0         +11.7      5 edges      0          release 1.0: layout identical to 009; SIGNOFF PASS, release bars
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze

@@ -16,37 +16,42 @@ The table gives each target of the specification against the measured
 figure and the run that made it. Run 009 is the full sign-off of the
 layout of commit 31d331b, built in a clean clone and run there at commit
 63d440c; the project's own checks ran on the same layout built in the
-work tree (the two DEFs are identical). Figures that rest on the macros'
-typical-only timing views are estimates.
+work tree (the two DEFs are identical). Run 010 is release 1.0: commit
+b6049d8, built in a fresh clone from an empty build folder, with the
+same layout (identical DEF) and sign-off figures equal to run 009's.
+Figures that rest on the macros' typical-only timing views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | 0.8 / 1.6 / 3.2 ns met | sign-off +94.0 (SS), +191.2 (TT), +238.7 (FF) ps in func; shift +4454.9 ps at SS | 009 sign-off |
-| Hold at SS and FF, routed | met | sign-off +33.8 (SS), +21.7 (TT), +11.2 (FF) ps in func and in shift | 009 sign-off |
+| Setup at SS, routed | 0.8 / 1.6 / 3.2 ns met | sign-off +94.0 (SS), +191.2 (TT), +238.7 (FF) ps in func; shift +4454.9 ps at SS | 009, 010 sign-off |
+| Hold at SS and FF, routed | met | sign-off +33.8 (SS), +21.7 (TT), +11.2 (FF) ps in func and in shift | 009, 010 sign-off |
 | Insertion delay at SS | 350 ps core, 420 ps divided | 349.2 / 367.6 / 356.7 ps (core / buf / port); FF 224.3 / 232.5 / 235.3 | 009, clock report |
 | Skew per domain, SS and FF | 80 ps | 29.6 / 30.7 / 29.5 ps at SS, 23.1 ps at FF worst, SRAM clock pins included | 009, clock report |
 | Crossing flop pairs, SS and FF | 80 ps | 34.1 ps at SS, 22.5 ps at FF | 009, clock report |
-| Static IR drop at SS | 2% per rail | 1.60% (10.1 mV) at 385 feed points a net (assumed 21.6 um chip M8 pitch); 102.6 mW | 009 sign-off |
+| Static IR drop at SS | 2% per rail | 1.60% (10.1 mV) at 385 feed points a net (assumed 21.6 um chip M8 pitch); 102.6 mW | 009, 010 sign-off |
 | SLVT share | at most 28% | 1.1% of cells | 009 |
 | Placed instances | about 143,000 synthesized, 187,000 placed (corrected plan) | 146,210 synthesized (ceiling 150,000); 189,357 placed (178,275 cells, 11,062 taps, 20 macros) | 009 |
 | Outline | 1.6 to 1, die area at most 87,475 um2 | 374.112 x 233.820 um (87,475 um2), 52.7% at the start | 009 |
 | Layers | M1 to M7 | M1 to M7, none above; keep-out clear on M1 to M4 | 009, layout check |
 | Line rate, 64-byte frames | at least 99% | 100% | 009 bench |
 | Preemption latency | at most 8 port cycles | 2 port cycles | 009 bench |
-| Coverage | 90% of lines and branches | 99.8% / 99.7% | 009 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) / 90% (18 of 20) | 009 sign-off |
-| Global routing overflow | none before detailed routing | 5 gcell edges, one track each (166 in run 006) | 009 |
+| Coverage | 90% of lines and branches | 99.8% / 99.7% | 009, 010 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) / 90% (18 of 20) | 009, 010 sign-off |
+| Global routing overflow | none before detailed routing | not met: 5 gcell edges, one track each (166 in run 006) | 009, 010 |
 
 ## Status
 
-The block is signed off: `make signoff` on a clean clone ended SIGNOFF
-PASS in both modes at SS, TT and FF, with 28 checks passed and six not
-applicable (run 009, runs/009_release_signoff.rst). The project's own
-checks pass on the same layout: the clock report at SS and FF, the
+Release 1.0 is commit b6049d8, and it is signed off: in a fresh clone of
+that commit, `make signoff SIGNOFF_FLAGS=--release` built every layout
+stage and hand-off view from the committed files and ended SIGNOFF PASS
+with the release bars, in both modes at SS, TT and FF: 30 checks passed
+(lock, rebuilt views and record among them), and frozen, antenna, levels
+and faults had nothing to judge (run 010, runs/010_release.rst, excerpt
+runs/010_signoff.txt). Its layout is identical to the one of run 009, on
+which the project's own checks pass: the clock report at SS and FF, the
 layout check, the scan flush, the four-state reset run, equivalence and
-the view check. Release 1.0 is not tagged yet: the run with sign-off's
-release bars (`--release`) compares the figures with runs/signoff.csv,
-which run 009 wrote, and has not been run.
+the view check. Later commits change records and documents only.
 
 Closed in this round:
 
@@ -79,8 +84,6 @@ Closed in this round:
 
 Open:
 
-- The run with the release bars, which is release 1.0, is still to be
-  made on the commit that holds run 009's figures.
 - Global routing leaves 5 overflowed gcell edges (one track each, all
   with free tracks) before detailed routing, where run 006 left 166.
   They lie where the SRAM read buses leave the middle banks; reduced
@@ -103,8 +106,9 @@ Open:
 
 Layout figures come from the release layout of commit 31d331b (the flow
 of that commit; later commits change documents, views and records only),
-built in a clean clone and in the work tree with identical DEFs.
-Sign-off figures come from run 009.
+built in a clean clone and in the work tree with identical DEFs, and
+again in the clean clone of release 1.0 (commit b6049d8), with the same
+DEF. Sign-off figures come from run 009 and equal those of run 010.
 
 ## Layout of the repository
 
