@@ -25,8 +25,9 @@ took about 14 minutes and sign-off 141 (155 minutes in all).
 
 The clone's final.def is byte for byte the one of run 009's clean clone
 (commit 31d331b's flow, which later commits did not change), so the
-layout figures of run 009 (sections 2 and 3 of its record) and the
-project's checks made on that layout hold for this release.
+layout figures of run 009 (section 2 of its record) hold for this
+release, and the project's own checks ran again in this clone (section
+3).
 
 2 Verdict
 =========
@@ -59,7 +60,31 @@ that stock blocks break, not judged); coverage 99.8% of lines and 99.7%
 of branches; mutants 28 of 30 (all) and 18 of 20 (control); 146,190
 synthesized cells in sign-off's count, die 87,475 um2.
 
-3 Not checked or open
+3 Project checks in the clone
+=============================
+
+After sign-off, one ``make -j 3 -k clock-report check-layout scan-flush
+check-views equiv xcheck THREADS=8`` in the same clone ran the project's
+own checks on the release layout in 2.5 minutes, and each passed:
+
+=======================  ======  ==============================================================
+Check                    Result  Figures
+=======================  ======  ==============================================================
+clock report, SS         PASS    insertion 349.2 / 367.6 / 356.7 ps; skew 29.6 / 30.7 / 29.5 ps;
+                                 worst crossing pair 34.1 ps
+clock report, FF         PASS    insertion 224.3 / 232.5 / 235.3 ps; skew at most 23.1 ps;
+                                 worst crossing pair 22.5 ps
+layout check (routed)    PASS    keep-out clear on M1 to M4, nothing above M7; its 21 seeded
+                                 faults each fail and the clean case passes
+scan flush               PASS    eight chains (4,397 and 7 x 4,398 flops), 0 errors
+view check               PASS    3,600 arcs a corner, worst 1.15 ps (SS) and 0.55 ps (FF)
+equivalence              PASS    20 steps, each exit 0
+four-state reset run     PASS    no control output unknown after reset
+=======================  ======  ==============================================================
+
+The figures equal those of run 009 section 3.
+
+4 Not checked or open
 =====================
 
 The release is signed off; what the sign-off does not cover or leaves as
@@ -80,7 +105,3 @@ an estimate is the same as for run 009:
 * The equivalence and rtl checks compare with scan_en and scan_mode at 0;
   6 of 108,219 compare points of the rtl check rest on 20,000 random
   cycles, not a proof.
-* The project's own checks (clock report, layout check, scan flush,
-  four-state reset run, equivalence, view check) were not run again in
-  this clone; they ran on the identical layout in the work tree (run 009
-  section 3).

@@ -48,10 +48,11 @@ stage and hand-off view from the committed files and ended SIGNOFF PASS
 with the release bars, in both modes at SS, TT and FF: 30 checks passed
 (lock, rebuilt views and record among them), and frozen, antenna, levels
 and faults had nothing to judge (run 010, runs/010_release.rst, excerpt
-runs/010_signoff.txt). Its layout is identical to the one of run 009, on
-which the project's own checks pass: the clock report at SS and FF, the
-layout check, the scan flush, the four-state reset run, equivalence and
-the view check. Later commits change records and documents only.
+runs/010_signoff.txt). Its layout is identical to the one of run 009,
+and in the same clone the project's own checks passed after sign-off:
+the clock report at SS and FF, the layout check, the scan flush, the
+four-state reset run, equivalence and the view check. Later commits
+change records and documents only.
 
 Closed in this round:
 
