@@ -288,11 +288,13 @@ hold-causes-shift: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/shift.odb
 	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_shift.rpt
 
 # ---------------------------------------------------------------- hand-off views
-# LEF abstract, Liberty models at SS and FF, the hand-off SDC and copies of
-# the netlist, SPEF and GDS, all from the routed database, which make
-# builds first. Each corner's model comes from a session of its own. The
-# hand-off SDC is its template with each corner's plain port delays, read
-# from the layout, written in; the models and the check use that copy.
+# LEF abstract, Liberty models at SS and FF, the hand-off SDC, the crossing
+# path reports of the clock report at SS and FF, and copies of the netlist,
+# SPEF and GDS, all from the routed database, which make builds first. One
+# SPEF serves both corners, since the kit has one set of RC rules. Each
+# corner's model comes from a session of its own. The hand-off SDC is its
+# template with each corner's plain port delays, read from the layout,
+# written in; the models and the check use that copy.
 VIEWS_DIR        ?= $(BUILD_DIR)/views
 VIEWS_LOGS        = $(VIEWS_DIR)/logs
 HANDOFF_TEMPLATE  = constraints/oxblood_fb_handoff.sdc
@@ -318,7 +320,9 @@ endef
 # targets, so only the plain names are phony.
 .PHONY: views views-lef views-budgets handoff-sdc handoff-sdc-test check-views check-views-faults
 
-views: $(BUILD_DIR)/final.gds views-lef $(addprefix views-lib-,$(VIEWS_CORNERS))
+views: $(BUILD_DIR)/final.gds views-lef $(addprefix views-lib-,$(VIEWS_CORNERS)) \
+       $(addprefix clock-report-,$(VIEWS_CORNERS))
+	$(foreach corner,$(VIEWS_CORNERS),cp $(REPORT_DIR)/crossings_$(corner).rpt $(VIEWS_DIR)/$(DESIGN)_crossings_$(corner).rpt;)
 	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds

@@ -189,6 +189,34 @@ The SRAM clock pins arrive inside their registers' window (section 8.1),
 so every figure is the same without them. The worst crossing pair runs
 from clk_buf to clk_core at SS and from clk_core to clk_port at FF.
 
+3.2.1 Crossing paths
+~~~~~~~~~~~~~~~~~~~~
+
+The same run writes the report of every crossing path among clk_core,
+clk_buf and clk_port, one line per capturing endpoint and launching
+clock, with its setup or hold slack, its launch and capture arrivals and
+both pins. ``make views`` copies the two reports into the hand-off views
+as oxblood_fb_crossings_ss.rpt and oxblood_fb_crossings_ff.rpt. The
+table gives the endpoints and the worst slack of each ordered pair, read
+from the reports of the release 1.0 clone (run 010); a path's arrivals
+are in the report.
+
+========  ========  =========  ==========  ==========  ==========  ==========
+Launch    Capture   Endpoints  Setup SS    Hold SS     Setup FF    Hold FF
+                    (setup)    (ps)        (ps)        (ps)        (ps)
+========  ========  =========  ==========  ==========  ==========  ==========
+clk_core  clk_buf   544        +174.3      +66.2       +473.3      +22.5
+clk_core  clk_port  1,041      +200.5      +69.0       +450.8      +20.7
+clk_buf   clk_core  1,355      +250.0      +67.9       +501.2      +24.0
+clk_buf   clk_port  10,029     +204.4      +73.5       +871.7      +22.6
+clk_port  clk_core  892        +142.8      +104.3      +262.6      +41.6
+clk_port  clk_buf   9,325      +406.1      +51.6       +956.3      +19.8
+========  ========  =========  ==========  ==========  ==========  ==========
+
+These slacks come from the flow's timer with the block's own
+constraints; sign-off's slack check, which times the same paths among
+all others, passed at SS, TT and FF.
+
 3.3 Balancing the MAC ring's clock
 ----------------------------------
 
@@ -490,8 +518,12 @@ Liberty, FF     oxblood_fb_ff.lib     yes        timing model at FF, likewise
 Hand-off SDC    oxblood_fb.sdc        yes        func clocks, port delays of each corner,
                                                  bounds and crossing exceptions
 Netlist         oxblood_fb.v          no         final gate-level netlist
-SPEF            oxblood_fb.spef       no         parasitics of the routed block
+SPEF            oxblood_fb.spef       no         parasitics of the routed block, for SS and
+                                                 FF alike (the kit has one set of RC rules)
 GDS             oxblood_fb.gds        no         full layout, macro cells empty
+Crossing        oxblood_fb_crossings  no         every crossing path among clk_core, clk_buf
+paths, SS, FF   _ss.rpt, _ff.rpt                 and clk_port with its slack and both
+                                                 arrivals (section 3.2.1)
 ==============  ====================  =========  ===========================================
 
 Each Liberty model is written in a session of its own for its corner, from

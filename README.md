@@ -52,7 +52,11 @@ runs/010_signoff.txt). Its layout is identical to the one of run 009,
 and in the same clone the project's own checks passed after sign-off:
 the clock report at SS and FF, the layout check, the scan flush, the
 four-state reset run, equivalence and the view check. Later commits
-change records and documents only.
+change records and documents, and have `make views` copy the crossing
+path reports of the clock report (every crossing path among the three
+synchronous clocks with its slack and both arrivals, at SS and FF) into
+the hand-off views; the layout and every signed-off figure are
+unchanged (excerpt in runs/010_crossings.txt).
 
 Closed in this round:
 
@@ -138,7 +142,7 @@ in `tools/README.rst`, which says which tool runs each step.
 | `make ci` | the continuous-integration checks (the test command) |
 | `make place` | synthesis, floorplan, grid, scan swap, chains and placement |
 | `make gds` | every layout stage to the routed, filled GDS |
-| `make views` | the hand-off views: LEF, Liberty at SS and FF, SDC, netlist, SPEF and GDS in `build/oxblood_fb/views/` |
+| `make views` | the hand-off views: LEF, Liberty at SS and FF, SDC, netlist, SPEF, GDS and the crossing path reports at SS and FF in `build/oxblood_fb/views/` |
 | `make signoff` | the layout, the views and the full sign-off run (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make clock-report` | insertion, skew, SRAM clock pins, crossing pairs and crossing paths at SS and FF |
 | `make check-views` | the Liberty models' port arcs against flat timing, and the LEF against the DEF |
