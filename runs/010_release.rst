@@ -85,8 +85,8 @@ four-state reset run     PASS    no control output unknown after reset
 The figures equal those of run 009 section 3. The crossing path reports
 of that clock report (every crossing path among clk_core, clk_buf and
 clk_port with its slack and both arrivals, at SS and FF) are the
-deliverable report; ``make views`` copies them into the hand-off views
-from the commit after this record, and 010_crossings.txt holds the
+deliverable report; a commit after release 1.0 has ``make views`` copy
+them into the hand-off views, and 010_crossings.txt holds the
 worst path of each check and clock pair.
 
 4 Not checked or open
