@@ -108,6 +108,9 @@ Open:
   raise the interrupt once.
 - The SRAMs have typical-only timing and no power view, so SRAM paths,
   power and IR drop are estimates.
+- The tree stage still adds 7,675 hold buffers (mostly on scan-in pins
+  timed in func and on input ports, runs/007 section 5); they were
+  classed but not reduced.
 
 Layout figures come from the release layout of commit 31d331b (the flow
 of that commit; later commits change documents, views and records only),
