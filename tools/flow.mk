@@ -24,6 +24,13 @@ EQUIV_ENV     = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_F
 equiv: $(BUILD_DIR)/placed.v
 	$(EQUIV_ENV) tools/equiv.sh $< $(SYNTH_NETLIST) $(EQUIV_DIR)
 
+# The final netlist of a layout against its RTL. Like equiv, it builds
+# nothing, so a missing netlist stops it.
+.PHONY: equiv-final
+
+equiv-final:
+	$(EQUIV_ENV) tools/equiv.sh $(BUILD_DIR)/final.v $(SYNTH_NETLIST) $(EQUIV_DIR)_final
+
 # The first row of EQUIV_FAULTS that matches goes into a copy of the
 # netlist, and the step passes only if the check tells the copy apart. A
 # gate whose clock reaches a buffer must stop the rewrite into enables.
