@@ -14,7 +14,8 @@ no part in it, each working concrete cases through it. The first review
 changed the plan before any design work. The second review reached the
 project as six cases, which were settled in the specification before the
 affected units were written. Findings of this project's own work are in
-section 4. Bench runs are named by their +test value.
+section 4, together with the defects that release 1.1 corrects. Bench runs
+are named by their +test value.
 
 2 First review
 ==============
@@ -218,3 +219,18 @@ out, with their cover.
      - low
      - No RTL change: the text gives the copy's length, what OPER_STATUS and GATE_CONTROL show during it, and how the change time is found after the wait (Interface Datasheet, section 4.5)
      - config_change (copy_change case: CONFIG_CHANGE written inside the copy on five ports)
+   * - P16
+     - Release 1.0: a second frame to be freed while all six places of its ingress port were held (five waiting for descriptors, one waiting to be freed while the freeing was busy with another port) lost its report, and its cells never returned to the free list; the errors run's pairing case fails on the 1.0 RTL with the pairing unit's assertion and FREE_CELLS reading 765, 762, 758 and 754 after its four rounds
+     - high
+     - Release 1.1: a frame holds a place from its first cell, and takes its first cell only while a place is free that no open frame of the other class holds, else it is discarded with no cell (Interface Datasheet, section 2.4); the ECO adds a holding register per port and class and a registered place_ok that gates the spare cell levels to the ingress
+     - errors (pairing case: five frames waiting, the freeing kept busy, two frames to be freed at several gaps; FREE_CELLS reads 768 after each round and every counter matches the model)
+   * - P17
+     - Release 1.0: IRQ_STATUS events crossed into clk_apb as toggles, so two events of one bit a few core cycles apart could cancel; the apb run's interrupt case fails on the 1.0 RTL, the bit reading 0 in 6 of 8 RX_DISCARD, 10 of 12 DESC_ERROR and 5 of 8 PHASE_ERROR trials
+     - medium
+     - Release 1.1: each bit's events set a pending level in the core group, which is carried to clk_apb by a request and acknowledge handshake through two-flop synchronizers, so no event is lost and one status bit reports any number of events once (Interface Datasheet, section 3.1)
+     - apb (interrupt case: two events inside one clk_apb period at several phases, single events and clearing)
+   * - P18
+     - The reference model waited one cycle more than the datasheet after a time step that ends exactly on a list-cycle start, so the bench had to read that point directly
+     - low
+     - Release 1.1 bench: the model finds the restart from the end of the stepped cycle on the new time base; the bench's direct read stays, and the time_step run fails if the model waits past the stepped end
+     - time_step (step of whole cycles)

@@ -120,6 +120,8 @@ fragment of its class
 frame over 2,048 bytes                     frame discarded at the first excess beat, the rest dropped
 frame under 60 bytes                       frame discarded
 no free cell when a cell is needed         frame discarded (buffer full), BUFFER_FULL interrupt
+no free place when the first cell is       frame discarded, no BUFFER_FULL interrupt
+needed (section 2.4)
 RX_ENABLE 0 at a frame start               frame dropped, not counted as a frame; an open frame of
                                            the class is discarded
 continuation while the preemptable         open frame discarded, the continuation is dropped
@@ -200,26 +202,38 @@ there (completed, discarded with at least one cell, or dropped) is
 discarded at once and counted in DESC_STALE.
 
 Completed frames wait for their descriptors in six places per ingress
-port, which both classes share. A frame that is being freed without being
-sent (discarded at ingress with at least one cell, or freed by pairing)
-also holds a place until the block starts to free its cells, which it
-does for one frame at a time across all ports. A completed frame
-that finds fewer than two free places of its ingress port when it is
-reported is dropped: its cells are freed, it is never queued, it is
+port, which both classes share. A frame holds a place of its ingress port
+from the port cycle in which it takes its first cell until it is queued
+or the block starts to free its cells. A frame that is being freed without
+being sent (discarded at ingress with at least one cell, or freed by
+pairing) therefore keeps its place until the block starts to free it,
+which it does for one frame at a time across all ports. A frame may take
+its first cell only while its port has a free place that is not held by
+an open frame of the other class. A place given up is free for this rule
+from the next clk_buf cycle. A frame that needs its first cell when no
+such place is free is discarded, as a frame that finds no free cell is:
+it holds no cell, is counted in RX_DISCARDS and sets RX_DISCARD, but does
+not set BUFFER_FULL. Every reported frame therefore finds its place.
+
+A completed frame that finds fewer than two free places of its ingress
+port when it is reported, counting its own, is dropped into its place as
+a frame being freed: its cells are freed, it is never queued, it is
 counted in LATE_DROPS of its ingress port, and it sets DESC_ERROR. It
 still counts in RX_FRAMES. At most five completed frames of one ingress
 port, of both classes together, can therefore wait for descriptors, and
 the sixth place is kept for a frame being freed. To lose no frame, the
 forwarding engine must offer descriptors so that at most four completed
 frames of an ingress port still wait when the next frame of that port
-completes. The descriptor of a dropped frame
-is discarded as stated above (DESC_STALE), and later frames pair
-normally.
+completes. Frames of that port that are waiting to be freed hold places
+as well, so while they wait a new frame can be discarded at its first
+cell even when the forwarding engine keeps up. The descriptor of a
+dropped frame is discarded as stated above (DESC_STALE), and later frames
+pair normally.
 
 For example, when frames 1 to 8 of one port and class complete while the
-forwarding engine offers no descriptor, and no frame of that port is being
-freed, frames 1 to 5 wait and frames 6, 7 and 8 are dropped (LATE_DROPS
-+3). When the eight descriptors then arrive, frames 1 to 5 are sent and
+forwarding engine offers no descriptor, and each dropped frame has been
+freed before the next one takes its first cell, frames 1 to 5 wait and
+frames 6, 7 and 8 are dropped (LATE_DROPS +3). When the eight descriptors then arrive, frames 1 to 5 are sent and
 descriptors 6, 7 and 8 are discarded (DESC_STALE +3).
 
 "Older" is decided by the sign of the 16-bit difference. Each port has
@@ -331,11 +345,16 @@ Offset  Name               Type  Side    Fields
 
 apb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE. PHASE_ERROR is set when
 phase_sync disagrees with the divider phase outside reset. RX_DISCARD is
-set by every frame counted in RX_DISCARDS of any port, and DESC_ERROR by
-every event counted in DESC_DROPS, DESC_MISSING, DESC_STALE,
-LENGTH_MISMATCH or LATE_DROPS of any port. CORE_RESET is set when the
-core group enters reset. Counters are 32 bits, wrap, and are
-cleared by a core reset.
+set by frames counted in RX_DISCARDS of any port, and DESC_ERROR by
+events counted in DESC_DROPS, DESC_MISSING, DESC_STALE, LENGTH_MISMATCH
+or LATE_DROPS of any port. One status bit reports any number of events
+once, while the counters count each. No event is lost: an event that
+comes while an earlier one is still being carried to clk_apb sets the bit
+again once that one has been taken, also after a write of 1 has cleared
+it. Events while the core group or the APB side is in reset set no bit,
+and neither do events in the first two clk_apb cycles after an APB reset.
+CORE_RESET is set when the core group enters reset. Counters are 32 bits,
+wrap, and are cleared by a core reset.
 
 Each port p has the registers below at 0x100 + 0x40 * p.
 
@@ -580,3 +599,19 @@ mac_tx_ready at 1, every port sends a beat in every cycle of a frame, and
 line rate (beats taken over cycles with ready at 1, inside frames and
 between them) is at least 99% of what the MAC allows, that is, one beat
 per cycle while frames are queued.
+
+7 Releases
+==========
+
+This datasheet describes release 1.1. Release 1.0 differs from it in the
+two points below, which release 1.1 corrects.
+
+=====================================  ==============================================================
+Point                                  Release 1.0
+=====================================  ==============================================================
+pairing places (section 2.4)           a frame took its first cell whatever the places of its port;
+                                       a second frame to be freed while all six places were held
+                                       lost its report, and its cells never returned to the free list
+IRQ_STATUS events (section 3.1)        events crossed into clk_apb as toggles, so two events of one
+                                       bit within one clk_apb period could leave the bit at 0
+=====================================  ==============================================================
