@@ -370,16 +370,163 @@ check-views: $(addprefix views-flat-,$(VIEWS_CORNERS))
 check-views-faults: $(addprefix views-flat-,$(VIEWS_CORNERS))
 	$(VIEWS_CHECK) faults tests/cases/views_faults.tsv $(VIEWS_ARGS) --work $(VIEWS_DIR)/faults
 
+# ============================================================================
+# Release 1.1: functional ECO on the routed 1.0 layout
+# ============================================================================
+# rtl/, tb/ and model/ stay release 1.0. The ECO's changes to them are a
+# patch, applied to a copy in the ECO's own build folder, and the 1.0
+# layout's databases are its start.
+ECO_NAME      = $(DESIGN)_eco1
+ECO_DIR       = build/$(ECO_NAME)
+ECO_PATCH     = eco/$(ECO_NAME).patch
+ECO_SRC       = $(ECO_DIR)/src
+ECO_STAMPS    = $(ECO_DIR)/stamps
+ECO_LOGS      = $(ECO_DIR)/logs
+ECO_REPORTS   = $(ECO_DIR)/reports
+ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SOURCES   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v model/*.sv)) design.json
+ECO_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+                  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+                  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+                $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
+                  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl
+
+.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_DIR)/synth.v
+eco-plan:   $(ECO_DIR)/eco1_patch.tcl
+eco1:       $(ECO_DIR)/eco1.odb
+eco-gds:    $(ECO_DIR)/final.gds
+
+# An ECO stage's log goes to the ECO's folder.
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "== eco $(1)"
+	@$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { \
+	  grep -E 'ERROR|Error|FLOW-FAIL' $(ECO_LOGS)/$(1).log | tail -n 20; \
+	  echo "eco $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
+endef
+
+# ---------------------------------------------------------------- patched sources
+$(ECO_STAMPS)/source.md5: $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py FORCE
+	$(call stamp,patch -p0)
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -s -p0 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+# ---------------------------------------------------------------- synthesis
+$(ECO_STAMPS)/synth.md5: $(ECO_STAMPS)/source.md5 $(SDC_FUNC) $(SYNTH_INPUTS) $(FLOW_LIBRARIES) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(ECO_RTL))
+
+$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.md5 $(ECO_SRC)/design.json
+	$(call run_eco_stage,synth,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$@ \
+	  SYNTH_STAGES=$(ECO_DIR)/synth_stages $(SYNTH_RUN))
+	python3 scripts/unit_cells.py $@ > $(ECO_REPORTS)/cells_synth.rpt
+
+# ---------------------------------------------------------------- netlist edits
+# The released and patched netlists name the same registers, and the edits
+# go to the netlist of the routed 1.0 layout.
+$(ECO_STAMPS)/plan.md5: $(ECO_DIR)/synth.v $(SYNTH_NETLIST) $(BUILD_DIR)/final.v scripts/eco_plan.py FORCE
+	$(call stamp,plan)
+
+$(ECO_DIR)/eco1_patch.tcl: $(ECO_STAMPS)/plan.md5
+	@mkdir -p $(ECO_REPORTS)
+	@echo "== eco plan"
+	@python3 scripts/eco_plan.py $(SYNTH_NETLIST) $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --hold scan_mode=0 --reuse \
+	  --out $@ --report $(ECO_REPORTS)/eco1_plan.rpt
+
+# ---------------------------------------------------------------- layout
+$(ECO_STAMPS)/eco1.md5: $(ECO_DIR)/eco1_patch.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef \
+                        $(SDC_FUNC) $(FLOW_LATE) flow/eco1.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt &: $(ECO_STAMPS)/eco1.md5
+	$(call run_eco_stage,eco1,$(ECO_ENV) $(LAYOUT_RUN) flow/eco1.tcl)
+	@cat $(ECO_REPORTS)/eco1_summary.rpt
+
+$(ECO_STAMPS)/eco_shift.md5: $(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt $(SDC_SHIFT) $(FLOW_LATE) \
+                             flow/eco1_shift.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco_shift.odb: $(ECO_STAMPS)/eco_shift.md5
+	$(call run_eco_stage,eco_shift,$(ECO_ENV) $(LAYOUT_RUN) flow/eco1_shift.tcl)
+	@cat $(ECO_REPORTS)/eco_shift_summary.rpt
+
+$(ECO_STAMPS)/final.md5: $(ECO_DIR)/eco_shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_STAMPS)/final.md5
+	$(call run_eco_stage,final,$(ECO_ENV) $(LAYOUT_RUN) flow/final.tcl)
+	@cat $(ECO_REPORTS)/final_summary.rpt
+
+$(ECO_STAMPS)/gds.md5: $(ECO_DIR)/final.def flow/gds.py FORCE
+	$(call stamp,$(GDS_CELLS))
+
+$(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds.md5
+	$(call run_eco_stage,gds,GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='fake*' $(GDS_RUN))
+
+# ---------------------------------------------------------------- ECO views and checks
+# The view, clock report and check targets run again on the ECO's folder,
+# with its layout files taken as they stand, so that no 1.0 stage ever
+# runs there.
+ECO_KEEP = $(addprefix -o $(ECO_DIR)/,synth.v final.odb final.def final.v final.spef final.gds)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SYNTH_NETLIST=$(ECO_DIR)/synth.v \
+           RTL_FILES="$(ECO_RTL)" $(ECO_KEEP)
+
+.PHONY: eco-frozen eco-layout-checks layout-checks check-function-eco
+
+eco-views: $(ECO_DIR)/final.gds $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/final.v
+	$(ECO_MAKE) views
+
+eco-check-views: eco-views
+	$(ECO_MAKE) check-views
+
+# The frozen table of the ECO's sign-off comes from its plan.
+eco-frozen: $(ECO_DIR)/eco1_patch.tcl
+	python3 scripts/eco_frozen.py $(ECO_DIR)/eco1_patch.tcl $(ECO_REPORTS)/eco1_plan.rpt \
+	  --start $(BUILD_DIR)/final.def --out signoff/$(ECO_NAME)_frozen.toml
+
+# The project's own checks of a layout: routed layout rules, scan flush,
+# four-state reset run of its RTL, equivalence of its final netlist with its
+# RTL, and the hand-off view check. The clock report runs with the views.
+layout-checks: views
+	$(MAKE) --no-print-directory check-layout scan-flush xcheck equiv-final check-views
+
+eco-layout-checks: eco-views
+	$(ECO_MAKE) check-layout scan-flush xcheck equiv-final check-views
+
+check-function-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco-function -j $(THREADS)
+
 # ---------------------------------------------------------------- sign-off and integration
 CI_DIR = build/ci
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
-# The hand-off views are built first, since sign-off compares the committed
-# ones with them. SIGNOFF_FLAGS takes, for example, --release or --record.
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST) views
+# Both releases are signed off: 1.0 on its own layout, and 1.1 on the ECO
+# layout. The hand-off views are built first, since sign-off compares the
+# committed ones with them, and the project's own checks run on both
+# layouts. SIGNOFF_FLAGS takes, for example, --release or --record; with
+# make -j 2 the two sign-off runs go side by side.
+.PHONY: signoff-release signoff-eco
+
+signoff: signoff-release signoff-eco layout-checks eco-layout-checks
+
+signoff-release: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST) views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco-views
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
