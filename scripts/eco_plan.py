@@ -601,8 +601,10 @@ def main():
     removed_flops = [lay_regs[key] for key in removed_regs]
 
     # dead gates: repeat until every remaining logic gate drives a load
-    def live_loads(cells):
+    def live_loads(cells, kept=()):
         loads = defaultdict(int)
+        for net in kept:
+            loads[net] += 1
         for name, (master, pins) in cells.items():
             for pin, net in pins.items():
                 if pin_direction(library, master, pin) == "input":
@@ -613,9 +615,9 @@ def main():
 
     removed_cells = []
 
-    def sweep():
+    def sweep(kept=()):
         while True:
-            loads = live_loads(lay_edit_cells)
+            loads = live_loads(lay_edit_cells, kept)
             dead = []
             for name, (master, pins) in lay_edit_cells.items():
                 if kind(master) != "logic" or name.startswith(PREFIX):
@@ -642,7 +644,9 @@ def main():
             raise SystemExit(f"removed register {name} drives a port")
         bridge[pins.get("QN")] = pins.get("SI")
         removed_cells.append(name)
-    sweep()
+    # The scan inputs of removed registers keep their drivers (buffers on
+    # the scan path among them) until the links are bridged.
+    sweep(kept=set(bridge.values()))
     links = []
 
     def bridged(net):
