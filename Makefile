@@ -391,7 +391,8 @@ ECO_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
                 $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
                   $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl
+ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl \
+                ECO_KEEPOUT=$(ECO_DIR)/eco1_keepout.tcl
 
 .PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views
 
@@ -409,6 +410,11 @@ define run_eco_stage
 	  grep -E 'ERROR|Error|FLOW-FAIL' $(ECO_LOGS)/$(1).log | tail -n 20; \
 	  echo "eco $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
 endef
+
+# The ECO's own stages are left out of the make that runs the view and
+# check targets in the ECO's folder, where they would meet the 1.0 stages
+# of the same names.
+ifeq ($(ECO_SUBMAKE),)
 
 # ---------------------------------------------------------------- patched sources
 $(ECO_STAMPS)/source.md5: $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py FORCE
@@ -444,8 +450,17 @@ $(ECO_DIR)/eco1_patch.tcl: $(ECO_STAMPS)/plan.md5
 	  --out $@ --report $(ECO_REPORTS)/eco1_plan.rpt
 
 # ---------------------------------------------------------------- layout
-$(ECO_STAMPS)/eco1.md5: $(ECO_DIR)/eco1_patch.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef \
-                        $(SDC_FUNC) $(FLOW_LATE) flow/eco1.tcl FORCE
+# The free tracks beside the clk_core trunk of 1.0 are closed to the
+# ECO's routing.
+$(ECO_STAMPS)/keepout.md5: $(BUILD_DIR)/final.def scripts/eco_keepout.py FORCE
+	$(call stamp,keepout)
+
+$(ECO_DIR)/eco1_keepout.tcl: $(ECO_STAMPS)/keepout.md5
+	python3 scripts/eco_keepout.py $(BUILD_DIR)/final.def --port clk_core \
+	  --skip 'u_clock_reset.u_buf_gate.*' --skip 'u_clock_reset.u_port_gate.*' --out $@
+
+$(ECO_STAMPS)/eco1.md5: $(ECO_DIR)/eco1_patch.tcl $(ECO_DIR)/eco1_keepout.tcl $(BUILD_DIR)/final.odb \
+                        $(BUILD_DIR)/final.spef $(SDC_FUNC) $(FLOW_LATE) flow/eco1.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt &: $(ECO_STAMPS)/eco1.md5
@@ -474,12 +489,14 @@ $(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds.md5
 	$(call run_eco_stage,gds,GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ \
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='fake*' $(GDS_RUN))
 
+endif
+
 # ---------------------------------------------------------------- ECO views and checks
 # The view, clock report and check targets run again on the ECO's folder,
 # with its layout files taken as they stand, so that no 1.0 stage ever
 # runs there.
 ECO_KEEP = $(addprefix -o $(ECO_DIR)/,synth.v final.odb final.def final.v final.spef final.gds)
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SYNTH_NETLIST=$(ECO_DIR)/synth.v \
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) SYNTH_NETLIST=$(ECO_DIR)/synth.v \
            RTL_FILES="$(ECO_RTL)" $(ECO_KEEP)
 
 .PHONY: eco-frozen eco-layout-checks layout-checks check-function-eco
@@ -538,7 +555,7 @@ CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
 
 ci:
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
-	  +function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
+	  +function=check-function +eco-function=check-function-eco place=place xcheck=xcheck xcheck-faults=xcheck-test \
 	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test \
 	  handoff-faults=handoff-sdc-test picture-faults=picture-faults -- \
 	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place

@@ -102,6 +102,31 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# ---------------------------------------------------------------- clock trunk keep-out
+# The clk_core trunk had 0.8 ps of insertion margin in 1.0, and a new wire
+# alongside it takes that by its coupling. The tracks beside it are closed
+# to the ECO's routing, and the signal nets of 1.0 that ran there are
+# routed again elsewhere (scripts/eco_keepout.py), which gives the trunk
+# back some of its delay.
+set keepouts {}
+proc eco_keepout {layer x1 y1 x2 y2} {
+  set found [[$::db getTech] findLayer $layer]
+  if {$found eq "NULL"} {
+    fail "keep-out on unknown layer $layer"
+  }
+  lappend ::keepouts [odb::dbObstruction_create $::block $found $x1 $y1 $x2 $y2]
+}
+proc eco_clear {name} {
+  set net [eco_find_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::touched $name 1
+}
+source $::env(ECO_KEEPOUT)
+puts "ECO: [llength $keepouts] keep-out obstructions beside the clk_core trunk"
+
+
 source $::env(ECO_PATCH)
 puts "ECO: [llength $eco_cells] cells added, [llength $eco_flops] of them registers"
 set created [dict create]
@@ -157,11 +182,15 @@ foreach inst $eco_cells {
   }
 }
 
-# ---------------------------------------------------------------- clock and scan of new registers
-# A new register takes the clock leaf net of a nearby register with the
-# same clock source, choosing among the eight nearest the leaf with the
-# earliest latest arrival, because clk_core insertion has little margin.
-# It then goes into that register's chain just ahead of it.
+# ---------------------------------------------------------------- clock leaves of new registers
+# A new register takes the clock leaf net of a register of 1.0 with the
+# same clock source, and is placed beside it, because a rerouted leaf
+# that reaches a far sink delays all its sinks and clk_core insertion has
+# little margin. Within 25 um of its first place, it takes the register
+# whose leaf has the earliest latest arrival among those 8 ps inside the
+# limit, or else 3 ps inside; failing both, the nearest 8 ps inside. A
+# register far from its data would draw long nets past the clock trunks.
+# It then goes into that register's scan chain just ahead of it.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
@@ -197,10 +226,12 @@ proc leaf_latest {net} {
     set latest 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[llength $pin] == 1} {
-          set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]]
+        if {[llength $pin] != 1} {
+          fail "clock sink $pin_name of [$net getName] is not found in timing"
         }
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
       }
     }
     dict set ::leaf_latest $name $latest
@@ -208,8 +239,25 @@ proc leaf_latest {net} {
   return [dict get $::leaf_latest $name]
 }
 
-set scan_enable [[[lindex [dict get $sources [lindex [dict keys $sources] 0]] 0] findITerm SE] getNet]
+# A leaf qualifies with at most one new sink so far and a latest arrival
+# at least a margin inside its clock's insertion limit.
+set insertion_limit [dict create clk_core 350.0 clk_buf 420.0 clk_port 420.0 clk_apb 420.0]
+proc leaf_clock {net} {
+  set sink [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
+  return [get_name [lindex [get_property $sink clocks] 0]]
+}
+
+proc leaf_qualifies {net margin} {
+  set name [$net getName]
+  if {[dict exists $::new_sinks $name] && [dict get $::new_sinks $name] > 1} {
+    return 0
+  }
+  return [expr {[leaf_latest $net] <= [dict get $::insertion_limit [leaf_clock $net]] - $margin}]
+}
+
+set new_sinks   [dict create]
 set clock_lines {}
+set chosen      {}
 foreach entry $eco_flops {
   lassign $entry inst source
   if {![dict exists $sources $source]} {
@@ -221,33 +269,46 @@ foreach entry $eco_flops {
     lassign [$candidate getLocation] cx cy
     lappend near [list $candidate [expr {abs($cx - $x) + abs($cy - $y)}]]
   }
-  set near [lrange [lsort -integer -index 1 $near] 0 7]
+  set near [lrange [lsort -integer -index 1 $near] 0 399]
   set best ""
-  foreach pair $near {
-    set candidate [lindex $pair 0]
-    set latest [leaf_latest [[$candidate findITerm CLK] getNet]]
-    if {$best eq "" || $latest < $best_latest} {
-      set best $candidate
-      set best_latest $latest
+  foreach margin {8.0 3.0} {
+    foreach pair $near {
+      lassign $pair candidate distance
+      set leaf [[$candidate findITerm CLK] getNet]
+      if {$distance > 25.0 * $dbu} {
+        break
+      }
+      if {![leaf_qualifies $leaf $margin]} {
+        continue
+      }
+      set latest [leaf_latest $leaf]
+      if {$best eq "" || $latest < $best_latest} {
+        set best $candidate
+        set best_latest $latest
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
-  set clock_net [[$best findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  set serial [[$best findITerm SI] getNet]
-  [$inst findITerm SI] connect $serial
-  [$best findITerm SI] disconnect
-  [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  foreach net [list $clock_net $serial [[$inst findITerm QN] getNet]] {
-    dict set touched [$net getName] 1
+  foreach pair $near {
+    if {$best ne ""} {
+      break
+    }
+    set candidate [lindex $pair 0]
+    if {[leaf_qualifies [[$candidate findITerm CLK] getNet] 8.0]} {
+      set best $candidate
+      set best_latest [leaf_latest [[$candidate findITerm CLK] getNet]]
+    }
   }
-  lappend clock_lines [format "%-60s %-40s %-40s %8.1f" [$inst getName] [$clock_net getName] \
-    [$best getName] $best_latest]
+  if {$best eq ""} {
+    fail "no clock leaf of $source qualifies for new register [$inst getName]"
+  }
+  dict incr new_sinks [[[$best findITerm CLK] getNet] getName]
+  lassign [$best getLocation] bx by
+  $inst setLocation $bx $by
+  lappend chosen [list $inst $best $best_latest]
 }
-set handle [open $report_dir/eco1_new_registers.rpt w]
-puts $handle [format "%-60s %-40s %-40s %8s" register "clock leaf" "chain successor" "leaf ps"]
-puts $handle [join $clock_lines \n]
-close $handle
 
 # ---------------------------------------------------------------- legal places
 foreach inst $released {
@@ -262,6 +323,54 @@ foreach inst $released {
     $inst setPlacementStatus PLACED
   }
 }
+
+# ---------------------------------------------------------------- clock and scan hookup
+foreach entry $chosen {
+  lassign $entry inst best best_latest
+  set clock_net [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  set serial [[$best findITerm SI] getNet]
+  [$inst findITerm SI] connect $serial
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [[$inst findITerm QN] getNet]
+  foreach net [list $clock_net $serial [[$inst findITerm QN] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  lassign [$inst getLocation] x y
+  lassign [$best getLocation] bx by
+  lappend clock_lines [format "%-60s %-32s %-56s %8.1f %6.1f" [$inst getName] [$clock_net getName] \
+    [$best getName] $best_latest [expr {double(abs($x - $bx) + abs($y - $by)) / $dbu}]]
+}
+# ---------------------------------------------------------------- insertion before routing
+# Each leaf with new sinks is timed again, its wires now estimated, and
+# its latest arrival must stay within the clock report's insertion limit.
+set leaf_lines {}
+set over {}
+foreach leaf [lsort [dict keys $new_sinks]] {
+  set net    [$block findNet $leaf]
+  set before [dict get $leaf_latest $leaf]
+  dict unset leaf_latest $leaf
+  set after  [leaf_latest $net]
+  set clock  [leaf_clock $net]
+  set limit  [dict get $insertion_limit $clock]
+  lappend leaf_lines [format "%-32s %-9s %4d %8.1f %8.1f %7.1f" $leaf $clock [dict get $new_sinks $leaf] $before $after $limit]
+  if {$after > $limit} {
+    lappend over $leaf
+  }
+}
+set handle [open $report_dir/eco1_leaves.rpt w]
+puts $handle [format "%-32s %-9s %4s %8s %8s %7s" "clock leaf" clock new before after limit]
+puts $handle [join $leaf_lines \n]
+close $handle
+if {[llength $over] > 0} {
+  fail "new sinks take [llength $over] clock leaves over their insertion limit, first [lindex $over 0]"
+}
+
+set handle [open $report_dir/eco1_new_registers.rpt w]
+puts $handle [format "%-60s %-32s %-56s %8s %6s" register "clock leaf" "chain successor and neighbour" "leaf ps" "um"]
+puts $handle [join $clock_lines \n]
+close $handle
 
 # ---------------------------------------------------------------- routing
 set rerouted 0
@@ -309,6 +418,10 @@ foreach inst $released {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # ---------------------------------------------------------------- own cells
