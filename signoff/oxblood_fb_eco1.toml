@@ -96,13 +96,17 @@ text   = ["default: begin"]
 reason = "state is loaded only by reset and from state_next, which takes the five named codes, so the three other codes of its three bits never occur"
 
 # ---------------------------------------------------------------- ECO size
-# Set from the ECO plan (eco1_plan.rpt) before the layout run: 1,527 cells
-# and 56 registers added and 882 cells removed by the netlist edits, with
-# room for the hold and repair buffers that routing may need. No cell of
-# 1.0 may move.
+# From the ECO plan (reports/eco1_plan.rpt and the ECO stage's log): the
+# netlist edits add 1,781 cells (72 of them registers) and remove 1,170,
+# and the stage routes 3,968 nets again (the nets whose pins change, and
+# the 632 nets of 1.0 that used the tracks now closed beside the clk_core
+# trunk). Cells added allow a quarter more for the repair rounds' buffers.
+# The router also rips up and reroutes neighbours of the nets it routes: a
+# trial of an earlier plan rerouted 6,092 nets for 3,321 touched, so the
+# bound is twice the nets that the stage routes. No cell of 1.0 may move.
 [[goal]]
 figure = "cells_added"
-max    = 2000
+max    = 2230
 
 [[goal]]
 figure = "cells_moved"
@@ -110,7 +114,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6000
+max    = 7940
 
 # ---------------------------------------------------------------- defects of 1.0
 # Each bench case of the two defects fails on the 1.0 RTL: the pairing case
