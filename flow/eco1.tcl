@@ -47,10 +47,16 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# The layout keeps the brackets of a register's RTL name escaped, as the
+# netlist reader stored those of 1.0, and a new register is named the same
+# way. Looked up by its plain name, it is still found.
 proc eco_cell {name master} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} {
     fail "no master $master for $name"
+  }
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
   }
   lappend ::eco_cells [odb::dbInst_create $::block $cell $name]
 }
