@@ -267,7 +267,14 @@ picture-faults:
 	  --def tests/cases/unit_picture_small.def $(PICTURE_LEFS) --out $(FAULT_DIR)); status=$$?; echo "$$out"; \
 	  test $$status -eq 2 && echo "$$out" | grep -q 'congestion_bad_line.rpt line 7:' || \
 	  { echo "FAIL: congestion_bad_line.rpt was not refused at line 7 (exit $$status)"; exit 1; }
-	@echo "PICTURE FAULTS PASS: both small cases drawn, both bad cases refused"
+	python3 scripts/unit_picture.py tests/cases/unit_picture_small.def --netlist tests/cases/unit_picture_small.v \
+	  --highlight tests/cases/unit_picture_highlight.txt $(PICTURE_LEFS) --out $(FAULT_DIR)
+	@out=$$(python3 scripts/unit_picture.py tests/cases/unit_picture_small.def \
+	  --netlist tests/cases/unit_picture_small.v --highlight tests/cases/unit_picture_highlight_bad.txt \
+	  $(PICTURE_LEFS) --out $(FAULT_DIR)); status=$$?; echo "$$out"; \
+	  test $$status -eq 2 && echo "$$out" | grep -q 'unit_picture_highlight_bad.txt line 2:' || \
+	  { echo "FAIL: unit_picture_highlight_bad.txt was not refused at line 2 (exit $$status)"; exit 1; }
+	@echo "PICTURE FAULTS PASS: three small cases drawn, three bad cases refused"
 
 # ---------------------------------------------------------------- hold buffer causes
 # Each stage's hold buffers are found against the stage's input database and
@@ -394,7 +401,7 @@ ECO_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
 ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl \
                 ECO_KEEPOUT=$(ECO_DIR)/eco1_keepout.tcl
 
-.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views
+.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views eco-picture
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth:  $(ECO_DIR)/synth.v
@@ -506,6 +513,14 @@ eco-views: $(ECO_DIR)/final.gds $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO
 
 eco-check-views: eco-views
 	$(ECO_MAKE) check-views
+
+# The ECO's own cells over the cells of 1.0, for the run record.
+ECO_PICTURE = runs/011_eco_cells.png
+
+eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/eco1_cells.txt
+	python3 scripts/unit_picture.py $(ECO_DIR)/final.def --netlist $(ECO_DIR)/synth.v $(PICTURE_LEFS) \
+	  --highlight $(ECO_DIR)/eco1_cells.txt --out $(ECO_DIR)/pictures
+	$(PICTURE_SHRINK) $(ECO_DIR)/pictures/highlight_picture.png -resize $(PICTURE_WIDTH)x $(ECO_PICTURE)
 
 # The frozen table of the ECO's sign-off comes from its plan.
 eco-frozen: $(ECO_DIR)/eco1_patch.tcl

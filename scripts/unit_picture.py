@@ -580,6 +580,33 @@ def legend(picture, styles, entries, x, y, columns, column_width, size=3.2):
         picture.text(styles["text"], label, left + size * 1.6 + 1.5, top - size / 2, size, "left", "center")
 
 
+# ---------------------------------------------------------------- highlight
+HIGHLIGHT = ("other cells", "#1a33ff", "#c8c8c8")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_highlight(path, design):
+    """Names of the cells to highlight; each must be a placed component."""
+    if not os.path.isfile(path):
+        raise Failure(f"cannot read {path}")
+    components = {plain(name) for name in design.components}
+    names = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            name = line.strip()
+            if not name:
+                continue
+            if plain(name) not in components:
+                raise Failure(f"{path} line {number}: {name} is not a component of the DEF")
+            names.add(plain(name))
+    if not names:
+        raise Failure(f"{path} names no cell")
+    return names
+
+
 # ---------------------------------------------------------------- main
 def unit_title(unit):
     last = unit.split(".")[-1]
@@ -596,6 +623,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True, help="folder for the picture")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--highlight", help="file naming cells, one a line, to draw alone in colour "
+                        "over the others in grey (an ECO's own cells)")
+    parser.add_argument("--highlight-title", default="ECO cells")
     args = parser.parse_args()
     try:
         masters = read_library(args.lef)
@@ -624,12 +654,20 @@ def main():
         unit_styles = {title: picture.style(colour) for title, colour, _ in UNITS}
         unit_styles[OTHER[0]] = picture.style(OTHER[1])
 
+        highlighted = read_highlight(args.highlight, design) if args.highlight else None
+        if highlighted is not None:
+            unit_styles[args.highlight_title] = picture.style(HIGHLIGHT[1])
+            unit_styles[HIGHLIGHT[0]] = picture.style(HIGHLIGHT[2])
+
         counts = Counter()
         for name, (master, x, y, orient) in design.components.items():
             cell = masters[master]
             if cell.block or master.startswith(UNDRAWN):
                 continue
-            title = unit_title(units[name]) if name in synthesized else OTHER[0]
+            if highlighted is not None:
+                title = args.highlight_title if plain(name) in highlighted else HIGHLIGHT[0]
+            else:
+                title = unit_title(units[name]) if name in synthesized else OTHER[0]
             counts[title] += 1
             bx1, by1, bx2, by2 = placed_box(cell, x, y, orient, design.units)
             if title == "clock and reset":
@@ -638,8 +676,12 @@ def main():
             picture.box(unit_styles[title], bx1, by1, bx2, by2)
 
         draw_floorplan(picture, design, macro_list, keepout_boxes, styles)
-        entries = [(unit_styles[title], f"{title} ({counts[title]:,})") for title, _, _ in UNITS]
-        entries.append((unit_styles[OTHER[0]], f"{OTHER[0]} ({counts[OTHER[0]]:,})"))
+        if highlighted is not None:
+            entries = [(unit_styles[title], f"{title} ({counts[title]:,})")
+                       for title in (args.highlight_title, HIGHLIGHT[0])]
+        else:
+            entries = [(unit_styles[title], f"{title} ({counts[title]:,})") for title, _, _ in UNITS]
+            entries.append((unit_styles[OTHER[0]], f"{OTHER[0]} ({counts[OTHER[0]]:,})"))
         entries.append((styles["macro"], f"SRAM macro ({len(macro_list)})"))
         entries.append((styles["macro_pins"], "SRAM pin edge"))
         entries.append((styles["keepout"], "thermal keep-out"))
@@ -647,7 +689,7 @@ def main():
         legend(picture, styles, entries, x0, y0 - 15, 4, (x1 - x0 + 50) / 4)
 
         os.makedirs(args.out, exist_ok=True)
-        path = os.path.join(args.out, "unit_picture.png")
+        path = os.path.join(args.out, "highlight_picture.png" if highlighted is not None else "unit_picture.png")
         height = picture.save(path, args.width)
     except Failure as error:
         print(f"UNIT PICTURE ERROR: {error}")
@@ -657,7 +699,8 @@ def main():
         return 2
 
     print(f"{'unit':<28}{'cells':>10}")
-    for title, _, _ in UNITS + [OTHER + (None,)]:
+    titles = [args.highlight_title, HIGHLIGHT[0]] if args.highlight else [t for t, _, _ in UNITS] + [OTHER[0]]
+    for title in titles:
         print(f"{title:<28}{counts[title]:>10,}")
     print(f"macros {len(macro_list)}, keep-out {len(keepout_boxes)} box(es), "
           f"taps, fillers and decaps not drawn")
