@@ -26,6 +26,12 @@ commit 640d66e. Release 1.0 is commit b6049d8, whose fresh build gave the
 same layout (run 010). Each table names the file it was read from, under
 build/oxblood_fb/ unless a path says otherwise.
 
+Release 1.1 is a functional ECO on the release 1.0 layout, with the same
+outline, pins, placement and clock tree. Section 11 gives what it changes
+for the chip; the figures of sections 2 to 10 are those of 1.0, and
+section 11 gives the 1.1 figures where they differ. Its hand-off views
+are in views/oxblood_fb_eco1/.
+
 2 Outline and pins
 ==================
 
@@ -563,3 +569,97 @@ covered by it or stand as estimates:
 * clk_core insertion at SS is 0.8 ps under its 350 ps limit, so the chip
   should balance to the insertion given in section 3 rather than to the
   limit.
+
+For release 1.1 the same holds, with these differences: its sign-off is
+that of its own configuration (Run 011: Release 1.1, Functional ECO on
+Release 1.0, section 5); the ECO's incremental global route left 35
+gcell edges over capacity by one track each before detailed routing,
+which ended with no violation; and clk_core insertion at SS is 3.0 ps
+under its limit (section 11).
+
+11 Release 1.1
+==============
+
+Release 1.1 corrects two functional defects of release 1.0 by an ECO on
+the routed 1.0 layout (Interface Datasheet, section 7; design review rows
+P16 and P17):
+
+* Pairing: a frame holds one of its ingress port's six report places
+  from its first cell, and takes its first cell only while a place is
+  free. A frame that finds none is discarded with no cell, counted in
+  RX_DISCARDS and reported by RX_DISCARD (Interface Datasheet, section
+  2.4). In release
+  1.0 such a frame could lose its report, and its cells never returned
+  to the free list.
+* Status events: each IRQ_STATUS event is held in the core group until
+  the APB side acknowledges it, so no event is lost. One status bit
+  reports any number of events once, while the counters count each
+  (Interface Datasheet, section 3.1). In release 1.0 two events of one
+  bit within one clk_apb period could leave the bit at 0.
+
+What the chip sees of the ECO is listed below. The figures come from the
+ECO layout built by ``make eco-gds`` and ``make eco-views``, under
+build/oxblood_fb_eco1/; the release 1.1 views are committed in
+views/oxblood_fb_eco1/.
+
+=================================  ===========================================================
+Item                               Release 1.1 against release 1.0
+=================================  ===========================================================
+Outline, pins, pin order, layers   unchanged: the LEF abstract is byte for byte that of 1.0,
+                                   and sign-off's frozen check keeps ports, pins, pin order,
+                                   outline, placement and clock tree
+Ports and registers                unchanged in name, width and address; the behaviour of
+                                   pairing and IRQ_STATUS changes as above
+Clock tree                         unchanged; the ECO's 72 new registers hang on existing
+                                   leaves, and 56 registers of 1.0 are removed
+Hand-off SDC                       same constraints; the plain port budgets move by at most
+                                   3.8 ps, since the mean register arrivals moved (below)
+Liberty models                     rebuilt from the ECO layout at SS and FF
+Power and supplies                 same grid and pins
+=================================  ===========================================================
+
+The clock insertion of the hand-off models, in ps from the clock's edge
+at its pin (views/oxblood_fb_eco1/, insertion reports written with the
+Liberty models), against the same figures of 1.0 (section 3.2):
+
+=========  ==========================  ==========================
+Clock      SS mean / latest            FF mean / latest
+           1.0 -> 1.1                  1.0 -> 1.1
+=========  ==========================  ==========================
+clk_core   297.0 / 333.0 -> 296.0 /    194.0 / 217.4 -> 193.0 /
+           331.0                       214.9
+clk_buf    306.3 / 351.4 -> 308.7 /    199.5 / 225.5 -> 200.7 /
+           353.2                       226.3
+clk_port   300.6 / 340.5 -> 301.7 /    198.9 / 228.3 -> 199.6 /
+           345.1                       230.0
+clk_apb    131.1 / 144.0 -> 131.0 /    89.8 / 98.8 -> 89.7 / 98.8
+           144.0
+=========  ==========================  ==========================
+
+The chip balances its side of the MAC ports to clk_port's mean, which
+moved by 1.1 ps at SS and 0.7 ps at FF, and its forwarding engine and
+time source to clk_core's, which moved by 1.0 ps at both corners: all
+well inside the interfaces' margins, so a chip built for 1.0 needs no
+change to its clocks. The clock report of the ECO layout (block's own
+constraints, reports/clocks_ss.rpt and clocks_ff.rpt) passes at both
+corners:
+
+=============================  ==============  ==============  ==========
+Figure                         SS 1.0 -> 1.1   FF 1.0 -> 1.1   Limit (ps)
+=============================  ==============  ==============  ==========
+clk_core latest arrival        349.2 -> 347.0  224.3 -> 221.9  350
+clk_buf latest arrival         367.6 -> 369.3  232.5 -> 233.3  420
+clk_port latest arrival        356.7 -> 361.1  235.3 -> 237.0  420
+clk_core skew                  29.6 -> 29.6    16.8 -> 15.9    80
+clk_buf skew                   30.7 -> 29.5    20.0 -> 19.4    80
+clk_port skew                  29.5 -> 30.9    23.1 -> 24.7    80
+Worst crossing pair            34.1 -> 35.2    22.5 -> 24.5    80
+=============================  ==============  ==============  ==========
+
+clk_core's latest arrival at SS is 3.0 ps under its limit in 1.1 (0.8
+ps in 1.0). The ECO's routing is kept off the free tracks beside the
+clk_core trunk, since wires there added coupling to the trunk and took
+the arrival over the limit in a trial. The chip's software sees the two
+behaviours above; its drivers should read IRQ_STATUS as "at least one
+event since the last clear" and take the number of events from the
+counters.

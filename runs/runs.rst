@@ -30,6 +30,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 008    57f9a9b   slack      +72.9       +134.5      +244.7   0         +10.8      4 edges      0          146,210 (RTL of dbfa2d8); shift hold and port buffers missed
 009    31d331b   sign-off   +88.9       +89.3       +200.5   0         +11.7      5 edges      0          146,190 / 189,357, 27,388; SIGNOFF PASS
 010    b6049d8   release    +88.9       +89.3       +200.5   0         +11.7      5 edges      0          release 1.0: layout identical to 009; SIGNOFF PASS, release bars
+011    047149e   ECO        +68.3       +67.5       +103.3   0         +11.7      35 edges     0          145,523 / 179,054, 27,445; release 1.1 ECO on 010: 1,949 cells added, 1,188 removed, 6,653 nets rerouted; every check passed in two partial runs
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -52,3 +53,11 @@ reset until the APB request is withdrawn, so a read caught by a core
 reset ends with PSLVERR exactly when the core group had not answered.
 Synthesis grew from 142,667 to 146,210 cells.
 
+Release 1.1
+===========
+
+Release 1.1 leaves rtl/ and tb/ at release 1.0 and changes the RTL, the
+bench and the reference model by the patch eco/oxblood_fb_eco1.patch,
+for design review findings P16, P17 and P18 (run 011). Its layout is an
+ECO on the routed 1.0 database; synthesis of the patched RTL gives
+145,523 cells (146,190 for 1.0 in sign-off's count).

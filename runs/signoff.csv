@@ -15,3 +15,19 @@ oxblood_fb,setup_slack_ns,0.094019
 oxblood_fb,synth_cells,146190
 oxblood_fb,timed_endpoints,148298
 oxblood_fb,wire_length_um,1.61696e+06
+oxblood_fb_eco1,bench_cycles,17929
+oxblood_fb_eco1,bench_line_rate_pct,100
+oxblood_fb_eco1,bench_preempt_latency_cycles,2
+oxblood_fb_eco1,cell_area_um2,27444.8
+oxblood_fb_eco1,core_area_um2,86166.4
+oxblood_fb_eco1,die_area_um2,87474.9
+oxblood_fb_eco1,excepted_endpoints,430
+oxblood_fb_eco1,exceptions,16
+oxblood_fb_eco1,hold_slack_ns,0.011209
+oxblood_fb_eco1,max_delays_ns,10.8
+oxblood_fb_eco1,period_ns,0.8
+oxblood_fb_eco1,power_mw,102.741
+oxblood_fb_eco1,setup_slack_ns,0.070424
+oxblood_fb_eco1,synth_cells,145523
+oxblood_fb_eco1,timed_endpoints,148362
+oxblood_fb_eco1,wire_length_um,1.69126e+06

@@ -10,113 +10,131 @@ one flat level, `oxblood_fb`, with 20 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
+## Releases
+
+| Release | What it is | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | commit b6049d8 (tag v1.0) | `make gds`, from `rtl/` and the flow in `flow/` | signed off with the release bars (run 010); still rebuilds from unchanged sources, and its project checks pass (run 011) |
+| 1.1 | this branch (`make eco-gds`) | `make eco-gds`: the patch `eco/oxblood_fb_eco1.patch` applied to a copy of `rtl/`, `tb/` and `model/`, and a functional ECO on the routed 1.0 database | every check of its sign-off configuration passed on the ECO layout, in two partial runs (run 011); the run with the release bars is still to be made |
+
+Release 1.1 corrects two functional defects of 1.0 (Interface Datasheet,
+section 7; design review rows P16 and P17): pairing could lose a frame's
+report, and with it the frame's cells for good, when a second frame had
+to be freed while the six report places of its ingress port were full;
+and two IRQ_STATUS events of one bit within one clk_apb period could
+cancel. A frame now holds a report place from its first cell and is
+discarded with no cell when none is free, and status events cross into
+clk_apb by a request and acknowledge handshake that loses none. The
+reference model no longer waits a cycle past the datasheet after a time
+step ending on a list-cycle start (P18). A bench case of each defect
+fails on the 1.0 RTL and passes on 1.1. The ECO keeps the 1.0 pins,
+outline, placement and clock tree (sign-off's frozen check), adds 72
+registers to existing clock leaves and scan chains, and keeps its own
+routing off the tracks beside the clk_core trunk; its size and figures
+are in runs/011_eco1.rst, and what it changes for the chip in the
+integration notes, section 11.
+
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure and the run that made it. Run 009 is the full sign-off of the
-layout of commit 31d331b, built in a clean clone and run there at commit
-63d440c; the project's own checks ran on the same layout built in the
-work tree (the two DEFs are identical). Run 010 is release 1.0: commit
-b6049d8, built in a fresh clone from an empty build folder, with the
-same layout (identical DEF) and sign-off figures equal to run 009's.
-Figures that rest on the macros' typical-only timing views are
+figure and the run that made it, for release 1.1 and, where it differs,
+release 1.0. Run 011 is the ECO of release 1.1 (its layout built by
+`make eco-gds` in the work tree at commit 047149e, sign-off's
+figures recorded with `--record`, the project's checks run on it).
+Run 009 and run 010 (release 1.0) give the 1.0
+figures. Figures that rest on the macros' typical-only timing views are
 estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup at SS, routed | 0.8 / 1.6 / 3.2 ns met | sign-off +94.0 (SS), +191.2 (TT), +238.7 (FF) ps in func; shift +4454.9 ps at SS | 009, 010 sign-off |
-| Hold at SS and FF, routed | met | sign-off +33.8 (SS), +21.7 (TT), +11.2 (FF) ps in func and in shift | 009, 010 sign-off |
-| Insertion delay at SS | 350 ps core, 420 ps divided | 349.2 / 367.6 / 356.7 ps (core / buf / port); FF 224.3 / 232.5 / 235.3 | 009, clock report |
-| Skew per domain, SS and FF | 80 ps | 29.6 / 30.7 / 29.5 ps at SS, 23.1 ps at FF worst, SRAM clock pins included | 009, clock report |
-| Crossing flop pairs, SS and FF | 80 ps | 34.1 ps at SS, 22.5 ps at FF | 009, clock report |
-| Static IR drop at SS | 2% per rail | 1.60% (10.1 mV) at 385 feed points a net (assumed 21.6 um chip M8 pitch); 102.6 mW | 009, 010 sign-off |
-| SLVT share | at most 28% | 1.1% of cells | 009 |
-| Placed instances | about 143,000 synthesized, 187,000 placed (corrected plan) | 146,210 synthesized (ceiling 150,000); 189,357 placed (178,275 cells, 11,062 taps, 20 macros) | 009 |
-| Outline | 1.6 to 1, die area at most 87,475 um2 | 374.112 x 233.820 um (87,475 um2), 52.7% at the start | 009 |
-| Layers | M1 to M7 | M1 to M7, none above; keep-out clear on M1 to M4 | 009, layout check |
-| Line rate, 64-byte frames | at least 99% | 100% | 009 bench |
-| Preemption latency | at most 8 port cycles | 2 port cycles | 009 bench |
-| Coverage | 90% of lines and branches | 99.8% / 99.7% | 009, 010 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) / 90% (18 of 20) | 009, 010 sign-off |
-| Global routing overflow | none before detailed routing | not met: 5 gcell edges, one track each (166 in run 006) | 009, 010 |
+| Target | Specification | Release 1.1 (ECO) | Release 1.0 | Run |
+|---|---|---|---|---|
+| Setup, routed | 0.8 / 1.6 / 3.2 ns met | sign-off +70.4 (SS), +192.1 (TT), +237.4 (FF) ps in func; shift +4411.0 ps at SS | sign-off +94.0 (SS), +191.2 (TT), +238.7 (FF) ps in func; shift +4454.9 ps at SS | 011 record; 009, 010 |
+| Hold at SS and FF, routed | met | sign-off +33.8 (SS), +21.6 (TT), +11.2 (FF) ps in func and in shift | sign-off +33.8 (SS), +21.7 (TT), +11.2 (FF) ps in func and in shift | 011 record; 009, 010 |
+| Insertion delay at SS | 350 ps core, 420 ps divided | 347.0 / 369.3 / 361.1 ps (core / buf / port); FF 221.9 / 233.3 / 237.0 | 349.2 / 367.6 / 356.7 ps; FF 224.3 / 232.5 / 235.3 | 011, 009 clock report |
+| Skew per domain, SS and FF | 80 ps | 29.6 / 29.5 / 30.9 ps at SS, 24.7 ps at FF worst | 29.6 / 30.7 / 29.5 ps at SS, 23.1 ps at FF worst | 011, 009 clock report |
+| Crossing flop pairs, SS and FF | 80 ps | 35.2 ps at SS, 24.5 ps at FF | 34.1 ps at SS, 22.5 ps at FF | 011, 009 clock report |
+| Static IR drop at SS | 2% per rail | 1.60% (10.1 mV) at the same feed points; 102.7 mW | 1.60% (10.1 mV), 102.6 mW | 011 record; 009, 010 |
+| SLVT share | at most 28% | 0.9% of all instances, 2.2% of the 179,054 cells | 0.9% and 2.2% of the 178,275 cells | 011 layout check, both layouts |
+| Placed instances | about 143,000 synthesized, 187,000 placed (corrected plan) | 145,523 synthesized (patched RTL); 190,136 placed (179,054 cells, 11,062 taps, 20 macros); ECO: 1,949 cells added, 1,188 removed, 0 resized, 0 moved, 6,653 nets rerouted | 146,210 synthesized (ceiling 150,000); 189,357 placed | 011 record; 009 |
+| Outline | 1.6 to 1, die area at most 87,475 um2 | unchanged (frozen check) | 374.112 x 233.820 um (87,475 um2) | 011; 009 |
+| Layers | M1 to M7 | M1 to M7, none above; keep-out clear on M1 to M4 | same | 011, 009 layout check |
+| Line rate, 64-byte frames | at least 99% | 100% | 100% | 011 function step; 009 |
+| Preemption latency | at most 8 port cycles | 2 port cycles | 2 port cycles | 011 function step; 009 |
+| Coverage | 90% of lines and branches | 99.8% / 99.7% | 99.8% / 99.7% | 011 function step; 009, 010 |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) / 90% (18 of 20) | same | 011 function step; 009, 010 |
+| Global routing overflow | none before detailed routing | not met: the ECO's incremental route leaves 35 gcell edges, one track each | not met: 5 gcell edges, one track each | 011 ECO stage; 009, 010 |
 
 ## Status
 
-Release 1.0 is commit b6049d8, and it is signed off: in a fresh clone of
-that commit, `make signoff SIGNOFF_FLAGS=--release` built every layout
-stage and hand-off view from the committed files and ended SIGNOFF PASS
-with the release bars, in both modes at SS, TT and FF: 30 checks passed
-(lock, rebuilt views and record among them), and frozen, antenna, levels
-and faults had nothing to judge (run 010, runs/010_release.rst, excerpt
-runs/010_signoff.txt). Its layout is identical to the one of run 009,
-and in the same clone the project's own checks passed after sign-off:
-the clock report at SS and FF, the layout check, the scan flush, the
-four-state reset run, equivalence and the view check. Later commits
-change records and documents, and have `make views` copy the crossing
-path reports of the clock report (every crossing path among the three
-synchronous clocks with its slack and both arrivals, at SS and FF) into
-the hand-off views; the layout and every signed-off figure are
-unchanged (excerpt in runs/010_crossings.txt).
+Release 1.0 (commit b6049d8, tag v1.0) is signed off with the release
+bars (run 010), and `make gds` still builds its layout: `rtl/`,
+`constraints/` and the stage scripts of 1.0 are unchanged since b6049d8,
+the work tree and a clean clone built the same final.def (md5
+b08af692...), and in the clone the project's own checks passed on it
+again (run 011).
 
-Closed in this round:
+Release 1.1 is the functional ECO of runs/011_eco1.rst. Every check of its sign-off
+configuration (signoff/oxblood_fb_eco1.toml) has passed on the ECO
+layout, in two runs with `--only` side by side (run 011): the frozen
+check and the ECO's goals (1,949 cells added, none moved, 6,653 nets
+rerouted), equivalence with the patched RTL's netlist, the patched bench
+with the new cases, coverage and mutants, both planted 1.0 defects
+caught, the committed 1.1 views rebuilt equal, DRC, LVS, timing and IR.
+Release 1.1 is not yet signed off: the run with the release bars, from a
+clean clone of the release commit and for both configurations
+(`make signoff SIGNOFF_FLAGS=--release`), has not been made. A full
+sign-off of one configuration took 141 minutes at -j 6 (run 010), and
+the machine's memory allows one whole sign-off at a time, so the two
+runs do not fit in the session that built the ECO.
 
-- SRAM clocks: each divided clock's SRAM pins hang on a branch of their
-  own from the divider gate, trimmed at its root on estimated and then on
-  extracted wires; every skew and crossing pair is within 35 ps at SS
-  and 24 ps at FF (89.8 and 80.0 ps in run 006; runs/007).
-- Electrical: no pin is over a limit, also with the scan enable and mux
-  select case analysis lifted; port buffers are kept from repair.
-- Shift mode: the APB tree is balanced to the core tree by a chain on the
-  APB mux's scan-clock input, and shift hold is repaired again on the
-  routed wires (hold buffers of shift 4,711 against 5,583 in run 006).
-- Equivalence: `make equiv` proves the placed netlist equal to the RTL
-  in 20 steps, each exit 0 (tools/README.rst gives what each step proves
-  and what it assumes).
-- Function: pairing drops frames late for descriptors by a stated rule
-  (review P8), an APB read caught by a core reset has one stated outcome
-  (P13), out-of-range administrative values and a change during a list
-  copy are specified and run (P14, P15), resets are driven in traffic,
-  and the four-state reset run carries traffic; mutants 28 of 30 and 18
-  of 20 of the control draw.
-- Hand-off views: `make views` builds the LEF abstract, the Liberty
-  models at SS and FF (each in a session of its own, from an SDC without
-  set_driving_cell), the hand-off SDC with each corner's plain port
-  budgets, the netlist, SPEF and GDS; `make check-views` passes and fails
-  on six damaged views. The integration notes (doc/integration.rst) are
-  written from the release layout.
-- CI: the function step runs beside both phases; a clean-clone rehearsal
-  of commit 63d440c passed all 13 steps in 19 minutes.
+Closed for release 1.1:
+
+- Pairing report loss (review P16): a bench case in the errors run fails
+  on the 1.0 RTL (assertion, FREE_CELLS 765 to 754) and passes on 1.1,
+  where FREE_CELLS reads 768 after each round and every counter matches
+  the model.
+- Lost status events (review P17): a bench case in the apb run places two
+  events inside one clk_apb period at several phases; it fails on the 1.0
+  RTL and passes on 1.1.
+- Reference model after a time step ending on a list-cycle start (P18).
+- The ECO as a scripted stage (`make eco-gds`): netlist edits from the
+  patched RTL's synthesis, new cells placed with every 1.0 cell locked,
+  new registers on existing clock leaves and scan chains, incremental
+  global and detailed routing of the touched nets, repair, fill and GDS;
+  sign-off's frozen check keeps ports, pins, pin order, outline,
+  placement and clock tree except the ECO's own cells.
+- clk_core insertion at SS: 347.0 ps in 1.1 against its 350 ps limit
+  (349.2 in 1.0), since the ECO's routing keeps off the tracks beside the
+  clk_core trunk.
+- `make signoff` builds both layouts and their views from the committed
+  files, runs the sign-off command on 1.0 and on 1.1, and then the
+  project's own checks on both layouts (clock report at SS and FF with
+  the views, layout check, scan flush, four-state reset run, equivalence
+  of the final netlist, view check); it fails when any of them fails.
 
 Open:
 
-- Global routing leaves 5 overflowed gcell edges (one track each, all
-  with free tracks) before detailed routing, where run 006 left 166.
-  They lie where the SRAM read buses leave the middle banks; reduced
-  reserve on M5 to M7, a wider macro halo and a low-density read channel
-  were tried (runs/007), and detailed routing ends with no violation.
-- clk_core insertion at SS is 349.2 ps, 0.8 ps under its 350 ps limit.
-- Four mutants survive (0, 10, 101, 108); the run record of the
-  testbench work and the review table give why no datasheet check sees
-  them. The reference model waits one cycle more than the datasheet
-  after a time step that ends exactly on a cycle start.
+- Global routing overflow: the rule is none before detailed routing.
+  1.0 leaves 5 overflowed gcell edges, one track each; the ECO's
+  incremental global route leaves 35, one track each, all with free
+  tracks (ECO stage log), and detailed routing ends with no violation.
+- Four mutants survive in both releases (0, 10, 101, 108); the run
+  record of the testbench work and the review table give why no
+  datasheet check sees them.
 - Equivalence assumes that an inferred clock gate acts as an enable, and
   joins the unit proofs on the reset being held for a tick; glitches and
   clock crossings are left to sign-off's crossing check.
-- Pairing can still lose a report (and leak its cells) when a second
-  frame must be freed while the places are full, which a simulation
-  assertion catches; two DESC_ERROR events within one clk_apb period
-  raise the interrupt once.
 - The SRAMs have typical-only timing and no power view, so SRAM paths,
-  power and IR drop are estimates.
-- The tree stage still adds 7,675 hold buffers (mostly on scan-in pins
+  power and IR drop are estimates. DRC ran on 183 of the die's 912
+  windows, as sign-off draws them; LVS traced metal only (the kit has no
+  LVS deck); sign-off's rtl check leaves 9 of 108,267 compare points of
+  1.1 (6 of 108,219 of 1.0) resting on random cycles.
+- The tree stage of 1.0 adds 7,675 hold buffers (mostly on scan-in pins
   timed in func and on input ports, runs/007 section 5); they were
   classed but not reduced.
-
-Layout figures come from the release layout of commit 31d331b (the flow
-of that commit; later commits change documents, views and records only),
-built in a clean clone and in the work tree with identical DEFs, and
-again in the clean clone of release 1.0 (commit b6049d8), with the same
-DEF. Sign-off figures come from run 009 and equal those of run 010.
+- The ECO plan's own self-check (the edited netlist simulated against the
+  patched one) and the ECO stage's check of each clock leaf's insertion
+  before routing have not been seen to fail on a bad input; sign-off's
+  equivalence and the clock report check the same results afterwards.
 
 ## Layout of the repository
 
@@ -130,8 +148,9 @@ DEF. Sign-off figures come from run 009 and equal those of run 010.
 | `flow/` | layout scripts, one per stage, and the view scripts |
 | `tools/` | tool commands, synthesis script, equivalence steps, tool versions |
 | `scripts/` | project checks and pictures |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending list |
-| `views/` | hand-off LEF, Liberty models at SS and FF, hand-off SDC (generated) |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, feed points, pending list |
+| `views/` | hand-off LEF, Liberty models at SS and FF, hand-off SDC (generated), release 1.1's in `views/oxblood_fb_eco1/` |
+| `eco/` | the patch of release 1.1 to `rtl/`, `tb/` and `model/` |
 | `runs/` | run table, run records, pictures, sign-off figures |
 
 ## Building and checking
@@ -146,7 +165,11 @@ in `tools/README.rst`, which says which tool runs each step.
 | `make place` | synthesis, floorplan, grid, scan swap, chains and placement |
 | `make gds` | every layout stage to the routed, filled GDS |
 | `make views` | the hand-off views: LEF, Liberty at SS and FF, SDC, netlist, SPEF, GDS and the crossing path reports at SS and FF in `build/oxblood_fb/views/` |
-| `make signoff` | the layout, the views and the full sign-off run (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both layouts and their views, the full sign-off run of release 1.0 and of release 1.1, and the project's own checks on both layouts (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and the ECO stages on the routed 1.0 layout, to the GDS, in `build/oxblood_fb_eco1/` |
+| `make eco-views` | the hand-off views and clock report of release 1.1, in `build/oxblood_fb_eco1/views/` |
+| `make layout-checks`, `make eco-layout-checks` | layout check, scan flush, four-state reset run, equivalence of the final netlist and view check, on the 1.0 or the 1.1 layout |
+| `make eco-frozen` | writes `signoff/oxblood_fb_eco1_frozen.toml` (what the ECO keeps of 1.0) from the ECO plan |
 | `make clock-report` | insertion, skew, SRAM clock pins, crossing pairs and crossing paths at SS and FF |
 | `make check-views` | the Liberty models' port arcs against flat timing, and the LEF against the DEF |
 | `make check-layout` | SLVT share, utilization, keep-out, pin edges and layers of the routed DEF |
@@ -157,5 +180,6 @@ in `tools/README.rst`, which says which tool runs each step.
 | `make unit-picture`, `make congestion-map` | the placement by unit and the global router's overflow |
 | `make model` | the Murphi protocol models (not in CI) |
 
-The committed views in `views/` are written by `make views`, and sign-off
-compares them with the ones it has just built.
+The committed views in `views/` are written by `make views`, those in
+`views/oxblood_fb_eco1/` by `make eco-views`, and sign-off compares them
+with the ones it has just built.
