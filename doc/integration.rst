@@ -571,8 +571,10 @@ covered by it or stand as estimates:
   limit.
 
 For release 1.1 the same holds, with these differences: its sign-off is
-that of its own configuration (Run 011: Release 1.1, Functional ECO on
-Release 1.0, section 5); the ECO's incremental global route left 35
+that of its own configuration, which passed whole with the release
+bars (Run 011: Release 1.1, Functional ECO on Release 1.0, sections 5
+and 8), while the release run of both configurations is still to be
+made; the ECO's incremental global route left 35
 gcell edges over capacity by one track each before detailed routing,
 which ended with no violation; and clk_core insertion at SS is 3.0 ps
 under its limit (section 11).

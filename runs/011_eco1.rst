@@ -262,10 +262,8 @@ side, each with its own output folder:
   minutes, DRC the longest). Excerpt in 011_signoff.txt.
 
 Every check of the configuration has therefore passed on this layout,
-but not in one run, and not with the release bars. The run with the
-release bars (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-clone of the release commit, both configurations) is the release of 1.1
-and has its own record.
+here in two runs; section 8 gives the whole configuration run once with
+the release bars.
 
 6 Naming fix
 ============
@@ -291,3 +289,35 @@ while the ECO layout was built beside it, passed all 14 steps in 945 s
 configuration (722 s) beside the two phases of flow and project checks
 (early sign-off 821 s). The steps that later commits touch (the picture
 check) were run again in the work tree.
+
+8 The ECO configuration with the release bars
+=============================================
+
+After the records above were committed (commit d0f3d50), the ECO
+configuration was run whole with the release bars, in a clone placed
+beside the locked files. The clone had been made at commit 047149e and
+built there from an empty build folder (``make gds``, ``make eco-gds``,
+``make views eco-views``, THREADS=8); its 1.0 and ECO final.def equal
+those of the work tree, and the views it built equal the committed
+ones. It was then fast-forwarded to d0f3d50, whose later commits change
+records, documents, the picture script and its make target, and no
+input of a layout stage. In it::
+
+    signoff run signoff/oxblood_fb_eco1.toml -j 10 --release
+
+ended SIGNOFF PASS in 80 minutes: 32 checks passed, lock (the copies
+equal the locked files), rebuilt (6 of 6 committed 1.1 views equal the
+rebuilt ones), frozen (7 of 7), goals (6 of 6) and record (18 of 18
+figures within 2% of runs/signoff.csv) among them; antenna and levels
+had nothing to judge. The figures equal those of sections 4 and 5. The
+excerpt is in 011_release_bars.txt. The run used up to 38.9 GB of the
+machine's 47 GB.
+
+This is not the release of 1.1: the release is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of the release commit, which
+builds both layouts from an empty folder and signs off both
+configurations (1.0 and the ECO) and then runs the project's checks on
+both. At 39 GB for one run, the two configurations cannot be signed off
+side by side on this machine; one after the other, with the build, they
+take about four hours.
+

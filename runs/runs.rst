@@ -30,7 +30,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 008    57f9a9b   slack      +72.9       +134.5      +244.7   0         +10.8      4 edges      0          146,210 (RTL of dbfa2d8); shift hold and port buffers missed
 009    31d331b   sign-off   +88.9       +89.3       +200.5   0         +11.7      5 edges      0          146,190 / 189,357, 27,388; SIGNOFF PASS
 010    b6049d8   release    +88.9       +89.3       +200.5   0         +11.7      5 edges      0          release 1.0: layout identical to 009; SIGNOFF PASS, release bars
-011    047149e   ECO        +68.3       +67.5       +103.3   0         +11.7      35 edges     0          145,523 / 179,054, 27,445; release 1.1 ECO on 010: 1,949 cells added, 1,188 removed, 6,653 nets rerouted; every check passed in two partial runs
+011    047149e   ECO        +68.3       +67.5       +103.3   0         +11.7      35 edges     0          145,523 / 179,054, 27,445; release 1.1 ECO on 010: 1,949 cells added, 1,188 removed, 6,653 nets rerouted; SIGNOFF PASS, release bars, ECO configuration
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze

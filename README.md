@@ -15,7 +15,7 @@ one flat level, `oxblood_fb`, with 20 SRAM macros.
 | Release | What it is | Layout | Sign-off |
 |---|---|---|---|
 | 1.0 | commit b6049d8 (tag v1.0) | `make gds`, from `rtl/` and the flow in `flow/` | signed off with the release bars (run 010); still rebuilds from unchanged sources, and its project checks pass (run 011) |
-| 1.1 | this branch (`make eco-gds`) | `make eco-gds`: the patch `eco/oxblood_fb_eco1.patch` applied to a copy of `rtl/`, `tb/` and `model/`, and a functional ECO on the routed 1.0 database | every check of its sign-off configuration passed on the ECO layout, in two partial runs (run 011); the run with the release bars is still to be made |
+| 1.1 | this branch (`make eco-gds`) | `make eco-gds`: the patch `eco/oxblood_fb_eco1.patch` applied to a copy of `rtl/`, `tb/` and `model/`, and a functional ECO on the routed 1.0 database | SIGNOFF PASS of its configuration with the release bars (32 checks, run 011 section 8); the release run of both configurations from a clean clone is still to be made |
 
 Release 1.1 corrects two functional defects of 1.0 (Interface Datasheet,
 section 7; design review rows P16 and P17): pairing could lose a frame's
@@ -40,7 +40,9 @@ The table gives each target of the specification against the measured
 figure and the run that made it, for release 1.1 and, where it differs,
 release 1.0. Run 011 is the ECO of release 1.1 (its layout built by
 `make eco-gds` in the work tree at commit 047149e, sign-off's
-figures recorded with `--record`, the project's checks run on it).
+figures recorded with `--record`, the project's checks run on it, and
+the whole ECO configuration signed off with the release bars at commit
+d0f3d50).
 Run 009 and run 010 (release 1.0) give the 1.0
 figures. Figures that rest on the macros' typical-only timing views are
 estimates.
@@ -79,12 +81,16 @@ check and the ECO's goals (1,949 cells added, none moved, 6,653 nets
 rerouted), equivalence with the patched RTL's netlist, the patched bench
 with the new cases, coverage and mutants, both planted 1.0 defects
 caught, the committed 1.1 views rebuilt equal, DRC, LVS, timing and IR.
-Release 1.1 is not yet signed off: the run with the release bars, from a
-clean clone of the release commit and for both configurations
-(`make signoff SIGNOFF_FLAGS=--release`), has not been made. A full
-sign-off of one configuration took 141 minutes at -j 6 (run 010), and
-the machine's memory allows one whole sign-off at a time, so the two
-runs do not fit in the session that built the ECO.
+The whole configuration then ended SIGNOFF PASS with the release bars
+(32 checks, lock, rebuilt, frozen, goals and record among them; antenna
+and levels not applicable), in a clone of commit d0f3d50 whose build
+folder had been made at commit 047149e with the same stage inputs (run
+011, section 8). Release 1.1 is not yet released: its release run,
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release
+commit, which builds both layouts from an empty folder and signs off
+both configurations, has not been made. One whole sign-off used up to
+39 GB of the machine's 47 GB, so the two configurations run one after
+the other, about four hours with the build.
 
 Closed for release 1.1:
 
