@@ -401,7 +401,7 @@ ECO_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
 ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl \
                 ECO_KEEPOUT=$(ECO_DIR)/eco1_keepout.tcl
 
-.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views eco-picture
+.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views eco-picture eco-leaf-fault
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth:  $(ECO_DIR)/synth.v
@@ -474,6 +474,17 @@ $(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt &: $(ECO_STAMPS)/eco1.md5
 	$(call run_eco_stage,eco1,$(ECO_ENV) $(LAYOUT_RUN) flow/eco1.tcl)
 	@cat $(ECO_REPORTS)/eco1_summary.rpt
 
+# A bad input for the stage's check of each touched clock leaf before
+# routing: the stage, run in a folder of its own with that check's limit
+# 10 ps under the clock report's, must stop at the check.
+ECO_LEAF_FAULT = $(ECO_DIR)/faults/leaf_limit_cut
+
+eco-leaf-fault: $(ECO_DIR)/eco1_patch.tcl $(ECO_DIR)/eco1_keepout.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@rm -rf $(ECO_LEAF_FAULT)
+	$(call expect_failure,eco1_leaf_limit_cut,\
+	  $(ECO_ENV) BUILD_DIR=$(ECO_LEAF_FAULT) $(LAYOUT_RUN) tests/cases/eco1_leaf_limit_cut.tcl,\
+	  FLOW-FAIL: new sinks take [0-9]* clock leaves over their insertion limit)
+
 $(ECO_STAMPS)/eco_shift.md5: $(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt $(SDC_SHIFT) $(FLOW_LATE) \
                              flow/eco1_shift.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
@@ -535,6 +546,7 @@ layout-checks: views
 
 eco-layout-checks: eco-views
 	$(ECO_MAKE) check-layout scan-flush xcheck equiv-final check-views
+	$(MAKE) eco-leaf-fault
 
 check-function-eco: $(ECO_SRC)/design.json
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco-function -j $(THREADS)
@@ -571,7 +583,7 @@ CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
 ci:
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
 	  +function=check-function +eco-function=check-function-eco place=place xcheck=xcheck xcheck-faults=xcheck-test \
-	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test \
+	  feed-faults=check-feed-points eco-plan-faults=check-eco-plan layout-faults=check-layout-faults scan-faults=scan-flush-test \
 	  handoff-faults=handoff-sdc-test picture-faults=picture-faults -- \
 	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
 
@@ -710,13 +722,19 @@ test-clock-report: $(CLOCK_DB)
 # without depending on it, so a missing DEF fails here and starts no layout stage.
 FEED_DEF ?= $(BUILD_DIR)/final.def
 
-.PHONY: feed-points check-feed-points
+.PHONY: feed-points check-feed-points check-eco-plan
 
 feed-points:
 	python3 scripts/feed_points.py $(FEED_DEF) --out signoff/feed_points.toml
 
 check-feed-points:
 	python3 scripts/test_feed_points.py
+
+# The ECO plan's self-check on a small case, plain and with its edits
+# damaged (scripts/test_eco_plan.py).
+check-eco-plan:
+	python3 scripts/test_eco_plan.py $(filter %SIMPLE_RVT_SS_nldm_211120.lib.gz %INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  %SEQ_RVT_SS_nldm_220123.lib,$(ECO_LIBERTY))
 
 # ---------------------------------------------------------------- protocol models
 MODELS = $(wildcard model/murphi/*.m)

@@ -111,6 +111,11 @@ Closed for release 1.1:
 - clk_core insertion at SS: 347.0 ps in 1.1 against its 350 ps limit
   (349.2 in 1.0), since the ECO's routing keeps off the tracks beside the
   clk_core trunk.
+- The ECO plan's self-check and the ECO stage's check of each touched
+  clock leaf before routing are each seen to fail on a bad input: `make
+  check-eco-plan` (in CI) refuses three damaged edits of a small case,
+  and `make eco-leaf-fault` stops the stage at its leaf check when that
+  check's limit is cut by 10 ps (7 of the 40 touched leaves over, 26 s).
 - `make signoff` builds both layouts and their views from the committed
   files, runs the sign-off command on 1.0 and on 1.1, and then the
   project's own checks on both layouts (clock report at SS and FF with
@@ -137,10 +142,11 @@ Open:
 - The tree stage of 1.0 adds 7,675 hold buffers (mostly on scan-in pins
   timed in func and on input ports, runs/007 section 5); they were
   classed but not reduced.
-- The ECO plan's own self-check (the edited netlist simulated against the
-  patched one) and the ECO stage's check of each clock leaf's insertion
-  before routing have not been seen to fail on a bad input; sign-off's
-  equivalence and the clock report check the same results afterwards.
+- The ECO plan's self-check simulates the edited netlist on the same
+  random states whose values chose the layout nets it reuses, so a reused
+  net that agrees with the patched one on those states but not on all
+  would pass it; sign-off's equivalence check of the ECO layout is what
+  proves the edits.
 
 ## Layout of the repository
 
@@ -174,7 +180,9 @@ in `tools/README.rst`, which says which tool runs each step.
 | `make signoff` | both layouts and their views, the full sign-off run of release 1.0 and of release 1.1, and the project's own checks on both layouts (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and the ECO stages on the routed 1.0 layout, to the GDS, in `build/oxblood_fb_eco1/` |
 | `make eco-views` | the hand-off views and clock report of release 1.1, in `build/oxblood_fb_eco1/views/` |
-| `make layout-checks`, `make eco-layout-checks` | layout check, scan flush, four-state reset run, equivalence of the final netlist and view check, on the 1.0 or the 1.1 layout |
+| `make layout-checks`, `make eco-layout-checks` | layout check, scan flush, four-state reset run, equivalence of the final netlist and view check, on the 1.0 or the 1.1 layout; the 1.1 set also runs `make eco-leaf-fault` |
+| `make eco-leaf-fault` | the ECO stage in a folder of its own with its pre-route clock leaf limit cut by 10 ps (`tests/cases/eco1_leaf_limit_cut.tcl`); passes only when the stage stops at that check |
+| `make check-eco-plan` | the ECO plan on a small case (`tests/cases/eco_plan_*.v`): the plain run passes its self-check, and three damaged edits are each refused (in CI) |
 | `make eco-frozen` | writes `signoff/oxblood_fb_eco1_frozen.toml` (what the ECO keeps of 1.0) from the ECO plan |
 | `make clock-report` | insertion, skew, SRAM clock pins, crossing pairs and crossing paths at SS and FF |
 | `make check-views` | the Liberty models' port arcs against flat timing, and the LEF against the DEF |
