@@ -26,8 +26,11 @@ commit 640d66e. Release 1.0 is commit b6049d8, whose fresh build gave the
 same layout (run 010). Each table names the file it was read from, under
 build/oxblood_fb/ unless a path says otherwise.
 
-Release 1.1 is a functional ECO on the release 1.0 layout, with the same
-outline, pins, placement and clock tree. Section 11 gives what it changes
+Release 1.1, commit 7a3317e, is a functional ECO on the release 1.0
+layout, with the same outline, pins, placement and clock tree. Both its
+configurations, 1.0 and the ECO, were signed off with the release bars
+from a fresh clone of that commit (Run 012: Release 1.1, Both
+Configurations Signed Off with the Release Bars). Section 11 gives what it changes
 for the chip; the figures of sections 2 to 10 are those of 1.0, and
 section 11 gives the 1.1 figures where they differ. Its hand-off views
 are in views/oxblood_fb_eco1/.
@@ -573,9 +576,10 @@ covered by it or stand as estimates:
 For release 1.1 the same holds, with these differences: its sign-off is
 that of its own configuration, which passed whole with the release
 bars (Run 011: Release 1.1, Functional ECO on Release 1.0, sections 5
-and 8), while the release run of both configurations is still to be
-made; the ECO's incremental global route left 35
-gcell edges over capacity by one track each before detailed routing,
+and 8) and again, beside the 1.0 configuration, in the release run from
+a fresh clone of commit 7a3317e (Run 012, section 2); the ECO's
+incremental global route left 35 gcell edges over capacity by one track
+each before detailed routing,
 which ended with no violation; and clk_core insertion at SS is 3.0 ps
 under its limit (section 11).
 
@@ -601,8 +605,8 @@ P16 and P17):
 
 What the chip sees of the ECO is listed below. The figures come from the
 ECO layout built by ``make eco-gds`` and ``make eco-views``, under
-build/oxblood_fb_eco1/; the release 1.1 views are committed in
-views/oxblood_fb_eco1/.
+build/oxblood_fb_eco1/, which the release run (Run 012) rebuilt byte
+for byte; the release 1.1 views are committed in views/oxblood_fb_eco1/.
 
 =================================  ===========================================================
 Item                               Release 1.1 against release 1.0

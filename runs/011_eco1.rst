@@ -321,3 +321,4 @@ both. At 39 GB for one run, the two configurations cannot be signed off
 side by side on this machine; one after the other, with the build, they
 take about four hours.
 
+The release run of both configurations followed as run 012 (012_release11.rst).

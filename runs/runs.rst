@@ -31,6 +31,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 009    31d331b   sign-off   +88.9       +89.3       +200.5   0         +11.7      5 edges      0          146,190 / 189,357, 27,388; SIGNOFF PASS
 010    b6049d8   release    +88.9       +89.3       +200.5   0         +11.7      5 edges      0          release 1.0: layout identical to 009; SIGNOFF PASS, release bars
 011    047149e   ECO        +68.3       +67.5       +103.3   0         +11.7      35 edges     0          145,523 / 179,054, 27,445; release 1.1 ECO on 010: 1,949 cells added, 1,188 removed, 6,653 nets rerouted; SIGNOFF PASS, release bars, ECO configuration
+012    7a3317e   release    +68.3       +67.5       +103.3   0         +11.7      35 edges     0          release 1.1: make signoff in a clean clone, 1.0 and ECO configurations both SIGNOFF PASS with the release bars; layouts identical to 010 and 011
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -61,3 +62,9 @@ bench and the reference model by the patch eco/oxblood_fb_eco1.patch,
 for design review findings P16, P17 and P18 (run 011). Its layout is an
 ECO on the routed 1.0 database; synthesis of the patched RTL gives
 145,523 cells (146,190 for 1.0 in sign-off's count).
+
+Release 1.1 is commit 7a3317e: in run 012, ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of it built both layouts from
+an empty folder, signed off the 1.0 and the ECO configurations with the
+release bars (SIGNOFF PASS, 30 and 32 checks) and ran the project's
+checks on both layouts, all passing.

@@ -14,8 +14,8 @@ one flat level, `oxblood_fb`, with 20 SRAM macros.
 
 | Release | What it is | Layout | Sign-off |
 |---|---|---|---|
-| 1.0 | commit b6049d8 (tag v1.0) | `make gds`, from `rtl/` and the flow in `flow/` | signed off with the release bars (run 010); still rebuilds from unchanged sources, and its project checks pass (run 011) |
-| 1.1 | this branch (`make eco-gds`) | `make eco-gds`: the patch `eco/oxblood_fb_eco1.patch` applied to a copy of `rtl/`, `tb/` and `model/`, and a functional ECO on the routed 1.0 database | SIGNOFF PASS of its configuration with the release bars (32 checks, run 011 section 8); the release run of both configurations from a clean clone is still to be made |
+| 1.0 | commit b6049d8 | `make gds`, from `rtl/` and the flow in `flow/` | signed off with the release bars (run 010); rebuilt identically and signed off again with the release bars, its project checks passing, in the release run of 1.1 (run 012) |
+| 1.1 | commit 7a3317e | `make eco-gds`: the patch `eco/oxblood_fb_eco1.patch` applied to a copy of `rtl/`, `tb/` and `model/`, and a functional ECO on the routed 1.0 database | released: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 7a3317e built both layouts from an empty folder, and both configurations ended SIGNOFF PASS with the release bars (1.0: 30 checks; ECO: 32, frozen and goals among them), the project's checks passing on both layouts (run 012) |
 
 Release 1.1 corrects two functional defects of 1.0 (Interface Datasheet,
 section 7; design review rows P16 and P17): pairing could lose a frame's
@@ -42,9 +42,10 @@ release 1.0. Run 011 is the ECO of release 1.1 (its layout built by
 `make eco-gds` in the work tree at commit 047149e, sign-off's
 figures recorded with `--record`, the project's checks run on it, and
 the whole ECO configuration signed off with the release bars at commit
-d0f3d50).
-Run 009 and run 010 (release 1.0) give the 1.0
-figures. Figures that rest on the macros' typical-only timing views are
+d0f3d50). Run 009 and run 010 (release 1.0) give the 1.0
+figures. Run 012, the release run of 1.1 at commit 7a3317e, rebuilt both
+layouts identically and gave every figure of the table again, in both
+sign-offs, the clock reports and the project checks. Figures that rest on the macros' typical-only timing views are
 estimates.
 
 | Target | Specification | Release 1.1 (ECO) | Release 1.0 | Run |
@@ -67,30 +68,31 @@ estimates.
 
 ## Status
 
-Release 1.0 (commit b6049d8, tag v1.0) is signed off with the release
-bars (run 010), and `make gds` still builds its layout: `rtl/`,
-`constraints/` and the stage scripts of 1.0 are unchanged since b6049d8,
-the work tree and a clean clone built the same final.def (md5
-b08af692...), and in the clone the project's own checks passed on it
-again (run 011).
+Release 1.1 is commit 7a3317e, and it is released (run 012): in a clean
+clone of that commit beside the locked files, with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`
+built the 1.0 layout and the 1.1 ECO to their GDS and views, signed off
+both configurations with the release bars, and ran the project's own
+checks on both layouts, ending with exit status 0 in 166 minutes:
 
-Release 1.1 is the functional ECO of runs/011_eco1.rst. Every check of its sign-off
-configuration (signoff/oxblood_fb_eco1.toml) has passed on the ECO
-layout, in two runs with `--only` side by side (run 011): the frozen
-check and the ECO's goals (1,949 cells added, none moved, 6,653 nets
-rerouted), equivalence with the patched RTL's netlist, the patched bench
-with the new cases, coverage and mutants, both planted 1.0 defects
-caught, the committed 1.1 views rebuilt equal, DRC, LVS, timing and IR.
-The whole configuration then ended SIGNOFF PASS with the release bars
-(32 checks, lock, rebuilt, frozen, goals and record among them; antenna
-and levels not applicable), in a clone of commit d0f3d50 whose build
-folder had been made at commit 047149e with the same stage inputs (run
-011, section 8). Release 1.1 is not yet released: its release run,
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release
-commit, which builds both layouts from an empty folder and signs off
-both configurations, has not been made. One whole sign-off used up to
-39 GB of the machine's 47 GB, so the two configurations run one after
-the other, about four hours with the build.
+- Release 1.0 configuration: SIGNOFF PASS, 30 checks passed (lock,
+  rebuilt and record among them); frozen, antenna, levels and faults not
+  applicable.
+- Release 1.1 ECO configuration (signoff/oxblood_fb_eco1.toml): SIGNOFF
+  PASS, 32 checks passed (lock, rebuilt 6 of 6, frozen 7 of 7, goals 6
+  of 6, faults 2 of 2 and record among them); antenna and levels not
+  applicable.
+- Project checks on both layouts: clock report at SS and FF, layout
+  check, scan flush, four-state reset run, equivalence of the final
+  netlist and view check, each passing.
+
+Release 1.0 (commit b6049d8) stays signed off: `rtl/`, `constraints/`
+and the stage scripts of 1.0 are unchanged since b6049d8, and the
+release run rebuilt its final.def byte for byte (md5 b08af692...) and
+signed it off again. The 1.1 final.def of the release run equals the
+work tree's (md5 e800ba4e...), so the ECO figures of run 011 hold for
+the release. The commits after 7a3317e add records and the two fault
+tests below; they change no stage input.
 
 Closed for release 1.1:
 
@@ -116,6 +118,9 @@ Closed for release 1.1:
   check-eco-plan` (in CI) refuses three damaged edits of a small case,
   and `make eco-leaf-fault` stops the stage at its leaf check when that
   check's limit is cut by 10 ps (7 of the 40 touched leaves over, 26 s).
+- The release run (run 012): both configurations SIGNOFF PASS with the
+  release bars from a clean clone of 7a3317e, and the project's checks
+  passing on both layouts.
 - `make signoff` builds both layouts and their views from the committed
   files, runs the sign-off command on 1.0 and on 1.1, and then the
   project's own checks on both layouts (clock report at SS and FF with
@@ -147,6 +152,11 @@ Open:
   net that agrees with the patched one on those states but not on all
   would pass it; sign-off's equivalence check of the ECO layout is what
   proves the edits.
+- Sign-off counts 1,188 cells removed by the ECO, where the 1.0 and 1.1
+  final.def files, compared by instance name and master with fill and
+  decap cells set aside, differ by exactly the plan's 1,170; its report
+  does not name the other 18 (run 012, section 4). The goals do not bound
+  removed cells.
 
 ## Layout of the repository
 
