@@ -136,7 +136,8 @@ plan's 1,709 gates and 72 registers, 78 buffers of the repair round
 (slew), 72 hold buffers of its hold repair and 18 tie buffers: 1,949
 cells that 1.0 lacks. It lacks the plan's 1,170 cells of 1.0 and no
 other; sign-off counts 1,188 cells removed, and its report does not name
-the 18 beyond the plan's. The ECO's hold repair found one endpoint 1.3 ps
+the 18 beyond the plan's (section 9 gives what they are). The ECO's hold
+repair found one endpoint 1.3 ps
 short and ended at +11.7 ps. The frozen check kept
 ports, pins, pin order, outline, placement and clock tree of 1.0, with
 the ECO's 1,170 removed cells and its 72 added and 56 removed registers
@@ -322,3 +323,32 @@ side by side on this machine; one after the other, with the build, they
 take about four hours.
 
 The release run of both configurations followed as run 012 (012_release11.rst).
+
+9 The 18 removed cells beyond the plan
+======================================
+
+The frozen check of run 012 reports counts only: its items (ports, pins,
+pin order, outline, placement, clock tree, listed) name no cell, and its
+figures give 1,949 cells added and 1,188 removed. The instance lists that
+the check wrote of both layouts (frozen/start.txt and frozen/final.txt in
+the run folder) were compared by name, with fill, decap and tap cells set
+aside. The following table gives the counts.
+
+================================  ==========  ==========
+Instances                         1.0 layout  1.1 layout
+================================  ==========  ==========
+all, fill and decap included         416,139     416,773
+removed by name, not fill              1,170           \-
+added by name, not fill                   \-       1,949
+tie cells (TIEHIx1, TIELOx1)             143         161
+================================  ==========  ==========
+
+The 18 are the 18 tie cells that the ECO stage's repair added for the
+queue table's register file inputs (14 TIEHIx1 and 4 TIELOx1, named
+u_queue_manager.u_queue_table.u_macro_40923 to u_macro_40940); no cell
+of 1.0 beyond the plan's 1,170 is missing from 1.1. The count agrees with
+a rule that takes removed cells as the added cells less the growth with
+tie cells set aside: 1,949 - (779 - 18) = 1,188. The report does not
+state its rule, so this reading rests on the arithmetic and stays a
+listed point; the ECO changed no cell outside the plan and its repair.
+
