@@ -32,6 +32,21 @@ FLOW_LIBRARIES := flow/libraries.tcl
 FLOW_COMMON    := flow/settings.tcl $(FLOW_LIBRARIES)
 FLOW_LATE      := $(FLOW_COMMON) flow/late.tcl
 
+# Stage scripts; release 1.2 names some of its own
+FLOW_FLOORPLAN ?= flow/floorplan.tcl
+FLOW_GRID      ?= flow/grid.tcl
+FLOW_SCAN      ?= flow/scan.tcl
+FLOW_GLOBAL    ?= flow/global.tcl
+FLOW_STITCH    ?= flow/stitch.tcl
+FLOW_PLACE     ?= flow/place.tcl
+FLOW_CTS       ?= flow/cts.tcl
+FLOW_SHIFT     ?= flow/shift.tcl
+FLOW_GROUTE    ?= flow/groute.tcl
+FLOW_DROUTE    ?= flow/droute.tcl
+FLOW_ECO       ?= flow/eco.tcl
+FLOW_ECO_SHIFT ?= flow/eco_shift.tcl
+FLOW_FINAL     ?= flow/final.tcl
+
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 export SYNTH_NETLIST SYNTH_STAGES NETLIST FLOW_DIR
 
@@ -89,103 +104,103 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	@cat $(REPORT_DIR)/cells_synth.rpt
 
 # ---------------------------------------------------------------- floorplan
-$(STAMP_DIR)/floorplan.md5: $(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl FORCE
+$(STAMP_DIR)/floorplan.md5: $(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) $(FLOW_FLOORPLAN) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.md5
-	$(call run_stage,floorplan,$(LAYOUT_RUN) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(LAYOUT_RUN) $(FLOW_FLOORPLAN))
 
 # ---------------------------------------------------------------- power grid
-$(STAMP_DIR)/grid.md5: $(BUILD_DIR)/floorplan.odb $(FLOW_COMMON) flow/grid.tcl FORCE
+$(STAMP_DIR)/grid.md5: $(BUILD_DIR)/floorplan.odb $(FLOW_COMMON) $(FLOW_GRID) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/grid.odb: $(STAMP_DIR)/grid.md5
-	$(call run_stage,grid,$(LAYOUT_RUN) flow/grid.tcl)
+	$(call run_stage,grid,$(LAYOUT_RUN) $(FLOW_GRID))
 
 # ---------------------------------------------------------------- scan flops
-$(STAMP_DIR)/scan.md5: $(BUILD_DIR)/grid.odb $(FLOW_COMMON) flow/scan.tcl FORCE
+$(STAMP_DIR)/scan.md5: $(BUILD_DIR)/grid.odb $(FLOW_COMMON) $(FLOW_SCAN) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan.def &: $(STAMP_DIR)/scan.md5
-	$(call run_stage,scan,$(LAYOUT_RUN) flow/scan.tcl)
+	$(call run_stage,scan,$(LAYOUT_RUN) $(FLOW_SCAN))
 
 # ---------------------------------------------------------------- global placement
-$(STAMP_DIR)/global.md5: $(BUILD_DIR)/scan.odb $(SDC_FUNC) $(FLOW_COMMON) flow/global.tcl FORCE
+$(STAMP_DIR)/global.md5: $(BUILD_DIR)/scan.odb $(SDC_FUNC) $(FLOW_COMMON) $(FLOW_GLOBAL) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/global.odb: $(STAMP_DIR)/global.md5
-	$(call run_stage,global,$(LAYOUT_RUN) flow/global.tcl)
+	$(call run_stage,global,$(LAYOUT_RUN) $(FLOW_GLOBAL))
 
 # ---------------------------------------------------------------- scan chains
-$(STAMP_DIR)/stitch.md5: $(BUILD_DIR)/global.odb $(FLOW_COMMON) flow/stitch.tcl FORCE
+$(STAMP_DIR)/stitch.md5: $(BUILD_DIR)/global.odb $(FLOW_COMMON) $(FLOW_STITCH) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/stitched.odb: $(STAMP_DIR)/stitch.md5
-	$(call run_stage,stitch,$(LAYOUT_RUN) flow/stitch.tcl)
+	$(call run_stage,stitch,$(LAYOUT_RUN) $(FLOW_STITCH))
 	@cat $(REPORT_DIR)/scan_chains.rpt
 
 # ---------------------------------------------------------------- placement
-$(STAMP_DIR)/place.md5: $(BUILD_DIR)/stitched.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl FORCE
+$(STAMP_DIR)/place.md5: $(BUILD_DIR)/stitched.odb $(SDC_FUNC) $(FLOW_COMMON) $(FLOW_PLACE) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v &: $(STAMP_DIR)/place.md5
-	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
+	$(call run_stage,place,$(LAYOUT_RUN) $(FLOW_PLACE))
 	python3 scripts/unit_cells.py $(NETLIST) $(BUILD_DIR)/placed.def > $(REPORT_DIR)/cells.rpt
 	@cat $(REPORT_DIR)/cells.rpt $(REPORT_DIR)/place_summary.rpt
 
 # ---------------------------------------------------------------- clock tree
-$(STAMP_DIR)/cts.md5: $(BUILD_DIR)/placed.odb $(SDC_FUNC) $(FLOW_LATE) flow/cts.tcl FORCE
+$(STAMP_DIR)/cts.md5: $(BUILD_DIR)/placed.odb $(SDC_FUNC) $(FLOW_LATE) $(FLOW_CTS) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.md5
-	$(call run_stage,cts,$(LAYOUT_RUN) flow/cts.tcl)
+	$(call run_stage,cts,$(LAYOUT_RUN) $(FLOW_CTS))
 	@cat $(REPORT_DIR)/cts_summary.rpt
 
 # ---------------------------------------------------------------- shift hold
-$(STAMP_DIR)/shift.md5: $(BUILD_DIR)/cts.odb $(SDC_SHIFT) $(FLOW_LATE) flow/shift.tcl FORCE
+$(STAMP_DIR)/shift.md5: $(BUILD_DIR)/cts.odb $(SDC_SHIFT) $(FLOW_LATE) $(FLOW_SHIFT) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/shift.odb: $(STAMP_DIR)/shift.md5
-	$(call run_stage,shift,$(LAYOUT_RUN) flow/shift.tcl)
+	$(call run_stage,shift,$(LAYOUT_RUN) $(FLOW_SHIFT))
 	@cat $(REPORT_DIR)/shift_summary.rpt
 
 # ---------------------------------------------------------------- global routing
-$(STAMP_DIR)/groute.md5: $(BUILD_DIR)/shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/groute.tcl FORCE
+$(STAMP_DIR)/groute.md5: $(BUILD_DIR)/shift.odb $(SDC_FUNC) $(FLOW_LATE) $(FLOW_GROUTE) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.md5
-	$(call run_stage,groute,$(LAYOUT_RUN) flow/groute.tcl)
+	$(call run_stage,groute,$(LAYOUT_RUN) $(FLOW_GROUTE))
 	@cat $(REPORT_DIR)/groute_summary.rpt
 
 # ---------------------------------------------------------------- detailed routing
-$(STAMP_DIR)/droute.md5: $(BUILD_DIR)/groute.odb $(FLOW_LATE) flow/droute.tcl FORCE
+$(STAMP_DIR)/droute.md5: $(BUILD_DIR)/groute.odb $(FLOW_LATE) $(FLOW_DROUTE) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/routed.odb: $(STAMP_DIR)/droute.md5
-	$(call run_stage,droute,$(LAYOUT_RUN) flow/droute.tcl)
+	$(call run_stage,droute,$(LAYOUT_RUN) $(FLOW_DROUTE))
 
 # ---------------------------------------------------------------- routed repair
-$(STAMP_DIR)/eco.md5: $(BUILD_DIR)/routed.odb $(SDC_FUNC) $(FLOW_LATE) flow/eco.tcl FORCE
+$(STAMP_DIR)/eco.md5: $(BUILD_DIR)/routed.odb $(SDC_FUNC) $(FLOW_LATE) $(FLOW_ECO) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.md5
-	$(call run_stage,eco,$(LAYOUT_RUN) flow/eco.tcl)
+	$(call run_stage,eco,$(LAYOUT_RUN) $(FLOW_ECO))
 	@cat $(REPORT_DIR)/eco_summary.rpt
 
 # ---------------------------------------------------------------- routed shift hold
-$(STAMP_DIR)/eco_shift.md5: $(BUILD_DIR)/eco.odb $(SDC_SHIFT) $(FLOW_LATE) flow/eco_shift.tcl FORCE
+$(STAMP_DIR)/eco_shift.md5: $(BUILD_DIR)/eco.odb $(SDC_SHIFT) $(FLOW_LATE) $(FLOW_ECO_SHIFT) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.md5
-	$(call run_stage,eco_shift,$(LAYOUT_RUN) flow/eco_shift.tcl)
+	$(call run_stage,eco_shift,$(LAYOUT_RUN) $(FLOW_ECO_SHIFT))
 	@cat $(REPORT_DIR)/eco_shift_summary.rpt
 
 # ---------------------------------------------------------------- fill and views
-$(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco_shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
+$(STAMP_DIR)/final.md5: $(BUILD_DIR)/eco_shift.odb $(SDC_FUNC) $(FLOW_LATE) $(FLOW_FINAL) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMP_DIR)/final.md5
-	$(call run_stage,final,$(LAYOUT_RUN) flow/final.tcl)
+	$(call run_stage,final,$(LAYOUT_RUN) $(FLOW_FINAL))
 	@cat $(REPORT_DIR)/final_summary.rpt
 
 # ---------------------------------------------------------------- GDS
@@ -280,9 +295,9 @@ picture-faults:
 # Each stage's hold buffers are found against the stage's input database and
 # classed in the stage's own mode. HOLD_BEFORE, HOLD_AFTER, HOLD_SDC and
 # HOLD_REPORT may be set on the command line for another build.
-.PHONY: hold-causes hold-causes-cts hold-causes-shift
+.PHONY: hold-causes hold-causes-cts hold-causes-shift hold-causes-groute hold-causes-eco hold-causes-eco-shift
 
-hold-causes: hold-causes-cts hold-causes-shift
+hold-causes: hold-causes-cts hold-causes-shift hold-causes-groute hold-causes-eco hold-causes-eco-shift
 
 hold-causes-cts: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/cts.odb
 	$(call run_stage,hold_causes_cts,HOLD_BEFORE=$(BUILD_DIR)/placed.odb HOLD_AFTER=$(BUILD_DIR)/cts.odb \
@@ -293,6 +308,21 @@ hold-causes-shift: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/shift.odb
 	$(call run_stage,hold_causes_shift,HOLD_BEFORE=$(BUILD_DIR)/cts.odb HOLD_AFTER=$(BUILD_DIR)/shift.odb \
 	  HOLD_SDC=$(SDC_SHIFT) HOLD_REPORT=$(REPORT_DIR)/hold_causes_shift.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
 	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_shift.rpt
+
+hold-causes-groute: $(BUILD_DIR)/shift.odb $(BUILD_DIR)/groute.odb
+	$(call run_stage,hold_causes_groute,HOLD_BEFORE=$(BUILD_DIR)/shift.odb HOLD_AFTER=$(BUILD_DIR)/groute.odb \
+	  HOLD_SDC=$(SDC_FUNC) HOLD_REPORT=$(REPORT_DIR)/hold_causes_groute.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
+	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_groute.rpt
+
+hold-causes-eco: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/eco.odb
+	$(call run_stage,hold_causes_eco,HOLD_BEFORE=$(BUILD_DIR)/routed.odb HOLD_AFTER=$(BUILD_DIR)/eco.odb \
+	  HOLD_SDC=$(SDC_FUNC) HOLD_REPORT=$(REPORT_DIR)/hold_causes_eco.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
+	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_eco.rpt
+
+hold-causes-eco-shift: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_shift.odb
+	$(call run_stage,hold_causes_eco_shift,HOLD_BEFORE=$(BUILD_DIR)/eco.odb HOLD_AFTER=$(BUILD_DIR)/eco_shift.odb \
+	  HOLD_SDC=$(SDC_SHIFT) HOLD_REPORT=$(REPORT_DIR)/hold_causes_eco_shift.rpt $(LAYOUT_RUN) flow/hold_causes.tcl)
+	@awk '/^class/ {f = 1} f; /^total/ {exit}' $(REPORT_DIR)/hold_causes_eco_shift.rpt
 
 # ---------------------------------------------------------------- hand-off views
 # LEF abstract, Liberty models at SS and FF, the hand-off SDC, the crossing
@@ -551,26 +581,75 @@ eco-layout-checks: eco-views
 check-function-eco: $(ECO_SRC)/design.json
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco-function -j $(THREADS)
 
+# ============================================================================
+# Release 1.2: a new layout of the 1.1 RTL for power and area
+# ============================================================================
+# The 1.1 sources come from eco-source, and the layout runs every stage of
+# 1.0 in a folder of its own. Stages that 1.2 changes have scripts and
+# settings of their own in flow/rel12, and the others are those of 1.0.
+REL12_NAME    = $(DESIGN)_rel12
+REL12_DIR     = build/$(REL12_NAME)
+REL12_LATE    = $(FLOW_LATE) flow/rel12/settings.tcl flow/rel12/late.tcl flow/rel12/chains.tcl
+REL12_FLOW    = FLOW_COMMON="$(FLOW_COMMON) flow/rel12/settings.tcl views/oxblood_fb_eco1/oxblood_fb.lef" FLOW_LATE="$(REL12_LATE)" FLOW_CTS=flow/rel12/cts.tcl FLOW_SHIFT=flow/rel12/shift.tcl \
+                FLOW_FLOORPLAN=flow/rel12/floorplan.tcl FLOW_GROUTE=flow/rel12/groute.tcl FLOW_ECO=flow/rel12/eco.tcl \
+                FLOW_ECO_SHIFT=flow/rel12/eco_shift.tcl
+REL12_MAKE    = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(REL12_DIR) \
+                SYNTH_NETLIST=$(REL12_DIR)/synth.v NETLIST=$(REL12_DIR)/synth.v RTL_FILES="$(ECO_RTL)" $(REL12_FLOW)
+
+.PHONY: rel12-synth rel12-place rel12-groute rel12-gds rel12-views rel12-layout-checks rel12-early \
+        rel12-hold-causes rel12-clock-report
+
+rel12-synth: $(ECO_SRC)/design.json
+	$(REL12_MAKE) synth
+
+rel12-place: $(ECO_SRC)/design.json
+	$(REL12_MAKE) place
+
+rel12-groute: $(ECO_SRC)/design.json
+	$(REL12_MAKE) groute
+
+rel12-gds: $(ECO_SRC)/design.json
+	$(REL12_MAKE) gds
+
+rel12-views: rel12-gds
+	$(REL12_MAKE) views
+
+rel12-layout-checks: rel12-views
+	$(REL12_MAKE) check-layout scan-flush xcheck equiv-final check-views hold-causes
+
+rel12-hold-causes:
+	$(REL12_MAKE) hold-causes
+
+rel12-clock-report:
+	$(REL12_MAKE) clock-report
+
+rel12-early: rel12-place
+	signoff run signoff/$(REL12_NAME).toml --early $(REL12_DIR)/placed.def --out $(CI_DIR)/rel12-early -j $(THREADS)
+
 # ---------------------------------------------------------------- sign-off and integration
 CI_DIR = build/ci
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
-# Both releases are signed off: 1.0 on its own layout, and 1.1 on the ECO
-# layout. The hand-off views are built first, since sign-off compares the
-# committed ones with them, and the project's own checks run on both
-# layouts. SIGNOFF_FLAGS takes, for example, --release or --record; with
-# make -j 2 the two sign-off runs go side by side.
-.PHONY: signoff-release signoff-eco
+# The three releases are signed off: 1.0 on its own layout, 1.1 on the ECO
+# layout and 1.2 on its new layout. The hand-off views are built first,
+# since sign-off compares the committed ones with them, and the project's
+# own checks run on all three layouts. SIGNOFF_FLAGS takes, for example,
+# --release or --record. One sign-off run takes up to 39 GB, so the runs
+# go one after another on a 47 GB machine.
+.PHONY: signoff-release signoff-eco signoff-rel12
 
-signoff: signoff-release signoff-eco layout-checks eco-layout-checks
+signoff: signoff-release signoff-eco signoff-rel12 layout-checks eco-layout-checks rel12-layout-checks
 
 signoff-release: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST) views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco: eco-views
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rel12: rel12-views
+	signoff run signoff/$(REL12_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
@@ -584,8 +663,10 @@ ci:
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
 	  +function=check-function +eco-function=check-function-eco place=place xcheck=xcheck xcheck-faults=xcheck-test \
 	  feed-faults=check-feed-points eco-plan-faults=check-eco-plan layout-faults=check-layout-faults scan-faults=scan-flush-test \
-	  handoff-faults=handoff-sdc-test picture-faults=picture-faults -- \
-	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
+	  handoff-faults=handoff-sdc-test picture-faults=picture-faults breakdown-faults=check-breakdown \
+	  rel12-place=rel12-place -- \
+	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place \
+	  rel12-early=rel12-early@rel12-place
 
 # ---------------------------------------------------------------- simulation checks
 .PHONY: xcheck xcheck-test scan-flush scan-flush-test scan-flush-cut
@@ -722,7 +803,7 @@ test-clock-report: $(CLOCK_DB)
 # without depending on it, so a missing DEF fails here and starts no layout stage.
 FEED_DEF ?= $(BUILD_DIR)/final.def
 
-.PHONY: feed-points check-feed-points check-eco-plan
+.PHONY: feed-points check-feed-points check-eco-plan check-breakdown
 
 feed-points:
 	python3 scripts/feed_points.py $(FEED_DEF) --out signoff/feed_points.toml
@@ -735,6 +816,28 @@ check-feed-points:
 check-eco-plan:
 	python3 scripts/test_eco_plan.py $(filter %SIMPLE_RVT_SS_nldm_211120.lib.gz %INVBUF_RVT_SS_nldm_220122.lib.gz \
 	  %SEQ_RVT_SS_nldm_220123.lib,$(ECO_LIBERTY))
+
+# Power and cell area of a routed layout by class, from sign-off's power
+# run of it: make breakdown, eco-breakdown, rel12-breakdown
+BREAKDOWN_SIGNOFF ?= build/signoff/$(DESIGN)
+
+.PHONY: breakdown eco-breakdown rel12-breakdown
+
+breakdown:
+	python3 scripts/breakdown.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v --lef $(CELL_LEFS) \
+	  --power $(BREAKDOWN_SIGNOFF)/power/instances.tsv --activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
+	  --summary $(BREAKDOWN_SIGNOFF)/report.json --out $(REPORT_DIR)/breakdown.rpt
+	@sed -n '1,/^2\./p' $(REPORT_DIR)/breakdown.rpt
+
+eco-breakdown:
+	$(ECO_MAKE) breakdown BREAKDOWN_SIGNOFF=build/signoff/$(ECO_NAME)
+
+rel12-breakdown:
+	$(REL12_MAKE) breakdown BREAKDOWN_SIGNOFF=build/signoff/$(REL12_NAME)
+
+# The power and area breakdown on a small case, and refused on bad input
+check-breakdown:
+	python3 scripts/test_breakdown.py
 
 # ---------------------------------------------------------------- protocol models
 MODELS = $(wildcard model/murphi/*.m)

@@ -458,3 +458,106 @@ The four-state check runs on the simulator with every register unknown at
 the start. It releases both resets, then applies rst_core_n alone and
 rst_apb_n alone while every port receives and sends. The port-group reset
 is not a pin and follows rst_core_n.
+
+9 Release 1.2 layout
+====================
+
+Release 1.2 is a new layout of the 1.1 RTL for less power and area in the
+same place in the chip: the outline, ports, pins and pin order of 1.1
+stay, and so do the macros and the floorplan. No RTL changes. The figures
+below come from the 1.1 layout and its sign-off power run (run 012), as
+scripts/breakdown.py classes them (run 013).
+
+9.1 Where power and area go in 1.1
+----------------------------------
+
+Standard cells draw 31.35 mW of the 102.74 mW at SS on the workload; the
+SRAMs take the rest by their Liberty figures. The groups are given below.
+
+==================================  ========  =====  =============  ========
+Group                               Power mW  Share  Cells          Area um2
+==================================  ========  =====  =============  ========
+registers (mostly clock pins)          14.02    45%         35,217    12,875
+clock tree buffers and gates            9.84    31%          2,576       655
+logic, remap logic included             3.64    12%         78,318     8,984
+repair buffers                          3.22    10%         14,959     1,263
+register output inverters               0.22     1%         19,162       870
+hold buffers                            0.29     1%         15,956     1,292
+enable multiplexers                     0.06     0%         11,868     1,415
+port buffers and tie cells              0.06     0%            996        92
+==================================  ========  =====  =============  ========
+
+The 1.0 flow added 15,916 hold buffers, of which 3,530 came from the
+repair at global routing that the earlier count of 12,386 left out. The
+largest class was the scan-in pin of the next flop on a chain (4,191 at
+the tree stage, 2,257 at global routing): the chains were stitched by
+location before the tree, so a link most often joined two clock leaves,
+whose skew and clock derates exceeded a flop's own clock-to-output time.
+
+Nearly all register power is spent on clock edges at which the register
+keeps its value. On the workload, 25,625 registers run without a clock
+gate and change on 1.6% of their clock edges on average; gating those
+idle edges could save at most 12.6 mW, 9.4 mW of it in registers that
+synthesis names as enable flops. Synthesis gates every enable that is
+timed and shared by 8 bits or more (9,592 bits). Of the rest, 953 bits lie
+in smaller sets and 5,930 have enables that arrive too late for a gate at
+800 ps; the others have no enable in the RTL. That saving therefore needs
+RTL changes (enables on the idle registers and earlier enables), and is
+left for a later release.
+
+9.2 Measures
+------------
+
+Each measure of the layout is given below with the saving that the
+breakdown gives for it and what it risks.
+
+==================================  ===============================  ==========================================
+Measure                             Saving in 1.1 terms              Risk
+==================================  ===============================  ==========================================
+scan chains stitched again by       most of the 6,448 scan-in hold   scan flush and shift hold; the chain
+clock leaf after the tree           buffers, about 500 um2           order changes the scan-in wires
+hold repair only where a stage's    padding of ends that met hold,   hold at FF on extracted wires, fixed by
+check misses, none at global        about 2,000 buffers              the routed repair at 0 ps (2 ps in
+routing                                                              shift); sign-off read 0.5 ps worse
+                                                                     than the flow in run 010
+delay cells (HB1 to HB4) for hold   a third to half of the cells     pin access of xp cells, left to the
+repair before routing               for a given delay                router; ports keep plain buffers
+power recovery after the            sizes and threshold voltage on   setup at SS (repaired again after it),
+post-tree repair                    paths with slack                 equivalence (cones rebuilt)
+root gates on the clock mux, with   about 25 ps of clk_core          crossing pairs and hold on crossings from
+no buffer ahead of them             insertion                        clk_core, which now leads the divided
+                                                                     clocks more
+reserve for pin access at 20% on    overflowed edges at the pin      pin access on M2 to M4, left to the
+M2 to M4 and 5% on M6               corners of banks 4 and 5         router
+placement aimed at 75% to 85% of    no overflow in some layouts      clk_core insertion over its 350 ps limit
+the routes' capacity                                                 in every such layout; not taken
+narrower enables for clock gates    234 bits more for 526 gates      tree below more gates, for a saving
+(8 to 2 bits)                       (synthesis)                      under a gate's own power; not taken
+power goal in synthesis             219 bits more for 610 gates      clock missed by 9 ps in the estimate;
+                                    fewer                            not taken
+==================================  ===============================  ==========================================
+
+9.3 Aims and goals
+------------------
+
+The aims are set against 1.1 on the same workload and corner, with every
+target of the specification met as in 1.1. The configuration
+signoff/oxblood_fb_rel12.toml holds the first two as goals of sign-off.
+
+=====================================  =================  ===========================
+Aim                                    1.1                1.2 aim
+=====================================  =================  ===========================
+standard-cell power (SS, workload)     31.35 mW           at most 28.21 mW (power_mw
+                                                          at most 99.61)
+cell area                              27,444.8 um2       at most 26,072 um2
+hold buffers added by the flow         15,916             at most 6,193 (half of
+                                                          12,386)
+global routing overflow                5 edges (1.0)      none
+clk_core insertion at SS               347.0 ps           at most 340 ps
+=====================================  =================  ===========================
+
+The breakdown puts the power aim out of reach of the layout alone. The
+groups that the layout can move (hold and repair buffers, logic sizes and
+the clock tree's own buffers) draw 16.9 mW, and the measures above save
+well under a tenth of that; registers and their clock pins, 14.0 mW, move
+only with clock gating that the RTL must first allow (section 9.1).

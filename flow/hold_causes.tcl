@@ -17,8 +17,10 @@ set after_db  [setting HOLD_AFTER  $build_dir/cts.odb]
 set before_db [setting HOLD_BEFORE ""]
 set sdc       [setting HOLD_SDC    [setting SDC_FUNC constraints/func.sdc]]
 set report    [setting HOLD_REPORT $report_dir/hold_causes.rpt]
-# repair_timing names its hold buffers hold<n>
+# repair_timing names its hold buffers hold<n>, which are buffers or the
+# kit's delay cells
 set pattern   [setting HOLD_PATTERN {^hold[0-9]+$}]
+set delay_masters {^(BUF|HB)}
 set margin    [setting HOLD_MARGIN ""]
 foreach file [list $after_db $before_db $sdc] {
   if {$file ne "" && ![file readable $file]} {
@@ -48,15 +50,25 @@ foreach inst [$block getInsts] {
   if {[dict exists $known $name]} {
     continue
   }
-  if {[regexp $pattern $name] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp $pattern $name] && [regexp $delay_masters [[$inst getMaster] getName]]} {
     lappend added $inst
   } elseif {$before_db ne ""} {
     regsub {[0-9]+$} $name {<n>} kind
     dict incr others $kind
   }
 }
+# A stage that added none is counted, once both databases were read.
 if {[llength $added] == 0} {
-  fail "no instance matching $pattern in $after_db that is missing from '$before_db'"
+  if {$before_db eq "" || [dict size $known] == 0} {
+    fail "no instance matching $pattern in $after_db that is missing from '$before_db'"
+  }
+  set handle [open $report w]
+  puts $handle "[dict size $known] instances before, [llength [$block getInsts]] after, none new matching $pattern"
+  puts $handle [format "%-24s %7s %6s %9s" class buffers share endpoints]
+  puts $handle [format "%-24s %7d %5.1f%% %9d" total 0 0.0 0]
+  close $handle
+  puts "Hold causes: no hold buffers added"
+  exit 0
 }
 puts "Hold causes: [llength $added] hold buffers added"
 
@@ -167,7 +179,7 @@ foreach inst $added {
         lappend endpoints [list macro $pin]
       } elseif {[regexp $register_masters $master]} {
         lappend endpoints [list register $pin]
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp $delay_masters $master]} {
         lappend pending [[$sink findITerm Y] getNet]
       } else {
         incr logic

@@ -1,0 +1,147 @@
+# ============================================================================
+# cts.tcl : clock tree, leaf-ordered scan chains, repair, recovery
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/late.tcl
+source [file dirname [info script]]/chains.tcl
+
+read_both_corners
+read_db $build_dir/placed.odb
+read_constraints $::env(SDC_FUNC)
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The tree takes SLVT buffers, which repair may not use.
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- macros off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers that read them. Their clock pins leave the
+# net for the register tree and get branches of their own afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
+
+# ---------------------------------------------------------------- tree
+clock_tree_synthesis \
+  -root_buf    $clock_root_buffer \
+  -buf_list    $clock_buffers \
+  -max_skew    $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size
+
+# ---------------------------------------------------------------- root gates on the mux
+# The tree builder balances the three branches at their root, and puts a
+# buffer between the clock mux and one root gate or another (25 ps at SS
+# in run 014). clk_core's insertion limit lies 70 ps under the divided
+# clocks', so every root gate hangs on the mux itself, as in release 1.0,
+# and no branch is delayed ahead of its gate.
+set mux_net [[[$block findInst $scan_core_root] findITerm Y] getNet]
+foreach name [lrange $clock_root_cells 1 end] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq $mux_net} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] ne $mux_net} {
+    fail "root gate $name is not behind one buffer on the clock mux"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $mux_net
+  puts "Clock root: $name moved ahead of [$driver getName]"
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# ---------------------------------------------------------------- macro branches
+# Each divided clock's SRAM pins hang on a branch of their own from the
+# divider gate, built once the register tree stands. The branch is delayed
+# at its root alone, so that its arrival lands in the middle of the
+# registers' window and a trim never moves a register.
+set branches {}
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set key [$net getName]
+  if {![dict exists $branches $key]} {
+    dict set branches $key [create_macro_branch $net [dict size $branches]]
+  }
+  $iterm connect [[[dict get $branches $key] findITerm Y] getNet]
+}
+global_connect
+
+set branch_clock_nets {}
+dict for {key root} $branches {
+  lappend branch_clock_nets [[[$root findITerm Y] getNet] getName]
+}
+clock_tree_synthesis \
+  -root_buf    $branch_root_buffer \
+  -buf_list    $clock_buffers \
+  -max_skew    $branch_max_skew \
+  -sink_clustering_size $branch_cluster_size \
+  -clk_nets    $branch_clock_nets
+set_dont_use [concat $dont_use_cells $repair_dont_use]
+keep_port_nets
+detailed_placement
+
+# ---------------------------------------------------------------- constraints with the tree
+# Port budgets count from the mean register arrival, which the SDC finds
+# again once the clocks are propagated.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- branch trim
+dict for {key root} $branches {
+  trim_macro_branch $root placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_macro_branches $report_dir/branches_cts.rpt
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+write_timing_summary $report_dir/cts_before_repair.rpt
+
+# ---------------------------------------------------------------- scan chains by clock leaf
+# Each chain keeps its flops, its scan-in net and its last flop, and is
+# stitched again leaf by leaf, so that a scan link joins two flops that
+# share a leaf buffer and meets hold without a delay cell.
+order_chains_by_leaf $chain_report
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair and recovery
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power $recover_power_percent
+detailed_placement
+estimate_parasitics -placement
+write_timing_summary $report_dir/cts_recovered.rpt
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/check_placement_cts.rpt
+
+# ---------------------------------------------------------------- timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $report_dir/cts_hold.rpt
+write_timing_summary $report_dir/cts_summary.rpt
+
+save_stage cts

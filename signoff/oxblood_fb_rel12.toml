@@ -1,0 +1,138 @@
+# ============================================================================
+# oxblood_fb_rel12.toml : sign-off configuration of release 1.2
+# ============================================================================
+
+include = ["signoff/oxblood_fb.limits.toml", "signoff/feed_points.toml"]
+design  = "build/oxblood_fb_eco1/src/design.json"
+patience = 3
+
+# ---------------------------------------------------------------- files
+# The 1.1 sources come from make eco-source, and the netlist and layout of
+# release 1.2 from make rel12-gds. A copy of a layout elsewhere can be
+# judged with -D layout_dir=FOLDER.
+[vars]
+layout_dir = "build/oxblood_fb_rel12"
+
+[files]
+synth = "$layout_dir/synth.v"
+def   = "$layout_dir/final.def"
+gds   = "$layout_dir/final.gds"
+
+# ---------------------------------------------------------------- pin compatibility
+# Release 1.2 drops into the place of 1.1: its ports, pins, pin order and
+# outline are those of the 1.1 routed layout.
+[frozen]
+start  = "build/oxblood_fb_eco1/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout of the 1.1 RTL for the same place in the chip, so only its boundary is held to 1.1"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+# The kit's model of this register file has single-port pins, unlike its
+# LEF and Liberty, so the project's own two-port model stands in.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ---------------------------------------------------------------- allowed structure
+[[allow]]
+what   = "unread_input"
+names  = ["fwd_desc[16]"]
+reason = "the top bit of the descriptor's queue field: with four queues per port the queue number is taken modulo 4, as the interface datasheet states"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "reset inputs from the chip, sampled by synchronizers for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.event_request", "u_apb_regs.event_acknowledge",
+          "u_apb_regs.u_port.acknowledge", "u_apb_regs.u_port.reset_flag",
+          "u_apb_regs.request", "u_apb_regs.reset_ack"]
+gated_by = ["u_clock_reset.rst_core", "u_clock_reset.rst_buf", "u_clock_reset.rst_port", "u_clock_reset.rst_apb"]
+reason = "event and handshake request and acknowledge levels between clk_apb and the core group, each into a two-flop synchronizer that its domain's synchronous reset clears"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.u_apb_reset_sync.sync_stage2"]
+reason = "the synchronized APB reset, sampled in the core group by synchronizers so that the configuration shadows clear only when both groups are in reset and events during an APB reset are dropped"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_*", "u_apb_regs.port_control", "u_apb_regs.release_advance",
+          "u_apb_regs.hold_advance", "u_apb_regs.frag_size", "u_apb_regs.express_queues"]
+reason = "request fields and the configuration snapshot are held on clk_apb while the request level crosses, and are captured in the core group only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_port.response"]
+reason = "the response word is held in the core group while the acknowledge level crosses, and is read on clk_apb only after the synchronized acknowledge"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched by location after placement and stitched again by clock leaf after the clock tree"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload,seed=1"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "oxb_qm_slot"
+text   = ["default: begin"]
+reason = "state is loaded only by reset and from state_next, which takes the five named codes, so the three other codes of its three bits never occur"
+
+# ---------------------------------------------------------------- power and area
+# Aims of release 1.2 against 1.1 on the same workload at SS (run 012):
+# standard-cell power 10% under 31.349 mW with the SRAMs' 71.392 mW added,
+# and cell area 5% under 27,444.8 um2.
+[[goal]]
+figure = "power_mw"
+max    = 99.61
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 26072
+
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "views/oxblood_fb_rel12/oxblood_fb.lef"
+built     = "build/oxblood_fb_rel12/views/oxblood_fb.lef"
+
+[[rebuilt]]
+committed = "views/oxblood_fb_rel12/oxblood_fb_*.lib"
+built     = "build/oxblood_fb_rel12/views/oxblood_fb_*.lib"
+
+[[rebuilt]]
+committed = "views/oxblood_fb_rel12/oxblood_fb.sdc"
+built     = "build/oxblood_fb_rel12/views/oxblood_fb.sdc"
+
+[[rebuilt]]
+committed = "views/oxblood_fb_rel12/oxblood_fb_crossings_*.rpt"
+built     = "build/oxblood_fb_rel12/views/oxblood_fb_crossings_*.rpt"
