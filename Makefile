@@ -597,7 +597,7 @@ REL12_MAKE    = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(REL12_DIR
                 SYNTH_NETLIST=$(REL12_DIR)/synth.v NETLIST=$(REL12_DIR)/synth.v RTL_FILES="$(ECO_RTL)" $(REL12_FLOW)
 
 .PHONY: rel12-synth rel12-place rel12-groute rel12-gds rel12-views rel12-layout-checks rel12-early \
-        rel12-hold-causes rel12-clock-report
+        rel12-hold-causes rel12-clock-report rel12-picture
 
 rel12-synth: $(ECO_SRC)/design.json
 	$(REL12_MAKE) synth
@@ -619,6 +619,9 @@ rel12-layout-checks: rel12-views
 
 rel12-hold-causes:
 	$(REL12_MAKE) hold-causes
+
+rel12-picture:
+	$(REL12_MAKE) picture PICTURE=runs/015_layout.png
 
 rel12-clock-report:
 	$(REL12_MAKE) clock-report

@@ -669,3 +669,76 @@ the arrival over the limit in a trial. The chip's software sees the two
 behaviours above; its drivers should read IRQ_STATUS as "at least one
 event since the last clear" and take the number of events from the
 counters.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a new layout of the 1.1 RTL for less power and area, built
+by ``make rel12-gds`` and ``make rel12-views`` under
+build/oxblood_fb_rel12/, with its views committed in
+views/oxblood_fb_rel12/. The function is that of 1.1, and so are the
+ports, pins, pin order, layers and outline: the LEF abstract is byte for
+byte that of 1.1 (and 1.0), and sign-off's frozen check holds ports,
+pins, pin order and outline to the 1.1 layout. What the chip sees of the
+new layout is listed below.
+
+=================================  ===========================================================
+Item                               Release 1.2 against release 1.1
+=================================  ===========================================================
+Outline, pins, pin order, layers   unchanged (LEF abstract identical, frozen check)
+Ports and registers                unchanged in name, width, address and behaviour
+Timing models                      rebuilt from the new layout at SS and FF; the plain port
+                                   budgets move by up to 12.1 ps, on the APB ports up to
+                                   38.8 ps (below)
+Clock tree                         new; insertion and skew below
+Scan chains                        the same eight chains of 4,399 to 4,400 flops between
+                                   the same ports, stitched in a new order (by clock leaf)
+Power                              101.70 mW at SS on the workload against 102.74 (standard
+                                   cells 30.30 mW against 31.35, SRAMs unchanged); static IR
+                                   drop 1.61% at the same feed points
+Power and supplies                 same grid and pins
+=================================  ===========================================================
+
+The clock insertion of the hand-off models, in ps from the clock's edge
+at its pin (views/oxblood_fb_rel12/, insertion reports written with the
+Liberty models), is given against 1.1:
+
+=========  ==========================  ==========================
+Clock      SS mean / latest            FF mean / latest
+           1.1 -> 1.2                  1.1 -> 1.2
+=========  ==========================  ==========================
+clk_core   296.0 / 331.0 -> 284.0 /    193.0 / 214.9 -> 189.5 /
+           327.2                       213.9
+clk_buf    308.7 / 353.2 -> 287.3 /    200.7 / 226.3 -> 187.9 /
+           333.7                       221.6
+clk_port   301.7 / 345.1 -> 313.8 /    199.6 / 230.0 -> 205.9 /
+           352.3                       231.5
+clk_apb    131.0 / 144.0 -> 167.6 /    89.7 / 98.8 -> 116.4 /
+           182.7                       127.0
+=========  ==========================  ==========================
+
+The plain budgets of the hand-off SDC move with the registers' arrivals:
+at SS the MAC ports' by 2.3 to 6.4 ps, the forwarding and time ports' by
+11.8 to 12.1 ps (their registers' clock comes earlier), and the APB
+ports' by 34.4 to 38.8 ps (clk_apb comes later); at FF by at most 4.9 ps
+and, on the APB ports, 28.3 ps. A chip closed on 1.1 should time its
+MAC, forwarding and time interfaces again with the 1.2 models; the APB
+moves lie well inside its 5 ns budgets. The clock
+report of the new layout passes at both corners:
+
+=============================  ==============  ==============  ==========
+Figure                         SS 1.1 -> 1.2   FF 1.1 -> 1.2   Limit (ps)
+=============================  ==============  ==============  ==========
+clk_core latest arrival        347.0 -> 347.6  221.9 -> 222.5  350
+clk_buf latest arrival         369.3 -> 354.1  233.3 -> 230.2  420
+clk_port latest arrival        361.1 -> 372.7  237.0 -> 240.1  420
+clk_core skew                  29.6 -> 34.6    15.9 -> 20.6    80
+clk_buf skew                   29.5 -> 40.1    19.4 -> 30.8    80
+clk_port skew                  30.9 -> 31.8    24.7 -> 20.0    80
+Worst crossing pair            35.2 -> 51.6    24.5 -> 34.7    80
+=============================  ==============  ==============  ==========
+
+clk_core's latest arrival at SS is 2.4 ps under its limit. Its root gate
+hangs on the clock mux with no buffer ahead of it, so clk_core now leads
+the divided clocks by more than in 1.1, and the worst crossing pair
+(clk_buf to clk_port) rose to 51.6 ps at SS, inside its 80 ps limit.
