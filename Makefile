@@ -660,14 +660,26 @@ early: $(BUILD_DIR)/placed.def
 # The steps of a phase run side by side. Steps after the placement take its
 # files as they stand, so parallel makes never rebuild them. The function
 # step, mostly mutants, needs no layout and runs beside both phases.
-CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
+# The patched sources of 1.1 are made once ahead of the phases, since the
+# 1.1 and 1.2 steps that read them run side by side.
+CI_KEEP        = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def) $(CI_SOURCE_KEEP)
+CI_SOURCE_KEEP = -o $(ECO_SRC)/design.json -o $(ECO_STAMPS)/source.md5
+
+.PHONY: ci-eco-function ci-rel12-place
+
+ci-eco-function:
+	$(MAKE) --no-print-directory $(CI_SOURCE_KEEP) check-function-eco
+
+ci-rel12-place:
+	$(MAKE) --no-print-directory $(CI_SOURCE_KEEP) rel12-place
 
 ci:
+	$(MAKE) --no-print-directory eco-source
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
-	  +function=check-function +eco-function=check-function-eco place=place xcheck=xcheck xcheck-faults=xcheck-test \
+	  +function=check-function +eco-function=ci-eco-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
 	  feed-faults=check-feed-points eco-plan-faults=check-eco-plan layout-faults=check-layout-faults scan-faults=scan-flush-test \
 	  handoff-faults=handoff-sdc-test picture-faults=picture-faults breakdown-faults=check-breakdown \
-	  rel12-place=rel12-place -- \
+	  rel12-place=ci-rel12-place -- \
 	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place \
 	  rel12-early=rel12-early@rel12-place
 
