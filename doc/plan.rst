@@ -561,3 +561,9 @@ groups that the layout can move (hold and repair buffers, logic sizes and
 the clock tree's own buffers) draw 16.9 mW, and the measures above save
 well under a tenth of that; registers and their clock pins, 14.0 mW, move
 only with clock gating that the RTL must first allow (section 9.1).
+
+The layout signed off in run 015 meets the hold buffer aim (2,851) and
+misses the others: 30.30 mW of standard-cell power (3.3% under 1.1),
+26,121 um2 of cells (4.8%), 3 overflowed gcell edges and 347.6 ps of
+clk_core insertion. Its goals therefore fail, and they stand in
+signoff/pending with these figures.

@@ -32,6 +32,9 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 010    b6049d8   release    +88.9       +89.3       +200.5   0         +11.7      5 edges      0          release 1.0: layout identical to 009; SIGNOFF PASS, release bars
 011    047149e   ECO        +68.3       +67.5       +103.3   0         +11.7      35 edges     0          145,523 / 179,054, 27,445; release 1.1 ECO on 010: 1,949 cells added, 1,188 removed, 6,653 nets rerouted; SIGNOFF PASS, release bars, ECO configuration
 012    7a3317e   release    +68.3       +67.5       +103.3   0         +11.7      35 edges     0          release 1.1: make signoff in a clean clone, 1.0 and ECO configurations both SIGNOFF PASS with the release bars; layouts identical to 010 and 011
+013    682417d   breakdown  \-          \-          \-       \-        \-         \-           \-         release 1.1 measured by class: 31.35 mW of standard cells, 27,445 um2, 15,916 hold buffers of the 1.0 flow
+014    d258ab6   trials     +15.4       +20.0       +110.7   0         +7.4       3 edges      0          release 1.2 layout trials, eleven layouts; the last is 015's
+015    d258ab6   sign-off   +15.4       +20.0       +110.7   0         +7.4       3 edges      0          145,523 / 175,299, 26,121; release 1.2: SIGNOFF FAIL on the power and area goals (the aims), 29 checks passing
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -68,3 +71,13 @@ SIGNOFF_FLAGS=--release`` in a clean clone of it built both layouts from
 an empty folder, signed off the 1.0 and the ECO configurations with the
 release bars (SIGNOFF PASS, 30 and 32 checks) and ran the project's
 checks on both layouts, all passing.
+
+Release 1.2
+===========
+
+Release 1.2 lays out the 1.1 sources again for power and area, with the
+1.1 pins (runs 013 to 015). Run 013 measured 1.1 by class, run 014 gives
+the layout trials, and run 015 the sign-off of the layout built at
+commit d258ab6, which failed its power and area goals: 101.70 mW against
+99.61 and 26,121 um2 against 26,072. No RTL changed.
+
