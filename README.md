@@ -144,7 +144,9 @@ Closed for release 1.2:
   arithmetic.
 - `make signoff` builds all three layouts and their views, signs off all
   three configurations and runs the project's checks on the three
-  layouts; CI adds the 1.2 placement and its early sign-off.
+  layouts; CI adds the 1.2 placement and its early sign-off, and a CI
+  rehearsal of commit 0c948a3 in a clean clone with an empty HOME passed
+  18 of 18 steps in 646 s.
 
 Open for release 1.2:
 
