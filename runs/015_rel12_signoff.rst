@@ -139,7 +139,16 @@ rest needs enables or earlier enables in the RTL. Cell area fell 4.8%,
 49 um2 short of the aim, with registers, their inverters and enable
 multiplexers (15,158 um2, 58%) fixed by the RTL and synthesis.
 
-4 Not checked
+4 Releases 1.0 and 1.1
+======================
+
+In a clean clone of commit 0c948a3, ``make gds eco-gds THREADS=8`` built
+the 1.0 and 1.1 layouts from an empty folder; their final.def files equal
+those of runs 010 to 012 (md5 b08af692... and e800ba4e...), so the flow
+changes of release 1.2 leave both releases as they were. They were not
+signed off again in this run.
+
+5 Not checked
 =============
 
 The release run with the release bars was not made. Power, IR drop and

@@ -142,6 +142,9 @@ Closed for release 1.2:
   the plan's 1,170 are the 18 tie cells that the ECO's repair added
   (runs/011_eco1.rst, section 9); the count's rule is read from the
   arithmetic.
+- 1.0 and 1.1 rebuild byte for byte: in a clean clone of commit 0c948a3,
+  `make gds eco-gds THREADS=8` gave the final.def files of md5
+  b08af692... and e800ba4e..., as in runs 010 to 012.
 - `make signoff` builds all three layouts and their views, signs off all
   three configurations and runs the project's checks on the three
   layouts; CI adds the 1.2 placement and its early sign-off, and a CI
