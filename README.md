@@ -187,8 +187,9 @@ and the stage scripts of 1.0 are unchanged since b6049d8, and the
 release run rebuilt its final.def byte for byte (md5 b08af692...) and
 signed it off again. The 1.1 final.def of the release run equals the
 work tree's (md5 e800ba4e...), so the ECO figures of run 011 hold for
-the release. The commits after 7a3317e add records and the two fault
-tests below; they change no stage input.
+the release. The commits after 7a3317e add records, two fault tests and
+release 1.2; they change no stage input of 1.0 or 1.1, and both layouts
+rebuild byte for byte from commit 0c948a3 (run 015, section 4).
 
 Closed for release 1.1:
 
