@@ -76,32 +76,67 @@ module oxb_apb_regs #(
   // Events
   // ==========================================================================
 
-  // phase_error is one clk_core cycle long, so it crosses as a toggle
-  logic phase_toggle;
+  // ---------------------------------------------------------------- event capture
+  // Caught on clk_core, where phase_error lasts one cycle. The toggles and
+  // event_seen clear together in a core reset, so the reset shows no change.
+  logic [9:0] event_toggles;
+  logic [9:0] event_seen;
+  logic [9:0] event_changed;
+  logic [3:0] event_hit;
+  logic [3:0] event_pending;
+  logic [3:0] event_request;
+  logic [3:0] event_launch;
+  logic [3:0] event_acknowledge;
+  logic [3:0] event_acknowledge_sync;
+  logic [3:0] event_request_sync;
+  logic       apb_down;
+  logic       reset_flag;
+  logic       core_down;
+  logic       acknowledge;
+  logic       acknowledge_sync;
+
+  assign event_toggles = {desc_error_toggle, buffer_full_toggle, rx_discard_toggle};
+  assign event_changed = event_toggles ^ event_seen;
+  assign event_hit     = {event_changed[9], event_changed[8], |event_changed[7:0], phase_error};
+
+  oxb_sync #(.WIDTH(1), .RESET(1'b0)) u_apb_down_sync (
+    .clk (clk_core),
+    .rst (1'b0),
+    .d   (rst_apb),
+    .q   (apb_down)
+  );
+
+  oxb_sync #(.WIDTH(4), .RESET(1'b1)) u_event_acknowledge_sync (
+    .clk (clk_core),
+    .rst (rst_port),
+    .d   (event_acknowledge),
+    .q   (event_acknowledge_sync)
+  );
+
+  // ---------------------------------------------------------------- event handshake
+  // Events during a handshake wait for the next one. No request starts
+  // while reset_flag is up, because an acknowledge from before a core reset
+  // may still be on its way. Events in an APB reset are dropped.
+  assign event_launch = event_pending & ~event_request & ~event_acknowledge_sync & {4{~reset_flag}};
 
   always_ff @(posedge clk_core) begin
     if (rst_port) begin
-      phase_toggle <= 1'b0;
-    end else if (phase_error) begin
-      phase_toggle <= !phase_toggle;
+      event_seen    <= '0;
+      event_pending <= '0;
+      event_request <= '0;
+    end else begin
+      event_seen    <= event_toggles;
+      event_pending <= ((event_pending & ~event_launch) | event_hit) & {4{~apb_down}};
+      event_request <= event_launch | (event_request & ~event_acknowledge_sync);
     end
   end
 
   // ---------------------------------------------------------------- synchronizers
-  logic [10:0] event_toggles;
-  logic [10:0] event_sync;
-  logic        reset_flag;
-  logic        core_down;
-  logic        acknowledge;
-  logic        acknowledge_sync;
-
-  assign event_toggles = {desc_error_toggle, buffer_full_toggle, rx_discard_toggle, phase_toggle};
-
-  oxb_sync #(.WIDTH(11), .RESET(1'b1)) u_event_sync (
+  oxb_sync #(.WIDTH(4), .RESET(1'b1)) u_event_request_sync (
     .clk (clk_apb),
     .rst (rst_apb),
-    .d   (event_toggles),
-    .q   (event_sync)
+    .d   (event_request),
+    .q   (event_request_sync)
   );
 
   oxb_sync #(.WIDTH(1), .RESET(1'b1)) u_reset_flag_sync (
@@ -120,43 +155,32 @@ module oxb_apb_regs #(
 
   // ---------------------------------------------------------------- settling
   // Nothing is judged until every synchronizer has refilled after an APB
-  // reset. A core reset clears the toggles, and each toggle can arrive up
-  // to two cycles ahead of core_down, so toggles pass three more stages.
-  logic [4:0]  settle;
-  logic        settled;
-  logic [10:0] event_delay1;
-  logic [10:0] event_delay2;
-  logic [10:0] event_delay3;
-  logic [10:0] event_changed;
-  logic        core_down_seen;
-  logic        event_mask;
-  logic [4:0]  irq_set;
+  // reset, so a request still up from before it is acknowledged unseen.
+  // The acknowledge is held low while core_down is up, so that the core
+  // side meets none left over from before its reset.
+  logic [4:0] settle;
+  logic       settled;
+  logic       core_down_seen;
+  logic       event_mask;
+  logic [4:0] irq_set;
 
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
-      settle         <= '0;
-      event_delay1   <= '0;
-      event_delay2   <= '0;
-      event_delay3   <= '0;
-      core_down_seen <= 1'b0;
+      settle            <= '0;
+      core_down_seen    <= 1'b0;
+      event_acknowledge <= '0;
     end else begin
-      settle         <= {settle[3:0], 1'b1};
-      event_delay1   <= event_sync;
-      event_delay2   <= event_delay1;
-      event_delay3   <= event_delay2;
-      core_down_seen <= core_down;
+      settle            <= {settle[3:0], 1'b1};
+      core_down_seen    <= core_down;
+      event_acknowledge <= event_request_sync & {4{~core_down}};
     end
   end
 
-  assign settled       = settle[4];
-  assign event_changed = event_delay2 ^ event_delay3;
-  assign event_mask    = core_down || !settled;
+  assign settled    = settle[4];
+  assign event_mask = core_down || !settled;
 
-  assign irq_set[0] = event_changed[0] && !event_mask;
-  assign irq_set[1] = (|event_changed[8:1]) && !event_mask;
-  assign irq_set[2] = event_changed[9] && !event_mask;
-  assign irq_set[3] = event_changed[10] && !event_mask;
-  assign irq_set[4] = core_down && !core_down_seen && settled;
+  assign irq_set[3:0] = event_request_sync & ~event_acknowledge & {4{!event_mask}};
+  assign irq_set[4]   = core_down && !core_down_seen && settled;
 
   // ==========================================================================
   // Registers

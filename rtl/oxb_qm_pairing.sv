@@ -51,7 +51,10 @@ module oxb_qm_pairing
   output logic [31:0]                   desc_stale,
   output logic [31:0]                   length_mismatch,
   output logic [PORTS-1:0][31:0]        late_drops,
-  output logic                          desc_error_toggle
+  output logic                          desc_error_toggle,
+
+  // ---------------------------------------------------------------- places
+  output logic [PORTS-1:0][1:0]         place_ok
 );
 
   localparam int ENTRIES = 6;
@@ -103,27 +106,60 @@ module oxb_qm_pairing
   logic [PORTS-1:0][ENTRIES-1:0] insert_at;
   logic [PORTS-1:0]              late_drop;
   logic [PORTS-1:0]              insert_failed;
+  logic [PORTS-1:0][2:0]         free_count;
 
   // A completed frame takes a place only while another stays free for a
   // frame to be freed, otherwise it is dropped and freed at once
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [2:0] free_count;
-
-      free_count = '0;
+      free_count[p] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (~pool_valid[p][i]) begin
-          free_count = free_count + 3'd1;
+          free_count[p] = free_count[p] + 3'd1;
         end
       end
       insert[p]        = done_valid[p] & ~buf_phase;
-      late_drop[p]     = insert[p] & ~done_error[p] & (free_count < 3'd2);
+      late_drop[p]     = insert[p] & ~done_error[p] & (free_count[p] < 3'd2);
       insert_failed[p] = done_error[p] | late_drop[p];
       insert_at[p]     = '0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
         if (~pool_valid[p][i]) begin
           insert_at[p]    = '0;
           insert_at[p][i] = insert[p];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- places held by open frames
+  // Takes and reports land only while buf_phase is 0, so the ingress
+  // samples place_ok after it has settled. place_ok is registered from the
+  // next holding state and the places that stay free after this cycle's
+  // report. A place given up counts as free one cycle later, which keeps
+  // the pairing compare and the walk out of this path. A take beside a
+  // report is that frame's last cell, so the report wins.
+  logic [PORTS-1:0][1:0] holding;
+  logic [PORTS-1:0][1:0] holding_next;
+  logic [PORTS-1:0][2:0] free_next;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        holding_next[p][c] = (holding[p][c] | take_now[p][c]) & ~(insert[p] & (done_express[p] == 1'(c)));
+      end
+      free_next[p] = free_count[p] - 3'(insert[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding  <= '0;
+      place_ok <= '1;
+    end else begin
+      holding <= holding_next;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < 2; c++) begin
+          place_ok[p][c] <= holding_next[p][c] | (free_next[p] > 3'(holding_next[p][1-c]));
         end
       end
     end
@@ -523,6 +559,8 @@ module oxb_qm_pairing
   // ---------------------------------------------------------------- checks
   for (genvar p = 0; p < PORTS; p++) begin : gen_check
     assert property (@(posedge clk) disable iff (rst) !(insert[p] && pool_valid[p] == '1));
+    assert property (@(posedge clk) disable iff (rst) !(insert[p] && !holding[p][done_express[p]]));
+    assert property (@(posedge clk) disable iff (rst) 3'(holding[p][0]) + 3'(holding[p][1]) <= free_count[p]);
   end
 
 endmodule

@@ -127,6 +127,9 @@ module oxb_queue_manager
   logic [SLOTS-1:0][11:0]   next_length;
   logic [SLOTS-1:0]         drain_clear;
 
+  logic [PORTS-1:0][1:0]    spare_ready;
+  logic [PORTS-1:0][1:0]    place_ok;
+
   logic                     table_read;
   logic [5:0]               table_raddr;
   logic [63:0]              table_rdata;
@@ -165,7 +168,7 @@ module oxb_queue_manager
     .clk                (clk),
     .rst                (rst),
     .buf_phase          (buf_phase),
-    .spare_valid        (spare_valid),
+    .spare_valid        (spare_ready),
     .spare_cell         (spare_cell),
     .spare_take         (spare_take),
     .free_req           (free_req),
@@ -252,8 +255,12 @@ module oxb_queue_manager
     .desc_stale        (desc_stale),
     .length_mismatch   (length_mismatch),
     .late_drops        (late_drops),
-    .desc_error_toggle (desc_error_toggle)
+    .desc_error_toggle (desc_error_toggle),
+    .place_ok          (place_ok)
   );
+
+  // A frame takes its first cell only where its report will find a place
+  assign spare_valid = spare_ready & place_ok;
 
   oxb_qm_walker u_walker (
     .clk        (clk),
