@@ -29,22 +29,25 @@ include tools/flow.mk
 
 FLOW_DIR       := flow
 FLOW_LIBRARIES := flow/libraries.tcl
-FLOW_COMMON    := flow/settings.tcl $(FLOW_LIBRARIES)
-FLOW_LATE      := $(FLOW_COMMON) flow/late.tcl
+FLOW_SETTINGS  := flow/settings.tcl flow/rel12/settings.tcl
+FLOW_PINS      := views/oxblood_fb_eco1/oxblood_fb.lef
+FLOW_COMMON    := $(FLOW_SETTINGS) $(FLOW_LIBRARIES) $(FLOW_PINS)
+FLOW_LATE      := $(FLOW_COMMON) flow/late.tcl flow/rel12/late.tcl flow/rel12/chains.tcl
 
-# Stage scripts; release 1.2 names some of its own
-FLOW_FLOORPLAN ?= flow/floorplan.tcl
+# Stage scripts. The stages that release 1.2 changed, and that the layout
+# now runs, stand in flow/rel12 beside those of 1.0 that they replace.
+FLOW_FLOORPLAN ?= flow/rel12/floorplan.tcl
 FLOW_GRID      ?= flow/grid.tcl
 FLOW_SCAN      ?= flow/scan.tcl
 FLOW_GLOBAL    ?= flow/global.tcl
 FLOW_STITCH    ?= flow/stitch.tcl
 FLOW_PLACE     ?= flow/place.tcl
-FLOW_CTS       ?= flow/cts.tcl
-FLOW_SHIFT     ?= flow/shift.tcl
-FLOW_GROUTE    ?= flow/groute.tcl
+FLOW_CTS       ?= flow/rel12/cts.tcl
+FLOW_SHIFT     ?= flow/rel12/shift.tcl
+FLOW_GROUTE    ?= flow/rel12/groute.tcl
 FLOW_DROUTE    ?= flow/droute.tcl
-FLOW_ECO       ?= flow/eco.tcl
-FLOW_ECO_SHIFT ?= flow/eco_shift.tcl
+FLOW_ECO       ?= flow/rel12/eco.tcl
+FLOW_ECO_SHIFT ?= flow/rel12/eco_shift.tcl
 FLOW_FINAL     ?= flow/final.tcl
 
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR SDC_HELPER_DIR RTL_FILES SDC_FUNC SDC_SHIFT
@@ -407,227 +410,30 @@ check-views: $(addprefix views-flat-,$(VIEWS_CORNERS))
 check-views-faults: $(addprefix views-flat-,$(VIEWS_CORNERS))
 	$(VIEWS_CHECK) faults tests/cases/views_faults.tsv $(VIEWS_ARGS) --work $(VIEWS_DIR)/faults
 
-# ============================================================================
-# Release 1.1: functional ECO on the routed 1.0 layout
-# ============================================================================
-# rtl/, tb/ and model/ stay release 1.0. The ECO's changes to them are a
-# patch, applied to a copy in the ECO's own build folder, and the 1.0
-# layout's databases are its start.
-ECO_NAME      = $(DESIGN)_eco1
-ECO_DIR       = build/$(ECO_NAME)
-ECO_PATCH     = eco/$(ECO_NAME).patch
-ECO_SRC       = $(ECO_DIR)/src
-ECO_STAMPS    = $(ECO_DIR)/stamps
-ECO_LOGS      = $(ECO_DIR)/logs
-ECO_REPORTS   = $(ECO_DIR)/reports
-ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_SOURCES   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v model/*.sv)) design.json
-ECO_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
-                  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-                  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
-                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-                $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64, \
-                  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-ECO_ENV       = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl \
-                ECO_KEEPOUT=$(ECO_DIR)/eco1_keepout.tcl
+# ---------------------------------------------------------------- project checks on the layout
+# layout-checks runs the project's own checks on the routed layout, after
+# the views that the view check reads. check-pins holds the abstract's pins
+# and outline to those of release 1.1, whose place in the chip the layout
+# keeps.
+PINS_REFERENCE = views/oxblood_fb_eco1/$(DESIGN).lef
+PINS_CHECK     = python3 scripts/check_pins.py
 
-.PHONY: eco-source eco-synth eco-plan eco1 eco-gds eco-views eco-check-views eco-picture eco-leaf-fault
+.PHONY: layout-checks check-pins check-pins-faults
 
-eco-source: $(ECO_SRC)/design.json
-eco-synth:  $(ECO_DIR)/synth.v
-eco-plan:   $(ECO_DIR)/eco1_patch.tcl
-eco1:       $(ECO_DIR)/eco1.odb
-eco-gds:    $(ECO_DIR)/final.gds
-
-# An ECO stage's log goes to the ECO's folder.
-define run_eco_stage
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@echo "== eco $(1)"
-	@$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { \
-	  grep -E 'ERROR|Error|FLOW-FAIL' $(ECO_LOGS)/$(1).log | tail -n 20; \
-	  echo "eco $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
-endef
-
-# The ECO's own stages are left out of the make that runs the view and
-# check targets in the ECO's folder, where they would meet the 1.0 stages
-# of the same names.
-ifeq ($(ECO_SUBMAKE),)
-
-# ---------------------------------------------------------------- patched sources
-$(ECO_STAMPS)/source.md5: $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py FORCE
-	$(call stamp,patch -p0)
-
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.md5
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -s -p0 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
-
-# ---------------------------------------------------------------- synthesis
-$(ECO_STAMPS)/synth.md5: $(ECO_STAMPS)/source.md5 $(SDC_FUNC) $(SYNTH_INPUTS) $(FLOW_LIBRARIES) FORCE
-	$(call stamp,$(SYNTH_VERSION) $(ECO_RTL))
-
-$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.md5 $(ECO_SRC)/design.json
-	$(call run_eco_stage,synth,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$@ \
-	  SYNTH_STAGES=$(ECO_DIR)/synth_stages $(SYNTH_RUN))
-	python3 scripts/unit_cells.py $@ > $(ECO_REPORTS)/cells_synth.rpt
-
-# ---------------------------------------------------------------- netlist edits
-# The released and patched netlists name the same registers, and the edits
-# go to the netlist of the routed 1.0 layout.
-$(ECO_STAMPS)/plan.md5: $(ECO_DIR)/synth.v $(SYNTH_NETLIST) $(BUILD_DIR)/final.v scripts/eco_plan.py FORCE
-	$(call stamp,plan)
-
-$(ECO_DIR)/eco1_patch.tcl: $(ECO_STAMPS)/plan.md5
-	@mkdir -p $(ECO_REPORTS)
-	@echo "== eco plan"
-	@python3 scripts/eco_plan.py $(SYNTH_NETLIST) $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --hold scan_mode=0 --reuse \
-	  --out $@ --report $(ECO_REPORTS)/eco1_plan.rpt
-
-# ---------------------------------------------------------------- layout
-# The free tracks beside the clk_core trunk of 1.0 are closed to the
-# ECO's routing.
-$(ECO_STAMPS)/keepout.md5: $(BUILD_DIR)/final.def scripts/eco_keepout.py FORCE
-	$(call stamp,keepout)
-
-$(ECO_DIR)/eco1_keepout.tcl: $(ECO_STAMPS)/keepout.md5
-	python3 scripts/eco_keepout.py $(BUILD_DIR)/final.def --port clk_core \
-	  --skip 'u_clock_reset.u_buf_gate.*' --skip 'u_clock_reset.u_port_gate.*' --out $@
-
-$(ECO_STAMPS)/eco1.md5: $(ECO_DIR)/eco1_patch.tcl $(ECO_DIR)/eco1_keepout.tcl $(BUILD_DIR)/final.odb \
-                        $(BUILD_DIR)/final.spef $(SDC_FUNC) $(FLOW_LATE) flow/eco1.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt &: $(ECO_STAMPS)/eco1.md5
-	$(call run_eco_stage,eco1,$(ECO_ENV) $(LAYOUT_RUN) flow/eco1.tcl)
-	@cat $(ECO_REPORTS)/eco1_summary.rpt
-
-# A bad input for the stage's check of each touched clock leaf before
-# routing: the stage, run in a folder of its own with that check's limit
-# 10 ps under the clock report's, must stop at the check.
-ECO_LEAF_FAULT = $(ECO_DIR)/faults/leaf_limit_cut
-
-eco-leaf-fault: $(ECO_DIR)/eco1_patch.tcl $(ECO_DIR)/eco1_keepout.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
-	@rm -rf $(ECO_LEAF_FAULT)
-	$(call expect_failure,eco1_leaf_limit_cut,\
-	  $(ECO_ENV) BUILD_DIR=$(ECO_LEAF_FAULT) $(LAYOUT_RUN) tests/cases/eco1_leaf_limit_cut.tcl,\
-	  FLOW-FAIL: new sinks take [0-9]* clock leaves over their insertion limit)
-
-$(ECO_STAMPS)/eco_shift.md5: $(ECO_DIR)/eco1.odb $(ECO_DIR)/eco1_cells.txt $(SDC_SHIFT) $(FLOW_LATE) \
-                             flow/eco1_shift.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/eco_shift.odb: $(ECO_STAMPS)/eco_shift.md5
-	$(call run_eco_stage,eco_shift,$(ECO_ENV) $(LAYOUT_RUN) flow/eco1_shift.tcl)
-	@cat $(ECO_REPORTS)/eco_shift_summary.rpt
-
-$(ECO_STAMPS)/final.md5: $(ECO_DIR)/eco_shift.odb $(SDC_FUNC) $(FLOW_LATE) flow/final.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_STAMPS)/final.md5
-	$(call run_eco_stage,final,$(ECO_ENV) $(LAYOUT_RUN) flow/final.tcl)
-	@cat $(ECO_REPORTS)/final_summary.rpt
-
-$(ECO_STAMPS)/gds.md5: $(ECO_DIR)/final.def flow/gds.py FORCE
-	$(call stamp,$(GDS_CELLS))
-
-$(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds.md5
-	$(call run_eco_stage,gds,GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ \
-	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='fake*' $(GDS_RUN))
-
-endif
-
-# ---------------------------------------------------------------- ECO views and checks
-# The view, clock report and check targets run again on the ECO's folder,
-# with its layout files taken as they stand, so that no 1.0 stage ever
-# runs there.
-ECO_KEEP = $(addprefix -o $(ECO_DIR)/,synth.v final.odb final.def final.v final.spef final.gds)
-ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_DIR) SYNTH_NETLIST=$(ECO_DIR)/synth.v \
-           RTL_FILES="$(ECO_RTL)" $(ECO_KEEP)
-
-.PHONY: eco-frozen eco-layout-checks layout-checks check-function-eco
-
-eco-views: $(ECO_DIR)/final.gds $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/final.v
-	$(ECO_MAKE) views
-
-eco-check-views: eco-views
-	$(ECO_MAKE) check-views
-
-# The ECO's own cells over the cells of 1.0, for the run record.
-ECO_PICTURE = runs/011_eco_cells.png
-
-eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/eco1_cells.txt
-	python3 scripts/unit_picture.py $(ECO_DIR)/final.def --netlist $(ECO_DIR)/synth.v $(PICTURE_LEFS) \
-	  --highlight $(ECO_DIR)/eco1_cells.txt --out $(ECO_DIR)/pictures
-	$(PICTURE_SHRINK) $(ECO_DIR)/pictures/highlight_picture.png -resize $(PICTURE_WIDTH)x $(ECO_PICTURE)
-
-# The frozen table of the ECO's sign-off comes from its plan.
-eco-frozen: $(ECO_DIR)/eco1_patch.tcl
-	python3 scripts/eco_frozen.py $(ECO_DIR)/eco1_patch.tcl $(ECO_REPORTS)/eco1_plan.rpt \
-	  --start $(BUILD_DIR)/final.def --out signoff/$(ECO_NAME)_frozen.toml
-
-# The project's own checks of a layout: routed layout rules, scan flush,
-# four-state reset run of its RTL, equivalence of its final netlist with its
-# RTL, and the hand-off view check. The clock report runs with the views.
 layout-checks: views
-	$(MAKE) --no-print-directory check-layout scan-flush xcheck equiv-final check-views
+	$(MAKE) --no-print-directory check-layout scan-flush xcheck equiv-final check-views hold-causes check-pins
 
-eco-layout-checks: eco-views
-	$(ECO_MAKE) check-layout scan-flush xcheck equiv-final check-views
-	$(MAKE) eco-leaf-fault
+check-pins: check-pins-faults
+	$(PINS_CHECK) $(PINS_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef
 
-check-function-eco: $(ECO_SRC)/design.json
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco-function -j $(THREADS)
-
-# ============================================================================
-# Release 1.2: a new layout of the 1.1 RTL for power and area
-# ============================================================================
-# The 1.1 sources come from eco-source, and the layout runs every stage of
-# 1.0 in a folder of its own. Stages that 1.2 changes have scripts and
-# settings of their own in flow/rel12, and the others are those of 1.0.
-REL12_NAME    = $(DESIGN)_rel12
-REL12_DIR     = build/$(REL12_NAME)
-REL12_LATE    = $(FLOW_LATE) flow/rel12/settings.tcl flow/rel12/late.tcl flow/rel12/chains.tcl
-REL12_FLOW    = FLOW_COMMON="$(FLOW_COMMON) flow/rel12/settings.tcl views/oxblood_fb_eco1/oxblood_fb.lef" FLOW_LATE="$(REL12_LATE)" FLOW_CTS=flow/rel12/cts.tcl FLOW_SHIFT=flow/rel12/shift.tcl \
-                FLOW_FLOORPLAN=flow/rel12/floorplan.tcl FLOW_GROUTE=flow/rel12/groute.tcl FLOW_ECO=flow/rel12/eco.tcl \
-                FLOW_ECO_SHIFT=flow/rel12/eco_shift.tcl
-REL12_MAKE    = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(REL12_DIR) \
-                SYNTH_NETLIST=$(REL12_DIR)/synth.v NETLIST=$(REL12_DIR)/synth.v RTL_FILES="$(ECO_RTL)" $(REL12_FLOW)
-
-.PHONY: rel12-synth rel12-place rel12-groute rel12-gds rel12-views rel12-layout-checks rel12-early \
-        rel12-hold-causes rel12-clock-report rel12-picture
-
-rel12-synth: $(ECO_SRC)/design.json
-	$(REL12_MAKE) synth
-
-rel12-place: $(ECO_SRC)/design.json
-	$(REL12_MAKE) place
-
-rel12-groute: $(ECO_SRC)/design.json
-	$(REL12_MAKE) groute
-
-rel12-gds: $(ECO_SRC)/design.json
-	$(REL12_MAKE) gds
-
-rel12-views: rel12-gds
-	$(REL12_MAKE) views
-
-rel12-layout-checks: rel12-views
-	$(REL12_MAKE) check-layout scan-flush xcheck equiv-final check-views hold-causes
-
-rel12-hold-causes:
-	$(REL12_MAKE) hold-causes
-
-rel12-picture:
-	$(REL12_MAKE) picture PICTURE=runs/015_layout.png
-
-rel12-clock-report:
-	$(REL12_MAKE) clock-report
-
-rel12-early: rel12-place
-	signoff run signoff/$(REL12_NAME).toml --early $(REL12_DIR)/placed.def --out $(CI_DIR)/rel12-early -j $(THREADS)
+check-pins-faults:
+	@mkdir -p $(CASE_LOG)
+	$(PINS_CHECK) damage $(PINS_REFERENCE) --move 'apb_prdata[3]' -o $(CASE_LOG)/pins_moved.lef
+	$(PINS_CHECK) damage $(PINS_REFERENCE) --size -o $(CASE_LOG)/pins_outline.lef
+	$(call expect_failure,pins_moved,$(PINS_CHECK) $(PINS_REFERENCE) $(CASE_LOG)/pins_moved.lef,\
+	  pin apb_prdata\[3\]: shape differs)
+	$(call expect_failure,pins_outline,$(PINS_CHECK) $(PINS_REFERENCE) $(CASE_LOG)/pins_outline.lef,\
+	  SIZE differs)
 
 # ---------------------------------------------------------------- sign-off and integration
 CI_DIR = build/ci
@@ -635,24 +441,16 @@ CI_DIR = build/ci
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
-# The three releases are signed off: 1.0 on its own layout, 1.1 on the ECO
-# layout and 1.2 on its new layout. The hand-off views are built first,
-# since sign-off compares the committed ones with them, and the project's
-# own checks run on all three layouts. SIGNOFF_FLAGS takes, for example,
-# --release or --record. One sign-off run takes up to 39 GB, so the runs
-# go one after another on a 47 GB machine.
-.PHONY: signoff-release signoff-eco signoff-rel12
+# The layout and its hand-off views are built first, since sign-off
+# compares the committed views with them, and the project's own checks
+# then run on the layout. SIGNOFF_FLAGS takes, for example, --release or
+# --record. One sign-off run takes up to 39 GB.
+.PHONY: signoff-release
 
-signoff: signoff-release signoff-eco signoff-rel12 layout-checks eco-layout-checks rel12-layout-checks
+signoff: signoff-release layout-checks
 
 signoff-release: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SYNTH_NETLIST) views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco: eco-views
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-rel12: rel12-views
-	signoff run signoff/$(REL12_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_DIR)/early -j $(THREADS)
@@ -660,28 +458,15 @@ early: $(BUILD_DIR)/placed.def
 # The steps of a phase run side by side. Steps after the placement take its
 # files as they stand, so parallel makes never rebuild them. The function
 # step, mostly mutants, needs no layout and runs beside both phases.
-# The patched sources of 1.1 are made once ahead of the phases, since the
-# 1.1 and 1.2 steps that read them run side by side.
-CI_KEEP        = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def) $(CI_SOURCE_KEEP)
-CI_SOURCE_KEEP = -o $(ECO_SRC)/design.json -o $(ECO_STAMPS)/source.md5
-
-.PHONY: ci-eco-function ci-rel12-place
-
-ci-eco-function:
-	$(MAKE) --no-print-directory $(CI_SOURCE_KEEP) check-function-eco
-
-ci-rel12-place:
-	$(MAKE) --no-print-directory $(CI_SOURCE_KEEP) rel12-place
+CI_KEEP = $(addprefix -o $(BUILD_DIR)/,placed.odb placed.def placed.v scan.def)
 
 ci:
-	$(MAKE) --no-print-directory eco-source
 	CI_MAKE_FLAGS="$(CI_KEEP)" scripts/ci.sh \
-	  +function=check-function +eco-function=ci-eco-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
-	  feed-faults=check-feed-points eco-plan-faults=check-eco-plan layout-faults=check-layout-faults scan-faults=scan-flush-test \
+	  +function=check-function place=place xcheck=xcheck xcheck-faults=xcheck-test \
+	  feed-faults=check-feed-points layout-faults=check-layout-faults scan-faults=scan-flush-test \
 	  handoff-faults=handoff-sdc-test picture-faults=picture-faults breakdown-faults=check-breakdown \
-	  rel12-place=ci-rel12-place -- \
-	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place \
-	  rel12-early=rel12-early@rel12-place
+	  pins-faults=check-pins-faults -- \
+	  floorplan=check-floorplan@place scan-flush=scan-flush@place equiv=equiv@place early=early@place
 
 # ---------------------------------------------------------------- simulation checks
 .PHONY: xcheck xcheck-test scan-flush scan-flush-test scan-flush-cut
@@ -818,7 +603,7 @@ test-clock-report: $(CLOCK_DB)
 # without depending on it, so a missing DEF fails here and starts no layout stage.
 FEED_DEF ?= $(BUILD_DIR)/final.def
 
-.PHONY: feed-points check-feed-points check-eco-plan check-breakdown
+.PHONY: feed-points check-feed-points check-breakdown
 
 feed-points:
 	python3 scripts/feed_points.py $(FEED_DEF) --out signoff/feed_points.toml
@@ -826,29 +611,17 @@ feed-points:
 check-feed-points:
 	python3 scripts/test_feed_points.py
 
-# The ECO plan's self-check on a small case, plain and with its edits
-# damaged (scripts/test_eco_plan.py).
-check-eco-plan:
-	python3 scripts/test_eco_plan.py $(filter %SIMPLE_RVT_SS_nldm_211120.lib.gz %INVBUF_RVT_SS_nldm_220122.lib.gz \
-	  %SEQ_RVT_SS_nldm_220123.lib,$(ECO_LIBERTY))
-
 # Power and cell area of a routed layout by class, from sign-off's power
-# run of it: make breakdown, eco-breakdown, rel12-breakdown
+# run of it
 BREAKDOWN_SIGNOFF ?= build/signoff/$(DESIGN)
 
-.PHONY: breakdown eco-breakdown rel12-breakdown
+.PHONY: breakdown
 
 breakdown:
 	python3 scripts/breakdown.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v --lef $(CELL_LEFS) \
 	  --power $(BREAKDOWN_SIGNOFF)/power/instances.tsv --activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
 	  --summary $(BREAKDOWN_SIGNOFF)/report.json --out $(REPORT_DIR)/breakdown.rpt
 	@sed -n '1,/^2\./p' $(REPORT_DIR)/breakdown.rpt
-
-eco-breakdown:
-	$(ECO_MAKE) breakdown BREAKDOWN_SIGNOFF=build/signoff/$(ECO_NAME)
-
-rel12-breakdown:
-	$(REL12_MAKE) breakdown BREAKDOWN_SIGNOFF=build/signoff/$(REL12_NAME)
 
 # The power and area breakdown on a small case, and refused on bad input
 check-breakdown:

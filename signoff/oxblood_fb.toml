@@ -60,17 +60,16 @@ reason = "reset inputs from the chip, sampled by synchronizers for assertion and
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["gen_port[*].u_ingress.discard_toggle", "u_apb_regs.phase_toggle",
-          "u_queue_manager.u_allocator.buffer_full_toggle", "u_queue_manager.u_pairing.desc_error_toggle",
+from   = ["u_apb_regs.event_request", "u_apb_regs.event_acknowledge",
           "u_apb_regs.u_port.acknowledge", "u_apb_regs.u_port.reset_flag",
           "u_apb_regs.request", "u_apb_regs.reset_ack"]
 gated_by = ["u_clock_reset.rst_core", "u_clock_reset.rst_buf", "u_clock_reset.rst_port", "u_clock_reset.rst_apb"]
-reason = "event toggles and handshake levels between clk_apb and the core group, each into a two-flop synchronizer that its domain's synchronous reset clears"
+reason = "event and handshake request and acknowledge levels between clk_apb and the core group, each into a two-flop synchronizer that its domain's synchronous reset clears"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_clock_reset.u_apb_reset_sync.sync_stage2"]
-reason = "the synchronized APB reset, sampled in the core group by a synchronizer so that the configuration shadows clear only when both groups are in reset"
+reason = "the synchronized APB reset, sampled in the core group by synchronizers so that the configuration shadows clear only when both groups are in reset and events during an APB reset are dropped"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,7 +87,7 @@ reason = "the response word is held in the core group while the acknowledge leve
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after placement and stitched again by clock leaf after the clock tree"
 
 # ---------------------------------------------------------------- power
 [power]
@@ -114,3 +113,7 @@ built     = "build/oxblood_fb/views/oxblood_fb_*.lib"
 [[rebuilt]]
 committed = "views/oxblood_fb.sdc"
 built     = "build/oxblood_fb/views/oxblood_fb.sdc"
+
+[[rebuilt]]
+committed = "views/oxblood_fb_crossings_*.rpt"
+built     = "build/oxblood_fb/views/oxblood_fb_crossings_*.rpt"
