@@ -136,3 +136,29 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_cl
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core clk_buf clk_port}] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks {clk_core clk_buf clk_port}]
 set_false_path -hold -from [get_clocks {clk_core clk_buf clk_port}] -to [get_clocks clk_apb]
+
+# ---------------------------------------------------------------- handshake levels
+# The order in which the levels reach the other side decides an access's
+# outcome at a core reset. An answer stands only if acknowledge is seen no
+# later than reset_flag, which the core group sets one clk_port period
+# (3200 ps) after the last answer that stands, so each level's path into its
+# synchronizer is bounded to half a clk_port period (1600 ps). Two levels
+# launched in order then arrive in order with at least 1600 ps between them,
+# and the APB side sees the end of a core reset well within its 40 ns. The
+# event requests and acknowledges and the request and reset_ack levels get
+# the same bound, so no level of one side overtakes an earlier one.
+set apb_side_stages [get_pins -hierarchical {
+  u_apb_regs.u_acknowledge_sync.sync_stage1*/D
+  u_apb_regs.u_reset_flag_sync.sync_stage1*/D
+  u_apb_regs.u_event_request_sync.sync_stage1*/D
+}]
+set core_side_stages [get_pins -hierarchical {
+  u_apb_regs.u_event_acknowledge_sync.sync_stage1*/D
+  u_apb_regs.u_port.u_request_sync.sync_stage1*/D
+  u_apb_regs.u_port.u_reset_ack_sync.sync_stage1*/D
+}]
+if {[llength $apb_side_stages] != 6 || [llength $core_side_stages] != 6} {
+  error "handshake synchronizers: [llength $apb_side_stages] and [llength $core_side_stages] first stages found, 6 and 6 expected"
+}
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks {clk_core clk_buf clk_port}] -to $apb_side_stages
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_apb] -to $core_side_stages
