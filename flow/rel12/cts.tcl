@@ -52,19 +52,30 @@ set mux_net [[[$block findInst $scan_core_root] findITerm Y] getNet]
 foreach name [lrange $clock_root_cells 1 end] {
   set clock_pin [[$block findInst $name] findITerm CLK]
   set net [$clock_pin getNet]
-  if {$net eq $mux_net} {
-    continue
+  set chain {}
+  while {$net ne $mux_net} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength $chain] > 4} {
+      fail "root gate $name is not behind buffers alone on the clock mux"
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
   }
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] ne $mux_net} {
-    fail "root gate $name is not behind one buffer on the clock mux"
+  if {$chain eq {}} {
+    continue
   }
   $clock_pin disconnect
   $clock_pin connect $mux_net
-  puts "Clock root: $name moved ahead of [$driver getName]"
-  if {[llength [$net getITerms]] == 1} {
+  puts "Clock root: $name moved ahead of [llength $chain] buffers ([[lindex $chain 0] getName])"
+
+  # Buffers left with no load go, from the gate's end of the chain
+  foreach driver $chain {
+    set output [[$driver findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      break
+    }
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    odb::dbNet_destroy $output
   }
 }
 
