@@ -7,6 +7,7 @@ module oxb_apb_port #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             fwd_reset,
 
   // ---------------------------------------------------------------- handshake with clk_apb
   input  logic             request,
@@ -115,10 +116,19 @@ module oxb_apb_port #(
 
   assign cold = rst && apb_reset_sync;
 
-  // Stays up after the core reset until clk_apb has seen it, so no reset
-  // is missed there however short
+  // The sequence stops one port cycle after fwd_reset rises, which rst may
+  // rise with, so an answer at the edge after fwd_reset still stands
+  logic halted;
+
   always_ff @(posedge clk) begin
-    reset_flag <= rst || (reset_flag && !reset_ack_sync);
+    halted <= fwd_reset;
+  end
+
+  // Stays up after the core reset until clk_apb has seen it, so no reset
+  // is missed there however short. It rises a port cycle after the last
+  // answer can, so clk_apb never sees it ahead of that answer.
+  always_ff @(posedge clk) begin
+    reset_flag <= halted || (reset_flag && !reset_ack_sync);
   end
 
   // ---------------------------------------------------------------- request capture
@@ -191,7 +201,7 @@ module oxb_apb_port #(
   // sees it whatever the reset's length. It falls once the request is
   // withdrawn and reset_flag has cleared, which needs the request down.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (halted) begin
       state     <= PORT_IDLE;
       cancelled <= 1'b0;
       if (cold) begin
@@ -217,9 +227,19 @@ module oxb_apb_port #(
             state <= PORT_GATHER;
           end
         end
+        // A gate write has taken effect once its engines are done, so it is
+        // answered in the next cycle. The engines take no access while
+        // rst_pre is up, so every write is answered before the sequence stops.
         PORT_GATE: begin
           if (gate_finished) begin
-            state <= PORT_ANSWER;
+            if (!gate_acc_write) begin
+              state <= PORT_ANSWER;
+            end else if (cancelled || !request_sync) begin
+              state <= PORT_IDLE;
+            end else begin
+              state       <= PORT_HELD;
+              acknowledge <= 1'b1;
+            end
           end
         end
         PORT_GATHER: begin
@@ -305,11 +325,12 @@ module oxb_apb_port #(
 
   assign gate_selected = gate_acc_done & gate_acc_valid;
 
-  // Loaded a cycle before acknowledge rises and held while it is up
+  // Loaded a cycle before acknowledge rises and held while it is up. A gate
+  // write answers without data, so it leaves the word as it is.
   always_ff @(posedge clk) begin
     if (state == PORT_GATHER) begin
       response <= gathered;
-    end else if ((state == PORT_GATE) && (|gate_selected)) begin
+    end else if ((state == PORT_GATE) && (|gate_selected) && !gate_acc_write) begin
       response <= gate_acc_rdata[0] & {32{gate_selected[0]}} |
                   gate_acc_rdata[1] & {32{gate_selected[1]}} |
                   gate_acc_rdata[2] & {32{gate_selected[2]}} |

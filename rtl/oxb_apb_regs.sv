@@ -9,6 +9,7 @@ module oxb_apb_regs #(
   input  logic             rst_apb,
   input  logic             clk_port,
   input  logic             rst_port,
+  input  logic             fwd_reset,
   input  logic             clk_core,
 
   // ---------------------------------------------------------------- APB
@@ -665,6 +666,7 @@ module oxb_apb_regs #(
   oxb_apb_port #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_port (
     .clk                 (clk_port),
     .rst                 (rst_port),
+    .fwd_reset           (fwd_reset),
     .request             (request),
     .reset_ack           (reset_ack),
     .apb_reset           (rst_apb),

@@ -214,8 +214,10 @@ module oxb_gate_engine #(
   assign acc_states   = acc_offset[2];
   assign acc_register = acc_offset[5:2];
 
-  // acc_valid stays up in the cycle of acc_done, so that cycle starts nothing
-  assign acc_idle           = acc_valid && !acc_done;
+  // acc_valid stays up in the cycle of acc_done, so that cycle starts nothing.
+  // Accesses wait while rst_pre is up, so every write that takes effect is
+  // answered before a core reset stops the request sequence.
+  assign acc_idle           = acc_valid && !acc_done && !rst_pre;
   assign acc_list_ready     = acc_idle && acc_list && !copy_pending[acc_port];
   assign acc_interval_write = acc_list_ready && acc_write && !acc_states;
   assign acc_states_write   = acc_list_ready && acc_write && acc_states;

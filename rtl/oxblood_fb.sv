@@ -512,6 +512,7 @@ module oxblood_fb
     .rst_apb             (rst_apb),
     .clk_port            (clk_port_g),
     .rst_port            (rst_port),
+    .fwd_reset           (fwd_reset),
     .clk_core            (clk_core_g),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
