@@ -155,33 +155,39 @@ module oxb_apb_regs #(
   );
 
   // ---------------------------------------------------------------- settling
-  // Nothing is judged until every synchronizer has refilled after an APB
-  // reset, so a request still up from before it is acknowledged unseen.
-  // The acknowledge is held low while core_down is up, so that the core
-  // side meets none left over from before its reset.
+  // Transfers wait until settled after an APB reset. Events are judged
+  // from refilled on, the first cycle in which the synchronizers show the
+  // core side again. A request already up then is from before the reset,
+  // so it is marked stale and acknowledged without setting its bit, and a
+  // core reset already under way sets no CORE_RESET. The acknowledge is
+  // held low while core_down is up, so that the core side meets none left
+  // over from before its reset.
   logic [4:0] settle;
   logic       settled;
+  logic       refilled;
+  logic [3:0] event_stale;
   logic       core_down_seen;
-  logic       event_mask;
   logic [4:0] irq_set;
 
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
       settle            <= '0;
-      core_down_seen    <= 1'b0;
+      event_stale       <= '1;
+      core_down_seen    <= 1'b1;
       event_acknowledge <= '0;
     end else begin
       settle            <= {settle[3:0], 1'b1};
-      core_down_seen    <= core_down;
+      event_stale       <= event_stale & (event_request_sync | {4{!refilled}});
+      core_down_seen    <= core_down || !refilled;
       event_acknowledge <= event_request_sync & {4{~core_down}};
     end
   end
 
-  assign settled    = settle[4];
-  assign event_mask = core_down || !settled;
+  assign settled  = settle[4];
+  assign refilled = settle[1];
 
-  assign irq_set[3:0] = event_request_sync & ~event_acknowledge & {4{!event_mask}};
-  assign irq_set[4]   = core_down && !core_down_seen && settled;
+  assign irq_set[3:0] = event_request_sync & ~event_acknowledge & ~event_stale & {4{!core_down}};
+  assign irq_set[4]   = core_down && !core_down_seen;
 
   // ==========================================================================
   // Registers
