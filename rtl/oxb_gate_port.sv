@@ -88,6 +88,17 @@ module oxb_gate_port #(
   // Gate states, one bit a queue
   typedef logic [QUEUES_PER_PORT-1:0] states_t;
 
+  // Difference of two times in ns, saturated to a signed 34-bit span
+  function automatic logic [33:0] span_of(input logic [64:0] difference);
+    logic [33:0] value;
+    if (difference[64]) begin
+      value = (&difference[63:33]) ? difference[33:0] : LEFT_MIN;
+    end else begin
+      value = (|difference[63:33]) ? LEFT_MAX : difference[33:0];
+    end
+    return value;
+  endfunction
+
   // Byte times of a span in ns (1.25 per ns), saturated at 16 bits
   function automatic logic [15:0] byte_times(input logic [33:0] span);
     logic [17:0] scaled;
@@ -143,14 +154,7 @@ module oxb_gate_port #(
   // they compare straight with the time input. A change that has to wait
   // behind a restart is parked in change_time meanwhile.
   assign target_difference = {1'b0, target_time} - {1'b0, now};
-
-  always_comb begin
-    if (target_difference[64]) begin
-      target_left = (&target_difference[63:33]) ? target_difference[33:0] : LEFT_MIN;
-    end else begin
-      target_left = (|target_difference[63:33]) ? LEFT_MAX : target_difference[33:0];
-    end
-  end
+  assign target_left       = span_of(target_difference);
 
   // The running cycle counts down on the time base it started on, so a
   // time step reaches it only at its end. Change and restart times are
@@ -479,6 +483,62 @@ module oxb_gate_port #(
     end
   end
 
+  // ---------------------------------------------------------------- pending change
+  // A pending change ends every window at its change time. change_after is
+  // how far that time lies past the end of the running entry, or past the
+  // restart while the change is parked behind one.
+  //
+  // It is taken from last cycle's target_left and remaining, which both
+  // fall by the same elapsed time, to keep the 64-bit difference off its
+  // path. A step or a new time can leave it stale for two cycles, so it is
+  // used only after two quiet cycles. After an entry is taken it is stale
+  // for one cycle, while the next entry is still being fetched.
+  logic [33:0] target_left_last;
+  logic [64:0] park_difference;
+  logic [33:0] change_after;
+  logic        change_quiet;
+  logic        change_settled;
+  logic        change_after_valid;
+  logic        next_closed;
+  logic        next_capped;
+  logic [33:0] next_span;
+
+  assign park_difference = {1'b0, change_time} - {1'b0, target_time};
+  assign change_quiet    = (change_state == CHANGE_READY) && !step && !park_restart && !unpark;
+
+  always_ff @(posedge clk) begin
+    target_left_last <= target_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (change_parked) begin
+      change_after <= span_of(park_difference);
+    end else if (use_target) begin
+      change_after <= '0;
+    end else begin
+      change_after <= target_left_last - remaining;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      change_settled     <= 1'b0;
+      change_after_valid <= 1'b0;
+    end else begin
+      change_settled     <= change_quiet;
+      change_after_valid <= change_quiet && change_settled;
+    end
+  end
+
+  assign next_closed = (change_state == CHANGE_READY) && !change_after_valid;
+
+  // A parked change follows the restart, so of the entries ahead it can
+  // only cut entry 0 of the restarted cycle
+  assign next_capped = (change_state == CHANGE_READY) &&
+                       (!change_parked || (cycle_state != CYCLE_RUN) || entry_last);
+  assign next_span   = (next_capped && ($signed(change_after) < $signed({2'b00, next_length}))) ?
+                       change_after : {2'b00, next_length};
+
   // ---------------------------------------------------------------- gate outputs
   // All gates stay open while no schedule runs. Around a change of entry
   // the window reads empty for one cycle rather than stale. Only queues
@@ -513,7 +573,10 @@ module oxb_gate_port #(
         gate_bytes_left <= byte_times(window_left);
       end
 
-      if (!active) begin
+      if (next_closed) begin
+        next_open_states <= '0;
+        gate_next_bytes  <= 16'h0000;
+      end else if (!active) begin
         next_open_states <= '1;
         gate_next_bytes  <= 16'hffff;
       end else if (holding || take || flush || !next_valid) begin
@@ -521,7 +584,7 @@ module oxb_gate_port #(
         gate_next_bytes  <= 16'h0000;
       end else begin
         next_open_states <= next_states;
-        gate_next_bytes  <= byte_times({2'b00, next_length});
+        gate_next_bytes  <= byte_times(next_span);
       end
     end
   end
