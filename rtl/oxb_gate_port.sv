@@ -499,6 +499,9 @@ module oxb_gate_port #(
   logic        change_quiet;
   logic        change_settled;
   logic        change_after_valid;
+  logic        restart_first;
+  logic        change_inside;
+  logic        window_closed;
   logic        next_closed;
   logic        next_capped;
   logic [33:0] next_span;
@@ -530,7 +533,15 @@ module oxb_gate_port #(
     end
   end
 
-  assign next_closed = (change_state == CHANGE_READY) && !change_after_valid;
+  // No frame starts while a change may fall inside any window: while its
+  // time is searched for, while a parked change is not yet known to follow
+  // its restart, and in the cycle before a schedule that is not running is
+  // cut, when the windows would else read open
+  assign restart_first = !change_after[33] && (change_after != '0);
+  assign window_closed = (change_state == CHANGE_SEARCH) ||
+                         ((change_state == CHANGE_READY) &&
+                          (!running || (change_parked && !(change_after_valid && restart_first))));
+  assign next_closed   = window_closed || ((change_state == CHANGE_READY) && !change_after_valid);
 
   // A parked change follows the restart, so of the entries ahead it can
   // only cut entry 0 of the restarted cycle
@@ -550,7 +561,11 @@ module oxb_gate_port #(
   assign gate_open      = 8'(open_states);
   assign gate_next_open = 8'(next_open_states);
 
-  assign window_left = (use_target || redirect) ? target_left : entry_left;
+  // A change inside the running entry ends the window even in a cycle in
+  // which its cut waits behind a register write
+  assign change_inside = (change_state == CHANGE_READY) && !change_parked &&
+                         ($signed(target_left) <= $signed(entry_left));
+  assign window_left   = (use_target || change_inside) ? target_left : entry_left;
 
   always_ff @(posedge clk) begin
     if (rst || stop) begin
@@ -565,7 +580,9 @@ module oxb_gate_port #(
         open_states <= prior_states;
       end
 
-      if (!active) begin
+      if (window_closed) begin
+        gate_bytes_left <= 16'h0000;
+      end else if (!active) begin
         gate_bytes_left <= 16'hffff;
       end else if (holding || take || late_step) begin
         gate_bytes_left <= 16'h0000;
