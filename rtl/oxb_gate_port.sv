@@ -484,9 +484,10 @@ module oxb_gate_port #(
   end
 
   // ---------------------------------------------------------------- pending change
-  // A pending change ends every window at its change time. change_after is
-  // how far that time lies past the end of the running entry, or past the
-  // restart while the change is parked behind one.
+  // A pending change ends every window at its change time, so once the cut
+  // is armed the new list's entry 0 is not offered as the next entry.
+  // change_after is how far that time lies past the end of the running
+  // entry, or past the restart while the change is parked behind one.
   //
   // It is taken from last cycle's target_left and remaining, which both
   // fall by the same elapsed time, to keep the 64-bit difference off its
@@ -541,7 +542,7 @@ module oxb_gate_port #(
   assign window_closed = (change_state == CHANGE_SEARCH) ||
                          ((change_state == CHANGE_READY) &&
                           (!running || (change_parked && !(change_after_valid && restart_first))));
-  assign next_closed   = window_closed || ((change_state == CHANGE_READY) && !change_after_valid);
+  assign next_closed   = window_closed || cut || ((change_state == CHANGE_READY) && !change_after_valid);
 
   // A parked change follows the restart, so of the entries ahead it can
   // only cut entry 0 of the restarted cycle
