@@ -9,6 +9,7 @@
   localparam real CHANGE_LEAD_NS  = 40.0;    // change time after the access edge
   localparam real SETTLE_FALL_NS  = 40.0;    // APB side sees the end of a core reset
   localparam real SETTLE_RISE_NS  = 80.0;
+  localparam real APB_RESET_NS    = 30.0;    // two clk_apb cycles after the APB side leaves reset
 
   realtime chip_port_edge = 0;
   realtime apb_fall = 0;
@@ -242,4 +243,62 @@
     $display("NOTE caught writes: %0d completed, %0d ended with PSLVERR, of those %0d list writes and %0d changes took effect",
              counts[0], counts[1], counts[2], counts[3]);
     if (counts[0] == 0 || counts[1] == 0) fail("caught writes did not reach both outcomes");
+  endtask
+
+  // ==================================================================== status events after an APB reset
+  // A phase_sync pulse in the core cycle that ends at the first core edge at or after the given time. The
+  // bench sets phase_sync at every core negedge, so the pulse is set just after one and lasts a single cycle.
+  task automatic phase_pulse_at(realtime at, output realtime pulse_edge);
+    forever begin
+      @(negedge clk_core);
+      #0.1;
+      pulse_edge = $realtime - 0.1 + period_ns / 2.0;
+      if (pulse_edge >= at && copy_phase != 3) break;
+    end
+    phase_sync = 1;
+  endtask
+
+  task automatic events_after_apb_reset();
+    realtime     first_edge;
+    realtime     event_edge;
+    real         offsets[$] = '{20.0, 24.0, 28.0, 29.6, 31.2, 32.8, 34.4, 35.2, 36.0, 36.8, 37.6, 38.4, 40.0, 44.0, 48.0,
+                                 52.0, 56.0, 60.0, 64.0};
+    real         offset;
+    logic [31:0] data;
+    int          kept = 0;
+    int          lost = 0;
+    int          early = 0;
+
+    for (int trial = 0; trial <= offsets.size(); trial++) begin
+      repeat (1 + 3 * trial) @(negedge clk_core);
+      rst_apb_n = 0;
+      repeat (60 + trial % 13) @(negedge clk_core);
+      rst_apb_n = 1;
+      @(posedge clk_apb);
+      first_edge = $realtime;
+
+      // The last trial has no event, so a bit set without one would show.
+      if (trial < offsets.size()) begin
+        phase_pulse_at(first_edge + offsets[trial], event_edge);
+        offset = event_edge - first_edge;
+      end
+      repeat (20) @(negedge clk_apb);
+      model.config_defaults();
+      apb_read(REG_IRQ_STATUS, data);
+      if (trial == offsets.size()) begin
+        $display("NOTE APB reset with no event: IRQ_STATUS %02h", data[4:0]);
+        if (data[IRQ_PHASE_ERROR] !== 1'b0) fail("PHASE_ERROR set after an APB reset with no event");
+        continue;
+      end
+
+      $display("NOTE phase error %0.1f ns after the first clk_apb edge of the release: IRQ_STATUS %02h", offset, data[4:0]);
+      if (offset <= APB_RESET_NS) early++;
+      else if (data[IRQ_PHASE_ERROR] === 1'b1) kept++;
+      else begin
+        lost++;
+        fail($sformatf("phase error %0.1f ns after the first clk_apb edge of an APB release set no PHASE_ERROR bit (section 3.1 loses only events in the first %0.0f ns)",
+                       offset, APB_RESET_NS));
+      end
+    end
+    $display("NOTE events after APB resets: %0d kept, %0d lost, %0d within the first two clk_apb cycles", kept, lost, early);
   endtask
