@@ -33,7 +33,7 @@
     int          first = held.size();
 
     for (int i = 0; i < FILL_FRAMES; i++) begin
-      express = (i / PORTS) % 2;
+      express = (i / PORTS) % 2 == 1;
       frame = traffic.make_frame(i % PORTS, express, MAX_FRAME_BYTES, (i + 1 + i / PORTS) % PORTS,
                                  express ? EXPRESS_FIELD : 0, DESC_MANUAL);
       traffic.send(frame, 2);
@@ -187,7 +187,7 @@
     buffer_fill(waiting);
     for (int p = 0; p < PORTS; p++)
       for (int c = 0; c < CLASSES; c++) begin
-        frame = traffic.make_frame(p, c, 128, (p + 3 + c) % PORTS, c ? EXPRESS_FIELD : 0, DESC_MANUAL);
+        frame = traffic.make_frame(p, c[0], 128, (p + 3 + c) % PORTS, c[0] ? EXPRESS_FIELD : 0, DESC_MANUAL);
         traffic.send(frame, 2);
         waiting.push_back(frame);
       end
