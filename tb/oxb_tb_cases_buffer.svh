@@ -43,8 +43,8 @@
     wait_port_cycles(40);
   endtask
 
-  // Port cycles until every descriptor is taken. Stops when one stays on the link for LINK_STALL port cycles
-  // and returns it as stuck.
+  // Watches the link until every descriptor is taken, and stops with the one that stays offered for
+  // LINK_STALL port cycles
   task automatic link_watch(output int longest, output oxb_tb_fwd_item stuck);
     oxb_tb_fwd_item offered = null;
     int             stalled = 0;
@@ -159,12 +159,15 @@
   // The buffer is filled to FREE_CELLS 0 with frames that wait for their descriptors, 128-byte frames of every
   // port and class taking the held cells last. Three 64-byte preemptable frames of port 7 then find no cell.
   // The forwarding engine sees them end and offers their descriptors right after those of the frames of their
-  // class that wait, and the descriptors of every other waiting frame after them.
+  // class that wait, and the descriptors of every other waiting frame after them. The waiting frames of port 7
+  // go first because a class's descriptors come in sequence order, and a later descriptor ahead of them would
+  // free them as DESC_MISSING.
   task automatic buffer_full_link();
     oxb_tb_frame    waiting[$];
     oxb_tb_frame    refused[$];
     oxb_tb_frame    frame;
     oxb_tb_fwd_item stuck;
+    string          stuck_class;
     logic [31:0]    stale_before;
     logic [31:0]    stale;
     logic [31:0]    missing_before;
@@ -223,10 +226,11 @@
     link_watch(longest, stuck);
     $display("NOTE buffer full link: descriptors offered for %0d port cycles, longest wait for one %0d port cycles",
              port_cycle - link_start, longest);
-    if (stuck != null)
+    if (stuck != null) begin
+      stuck_class = stuck.desc.ingress_express ? "express" : "preemptable";
       fail($sformatf("buffer full link: fwd_ready 0 for %0d port cycles with port %0d %s seq %0d offered after %0d descriptors of discarded frames (datasheet 2.4: those end as DESC_STALE and hold no pair of queues)",
-                     LINK_STALL, stuck.desc.ingress_port, stuck.desc.ingress_express ? "express" : "preemptable",
-                     stuck.desc.seq, REFUSED_FRAMES));
+                     LINK_STALL, stuck.desc.ingress_port, stuck_class, stuck.desc.seq, REFUSED_FRAMES));
+    end
 
     // every waiting frame sent
     while (frames_sent(waiting) != waiting.size() && port_cycle < link_start + SEND_TIMEOUT) @(port_event);
