@@ -45,6 +45,8 @@ module oxb_ingress
   output logic [11:0]     done_length,
   output logic [5:0]      done_cells,
   output logic            done_error,
+  output logic            skip_valid,
+  output logic [15:0]     skip_seq,
 
   // ---------------------------------------------------------------- counters
   output logic [31:0]     rx_frames,
@@ -150,6 +152,8 @@ module oxb_ingress
   logic       good;
   logic       report_old;
   logic       report_new;
+  logic       skip_old;
+  logic       skip_new;
   logic [1:0] discards;
 
   assign beats_eff = start_ok ? 10'd0 : ctx_beats[cls];
@@ -176,6 +180,8 @@ module oxb_ingress
 
   assign report_old = replace & (ctx_cells[cls] != 6'd0);
   assign report_new = accept & drop_new & (cells_eff != 6'd0);
+  assign skip_old   = replace & (ctx_cells[cls] == 6'd0);
+  assign skip_new   = accept & drop_new & (cells_eff == 6'd0);
   assign discards   = 2'(replace) + 2'(accept & drop_new);
 
   // ---------------------------------------------------------------- context update
@@ -187,11 +193,15 @@ module oxb_ingress
     end
   end
 
+  logic [15:0] seq_next;
+
+  assign seq_next = ctx_seq[cls] + 16'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_seq <= {2{16'hffff}};
     end else if (start_ok) begin
-      ctx_seq[cls] <= ctx_seq[cls] + 16'd1;
+      ctx_seq[cls] <= seq_next;
     end
   end
 
@@ -270,6 +280,24 @@ module oxb_ingress
     done_error   <= ~good;
   end
 
+  // ---------------------------------------------------------------- frames discarded without a cell
+  // Pairing needs the number of every frame discarded, so a frame that
+  // took no cell is reported here and shares done_express. A start that
+  // replaces an open frame can discard two such frames of one class in one
+  // beat, and the newer number is the one sent.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_valid <= 1'b0;
+    end else begin
+      skip_valid <= skip_old | skip_new;
+    end
+  end
+
+  // A one-beat frame is always too short, so it is the discarded one
+  always_ff @(posedge clk) begin
+    skip_seq <= (start_ok & in_end) ? seq_next : ctx_seq[cls];
+  end
+
   // ---------------------------------------------------------------- counters
   // Counted one cycle late, to keep the adders off the spare-level paths
   logic       count_good;
@@ -297,5 +325,6 @@ module oxb_ingress
   assert property (@(posedge clk) disable iff (rst) !(report_old && (report_new || good)) && !(report_new && good));
   assert property (@(posedge clk) disable iff (rst) !(take && spare_take[cls]));
   assert property (@(posedge clk) disable iff (rst) !(good && cells_eff == 6'd0));
+  assert property (@(posedge clk) disable iff (rst) !(start_ok && in_end && !skip_new));
 
 endmodule

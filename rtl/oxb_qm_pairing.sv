@@ -19,6 +19,8 @@ module oxb_qm_pairing
   input  logic [PORTS-1:0][11:0]        done_length,
   input  logic [PORTS-1:0][5:0]         done_cells,
   input  logic [PORTS-1:0]              done_error,
+  input  logic [PORTS-1:0]              skip_valid,
+  input  logic [PORTS-1:0][15:0]        skip_seq,
   input  logic [PORTS-1:0][1:0]         spare_take,
   input  logic [PORTS-1:0][1:0][9:0]    spare_cell,
   input  logic [PORTS-1:0]              link_idle,
@@ -166,31 +168,36 @@ module oxb_qm_pairing
   end
 
   // ---------------------------------------------------------------- last frame reported
-  // After a drop, and until a completed frame of the pair is kept again, a
-  // descriptor not newer than the last frame reported for its port and
-  // class is discarded without waiting for a frame, since no frame will
-  // come for the dropped ones. Its sequence number is registered before the
-  // compare, because it comes from a clk_core register, so the result is
-  // one cycle behind desc_ready.
+  // After a frame is discarded or dropped, and until a completed frame of
+  // the pair is kept again, a descriptor not newer than the last frame
+  // reported for its port and class is discarded without waiting for a
+  // frame, since no frame will come for it. Its sequence number is
+  // registered before the compare, because it comes from a clk_core
+  // register, so the result is one cycle behind desc_ready.
+  logic [PORTS-1:0]            skip;
   logic [PORTS-1:0][1:0][15:0] last_seq;
   logic [15:0]                 drop_seen;
   logic [15:0][15:0]           desc_seq;
   logic [15:0][15:0]           behind_by;
   logic [15:0]                 desc_behind;
 
+  assign skip = skip_valid & {PORTS{~buf_phase}};
+
+  // A skip is never beside a kept frame and is newer than any report
+  // beside it, so it takes precedence.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_seq  <= {(2 * PORTS){16'hffff}};
       drop_seen <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (insert[p]) begin
+        if (skip[p]) begin
+          last_seq[p][done_express[p]] <= skip_seq[p];
+        end else if (insert[p]) begin
           last_seq[p][done_express[p]] <= done_seq[p];
         end
-        if (late_drop[p]) begin
-          drop_seen[2*p + int'(done_express[p])] <= 1'b1;
-        end else if (insert[p] & ~done_error[p]) begin
-          drop_seen[2*p + int'(done_express[p])] <= 1'b0;
+        if (skip[p] | insert[p]) begin
+          drop_seen[2*p + int'(done_express[p])] <= skip[p] | insert_failed[p];
         end
       end
     end
@@ -561,6 +568,7 @@ module oxb_qm_pairing
     assert property (@(posedge clk) disable iff (rst) !(insert[p] && pool_valid[p] == '1));
     assert property (@(posedge clk) disable iff (rst) !(insert[p] && !holding[p][done_express[p]]));
     assert property (@(posedge clk) disable iff (rst) 3'(holding[p][0]) + 3'(holding[p][1]) <= free_count[p]);
+    assert property (@(posedge clk) disable iff (rst) !(skip[p] && insert[p] && !insert_failed[p]));
   end
 
 endmodule

@@ -29,6 +29,8 @@ module oxb_queue_manager
   input  logic [PORTS-1:0][11:0]      done_length,
   input  logic [PORTS-1:0][5:0]       done_cells,
   input  logic [PORTS-1:0]            done_error,
+  input  logic [PORTS-1:0]            skip_valid,
+  input  logic [PORTS-1:0][15:0]      skip_seq,
 
   // ---------------------------------------------------------------- descriptors
   input  logic [15:0]                 desc_valid,
@@ -234,6 +236,8 @@ module oxb_queue_manager
     .done_length       (done_length),
     .done_cells        (done_cells),
     .done_error        (done_error),
+    .skip_valid        (skip_valid),
+    .skip_seq          (skip_seq),
     .spare_take        (spare_take),
     .spare_cell        (spare_cell),
     .link_idle         (link_idle),

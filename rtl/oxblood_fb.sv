@@ -173,6 +173,8 @@ module oxblood_fb
   logic [7:0][11:0]       done_length;
   logic [7:0][5:0]        done_cells;
   logic [7:0]             done_error;
+  logic [7:0]             skip_valid;
+  logic [7:0][15:0]       skip_seq;
 
   // ---------------------------------------------------------------- descriptors
   logic [15:0]            desc_valid;
@@ -276,6 +278,8 @@ module oxblood_fb
       .done_length  (done_length[p]),
       .done_cells   (done_cells[p]),
       .done_error   (done_error[p]),
+      .skip_valid   (skip_valid[p]),
+      .skip_seq     (skip_seq[p]),
       .rx_frames    (rx_frames[p]),
       .rx_discards  (rx_discards[p]),
       .discard_toggle (rx_discard_toggle[p])
@@ -387,6 +391,8 @@ module oxblood_fb
     .done_length        (done_length),
     .done_cells         (done_cells),
     .done_error         (done_error),
+    .skip_valid         (skip_valid),
+    .skip_seq           (skip_seq),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_pop           (desc_pop),
