@@ -25,6 +25,7 @@ module oxb_ingress
   input  logic [1:0]      spare_valid,
   input  logic [1:0][9:0] spare_cell,
   output logic [1:0]      spare_take,
+  input  logic [1:0]      place_ok,
 
   // ---------------------------------------------------------------- words
   output logic            word_valid,
@@ -51,7 +52,8 @@ module oxb_ingress
   // ---------------------------------------------------------------- counters
   output logic [31:0]     rx_frames,
   output logic [31:0]     rx_discards,
-  output logic            discard_toggle
+  output logic            discard_toggle,
+  output logic            full_discard
 );
 
   localparam logic [9:0] MAX_BEATS      = 10'(MAX_FRAME_BYTES / 4);
@@ -154,6 +156,7 @@ module oxb_ingress
   logic       report_new;
   logic       skip_old;
   logic       skip_new;
+  logic       no_cell;
   logic [1:0] discards;
 
   assign beats_eff = start_ok ? 10'd0 : ctx_beats[cls];
@@ -183,6 +186,10 @@ module oxb_ingress
   assign skip_old   = replace & (ctx_cells[cls] == 6'd0);
   assign skip_new   = accept & drop_new & (cells_eff == 6'd0);
   assign discards   = 2'(replace) + 2'(accept & drop_new);
+
+  // A frame without a place for its first cell, or one that ends in error
+  // or runs over, is not discarded for want of a cell.
+  assign no_cell = accept & need_cell & ~spare_valid[cls] & place_ok[cls] & ~over & ~bad_end;
 
   // ---------------------------------------------------------------- context update
   always_ff @(posedge clk) begin
@@ -296,6 +303,15 @@ module oxb_ingress
   // A one-beat frame is always too short, so it is the discarded one
   always_ff @(posedge clk) begin
     skip_seq <= (start_ok & in_end) ? seq_next : ctx_seq[cls];
+  end
+
+  // ---------------------------------------------------------------- buffer full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_discard <= 1'b0;
+    end else begin
+      full_discard <= no_cell;
+    end
   end
 
   // ---------------------------------------------------------------- counters

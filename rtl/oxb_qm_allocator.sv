@@ -15,6 +15,7 @@ module oxb_qm_allocator
   output logic [PORTS-1:0][1:0]          spare_valid,
   output logic [PORTS-1:0][1:0][9:0]     spare_cell,
   input  logic [PORTS-1:0][1:0]          spare_take,
+  input  logic [PORTS-1:0]               full_discard,
 
   // ---------------------------------------------------------------- frees
   input  logic [FREERS-1:0]              free_req,
@@ -311,17 +312,12 @@ module oxb_qm_allocator
   // 1 cycle, so it is stable over the port period. A taken spare is
   // replaced by the reserve, or by a cell allocated in that very cycle.
   logic [HOLDERS-1:0] move;
-  logic [HOLDERS-1:0] lost;
-  logic               pool_empty;
 
   always_comb begin
     for (int h = 0; h < HOLDERS; h++) begin
       move[h] = buf_phase & (holder_taken[h] | ~holder_spare[h]);
-      lost[h] = move[h] & holder_taken[h] & ~holder_reserve[h] & ~(alloc & holder_grant[h]);
     end
   end
-
-  assign pool_empty = free_count == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,8 +365,9 @@ module oxb_qm_allocator
     end
   end
 
-  // A lost spare is registered before it toggles, to keep the holder
-  // choice off this path.
+  // BUFFER_FULL follows the ingress discards for want of a cell. Each is
+  // held for a port period and is taken in its first clk_buf cycle only,
+  // as the takes are.
   logic full_event;
 
   always_ff @(posedge clk) begin
@@ -380,7 +377,7 @@ module oxb_qm_allocator
       buffer_full_toggle <= 1'b0;
     end else begin
       free_cells         <= free_cells + 10'(freeing_done) - 10'(takes);
-      full_event         <= (lost != '0) & pool_empty;
+      full_event         <= (full_discard & {PORTS{~buf_phase}}) != '0;
       buffer_full_toggle <= buffer_full_toggle ^ full_event;
     end
   end

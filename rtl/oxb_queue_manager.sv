@@ -17,6 +17,7 @@ module oxb_queue_manager
   output logic [PORTS-1:0][1:0]       spare_valid,
   output logic [PORTS-1:0][1:0][9:0]  spare_cell,
   input  logic [PORTS-1:0][1:0]       spare_take,
+  output logic [PORTS-1:0][1:0]       place_ok,
 
   // ---------------------------------------------------------------- ingress links and reports
   input  logic [PORTS-1:0]            link_valid,
@@ -31,6 +32,7 @@ module oxb_queue_manager
   input  logic [PORTS-1:0]            done_error,
   input  logic [PORTS-1:0]            skip_valid,
   input  logic [PORTS-1:0][15:0]      skip_seq,
+  input  logic [PORTS-1:0]            full_discard,
 
   // ---------------------------------------------------------------- descriptors
   input  logic [15:0]                 desc_valid,
@@ -130,7 +132,6 @@ module oxb_queue_manager
   logic [SLOTS-1:0]         drain_clear;
 
   logic [PORTS-1:0][1:0]    spare_ready;
-  logic [PORTS-1:0][1:0]    place_ok;
 
   logic                     table_read;
   logic [5:0]               table_raddr;
@@ -173,6 +174,7 @@ module oxb_queue_manager
     .spare_valid        (spare_ready),
     .spare_cell         (spare_cell),
     .spare_take         (spare_take),
+    .full_discard       (full_discard),
     .free_req           (free_req),
     .free_cell          (free_cell),
     .free_ack           (free_ack),

@@ -161,6 +161,7 @@ module oxblood_fb
   logic [7:0][1:0]        spare_valid;
   logic [7:0][1:0][9:0]   spare_cell;
   logic [7:0][1:0]        spare_take;
+  logic [7:0][1:0]        place_ok;
 
   logic [7:0]             link_valid;
   logic [7:0][9:0]        link_cell;
@@ -175,6 +176,7 @@ module oxblood_fb
   logic [7:0]             done_error;
   logic [7:0]             skip_valid;
   logic [7:0][15:0]       skip_seq;
+  logic [7:0]             full_discard;
 
   // ---------------------------------------------------------------- descriptors
   logic [15:0]            desc_valid;
@@ -264,6 +266,7 @@ module oxblood_fb
       .spare_valid  (spare_valid[p]),
       .spare_cell   (spare_cell[p]),
       .spare_take   (spare_take[p]),
+      .place_ok     (place_ok[p]),
       .word_valid   (word_valid[p]),
       .word_cell    (word_cell[p]),
       .word_index   (word_index[p]),
@@ -282,7 +285,8 @@ module oxblood_fb
       .skip_seq     (skip_seq[p]),
       .rx_frames    (rx_frames[p]),
       .rx_discards  (rx_discards[p]),
-      .discard_toggle (rx_discard_toggle[p])
+      .discard_toggle (rx_discard_toggle[p]),
+      .full_discard (full_discard[p])
     );
 
     oxb_staging #(.QUEUES_PER_PORT(QUEUES_PER_PORT)) u_staging (
@@ -381,6 +385,7 @@ module oxblood_fb
     .spare_valid        (spare_valid),
     .spare_cell         (spare_cell),
     .spare_take         (spare_take),
+    .place_ok           (place_ok),
     .link_valid         (link_valid),
     .link_cell          (link_cell),
     .link_next          (link_next),
@@ -393,6 +398,7 @@ module oxblood_fb
     .done_error         (done_error),
     .skip_valid         (skip_valid),
     .skip_seq           (skip_seq),
+    .full_discard       (full_discard),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_pop           (desc_pop),
