@@ -377,7 +377,7 @@ module oxb_qm_allocator
       buffer_full_toggle <= 1'b0;
     end else begin
       free_cells         <= free_cells + 10'(freeing_done) - 10'(takes);
-      full_event         <= (full_discard & {PORTS{~buf_phase}}) != '0;
+      full_event         <= (full_discard != '0) & ~buf_phase;
       buffer_full_toggle <= buffer_full_toggle ^ full_event;
     end
   end

@@ -174,30 +174,29 @@ module oxb_qm_pairing
   // frame, since no frame will come for it. Its sequence number is
   // registered before the compare, because it comes from a clk_core
   // register, so the result is one cycle behind desc_ready.
-  logic [PORTS-1:0]            skip;
   logic [PORTS-1:0][1:0][15:0] last_seq;
   logic [15:0]                 drop_seen;
   logic [15:0][15:0]           desc_seq;
   logic [15:0][15:0]           behind_by;
   logic [15:0]                 desc_behind;
 
-  assign skip = skip_valid & {PORTS{~buf_phase}};
-
   // A skip is never beside a kept frame and is newer than any report
-  // beside it, so it takes precedence.
+  // beside it, so it takes precedence. It is held for a port period and is
+  // taken in both clk_buf cycles, which writes the same values twice and
+  // keeps buf_phase off these enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_seq  <= {(2 * PORTS){16'hffff}};
       drop_seen <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (skip[p]) begin
+        if (skip_valid[p]) begin
           last_seq[p][done_express[p]] <= skip_seq[p];
         end else if (insert[p]) begin
           last_seq[p][done_express[p]] <= done_seq[p];
         end
-        if (skip[p] | insert[p]) begin
-          drop_seen[2*p + int'(done_express[p])] <= skip[p] | insert_failed[p];
+        if (skip_valid[p] | insert[p]) begin
+          drop_seen[2*p + int'(done_express[p])] <= skip_valid[p] | insert_failed[p];
         end
       end
     end
@@ -568,7 +567,7 @@ module oxb_qm_pairing
     assert property (@(posedge clk) disable iff (rst) !(insert[p] && pool_valid[p] == '1));
     assert property (@(posedge clk) disable iff (rst) !(insert[p] && !holding[p][done_express[p]]));
     assert property (@(posedge clk) disable iff (rst) 3'(holding[p][0]) + 3'(holding[p][1]) <= free_count[p]);
-    assert property (@(posedge clk) disable iff (rst) !(skip[p] && insert[p] && !insert_failed[p]));
+    assert property (@(posedge clk) disable iff (rst) !(skip_valid[p] && insert[p] && !insert_failed[p]));
   end
 
 endmodule
