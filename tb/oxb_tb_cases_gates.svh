@@ -1,0 +1,210 @@
+// ============================================================================
+// oxb_tb_cases_gates.svh : gate window ended by a pending change
+// ============================================================================
+
+  // ==================================================================== lists of the pending change
+  localparam int     PENDING_TRIALS   = 4;
+  localparam int     PENDING_QUEUE    = 1;
+  localparam int     PENDING_LENGTH   = 955;
+  localparam longint PENDING_STAGGER  = 600;     // between the changes of two ports
+  localparam longint PENDING_INTO_CUT = 315;     // change time inside list A's entry 5
+
+  localparam int     PENDING_A_ENTRIES = 7;
+  localparam longint PENDING_A_CYCLE   = 10188;
+  localparam longint PENDING_A_INTERVAL[PENDING_A_ENTRIES] = '{1923, 1967, 1897, 307, 498, 2200, 1396};
+  localparam int     PENDING_A_STATES[PENDING_A_ENTRIES]   = '{'h0a3, 'h005, 'h0ee, 'h037, 'h072, 'h06b, 'h0ff};
+
+  localparam int     PENDING_B_ENTRIES = 5;
+  localparam longint PENDING_B_CYCLE   = 6704;
+  localparam longint PENDING_B_INTERVAL[PENDING_B_ENTRIES] = '{2200, 375, 1329, 556, 1000};
+  localparam int     PENDING_B_STATES[PENDING_B_ENTRIES]   = '{'h0c9, 'h008, 'h0fb, 'h096, 'h0ff};
+
+  typedef struct {
+    longint     start;
+    longint     stop;
+    logic [7:0] states;
+  } pending_span_t;
+
+  // Gate states from list A's base on, list B from the change until horizon. List B ends before its cycle
+  // does, so its last entry holds to the cycle end.
+  function automatic void pending_spans(longint base, longint change, longint horizon, ref pending_span_t spans[$]);
+    longint start = base;
+    longint stop;
+    int     e = 0;
+    spans.delete();
+    while (start < change) begin
+      stop = start + PENDING_A_INTERVAL[e];
+      if (stop > change) stop = change;
+      spans.push_back('{start, stop, 8'(PENDING_A_STATES[e])});
+      start = stop;
+      e = (e + 1) % PENDING_A_ENTRIES;
+    end
+    for (longint cycle = change; cycle < horizon; cycle += PENDING_B_CYCLE) begin
+      start = cycle;
+      for (e = 0; e < PENDING_B_ENTRIES; e++) begin
+        stop = (e == PENDING_B_ENTRIES - 1) ? cycle + PENDING_B_CYCLE : start + PENDING_B_INTERVAL[e];
+        spans.push_back('{start, stop, 8'(PENDING_B_STATES[e])});
+        start = stop;
+      end
+    end
+  endfunction
+
+  // Time at which the gate of queue q closes, for a frame starting at time at; at itself when it is closed then
+  function automatic real pending_close(ref pending_span_t spans[$], input int q, input real at);
+    real close = at;
+    foreach (spans[i]) begin
+      if (real'(spans[i].stop) <= at) continue;
+      if (!spans[i].states[q]) break;
+      close = real'(spans[i].stop);
+    end
+    return close;
+  endfunction
+
+  // Burst items of a list, and of its administrative values with the change request
+  function automatic void pending_list(input int port, input bit list_b, ref int addresses[$],
+                                       ref logic [31:0] values[$]);
+    int entries = list_b ? PENDING_B_ENTRIES : PENDING_A_ENTRIES;
+    for (int e = 0; e < entries; e++) begin
+      addresses.push_back(list_reg(port, e, 0));
+      values.push_back(32'(list_b ? PENDING_B_INTERVAL[e] : PENDING_A_INTERVAL[e]));
+      addresses.push_back(list_reg(port, e, 1));
+      values.push_back(32'(list_b ? PENDING_B_STATES[e] : PENDING_A_STATES[e]));
+    end
+  endfunction
+
+  function automatic void pending_admin(input int port, input bit list_b, input longint base, ref int addresses[$],
+                                        ref logic [31:0] values[$]);
+    addresses.push_back(port_reg(port, REG_ADMIN_BASE_LO));
+    values.push_back(base[31:0]);
+    if (model.gate[port].admin_base[63:32] != base[63:32]) begin
+      addresses.push_back(port_reg(port, REG_ADMIN_BASE_HI));
+      values.push_back(base[63:32]);
+    end
+    addresses.push_back(port_reg(port, REG_ADMIN_CYCLE));
+    values.push_back(32'(list_b ? PENDING_B_CYCLE : PENDING_A_CYCLE));
+    addresses.push_back(port_reg(port, REG_ADMIN_LENGTH));
+    values.push_back(list_b ? PENDING_B_ENTRIES : PENDING_A_ENTRIES);
+    addresses.push_back(port_reg(port, REG_GATE_CONTROL));
+    values.push_back(32'h3);
+  endfunction
+
+  // ==================================================================== pending change inside the lookahead
+  // Each port runs list A and has a change to list B pending, due 315 ns into A's entry 5. A 955-byte frame of
+  // queue 1 is queued 40 to 220 ns into A's entry 4, so it fits only with entry 5, which the change cuts, and
+  // list B closes queue 1 in its entries 0 and 1. The frame must wait for B's entry 2. Odd trials give the
+  // queue through its alias.
+  task automatic gates_pending_change();
+    oxb_tb_frame   frame[PORTS];
+    longint        base[PORTS];
+    longint        change[PORTS];
+    longint        due[PORTS];
+    longint        queued_ns[PORTS];
+    longint        queued_cycle[PORTS];
+    longint        entry4 = PENDING_A_INTERVAL[0] + PENDING_A_INTERVAL[1] + PENDING_A_INTERVAL[2] + PENDING_A_INTERVAL[3];
+    longint        entry2 = PENDING_B_INTERVAL[0] + PENDING_B_INTERVAL[1];
+    longint        first_base;
+    int            addresses[$];
+    logic [31:0]   values[$];
+    pending_span_t spans[$];
+    real           port_ns = 4.0 * period_ns;
+    real           wire_ns = real'(PENDING_LENGTH + WIRE_BYTES) * period_ns;
+    real           start_ns;
+    real           end_ns;
+    real           close_ns;
+    real           lag_ns;
+    longint        limit;
+    int            overruns = 0;
+
+    wait_idle();
+    wait_changes();
+    for (int port = 0; port < PENDING_TRIALS; port++) wait_copy_done(port);
+
+    // frames wait at ingress for their descriptors
+    for (int port = 0; port < PENDING_TRIALS; port++) begin
+      frame[port] = traffic.make_frame((port + 2) % PORTS, 0, PENDING_LENGTH, port,
+                                       port[0] ? alias_queue(PENDING_QUEUE) : PENDING_QUEUE, DESC_MANUAL);
+      traffic.send(frame[port]);
+    end
+
+    // list A on every port
+    for (int port = 0; port < PENDING_TRIALS; port++) pending_list(port, 0, addresses, values);
+    apb_write_burst(addresses, values);
+    addresses.delete();
+    values.delete();
+    first_base = align_up(time_now + 2000, 100);
+    for (int port = 0; port < PENDING_TRIALS; port++) begin
+      base[port] = first_base + port * PENDING_STAGGER;
+      change[port] = base[port] + entry4 + PENDING_A_INTERVAL[4] + PENDING_INTO_CUT;
+      due[port] = base[port] + entry4 + 40 + 60 * port;
+      pending_admin(port, 0, base[port], addresses, values);
+    end
+    apb_write_burst(addresses, values);
+    for (int port = 0; port < PENDING_TRIALS; port++)
+      if (model.gate[port].change_time != base[port])
+        fail($sformatf("pending change: port %0d change to list A requested after its base time", port));
+
+    // descriptors inside entry 4
+    for (int port = 0; port < PENDING_TRIALS; port++) begin
+      fork
+        automatic int trial = port;
+        begin
+          wait_time(due[trial]);
+          if (!model.gate[trial].change_pending || model.gate[trial].change_time != change[trial])
+            fail($sformatf("pending change: port %0d has no change to list B pending when its frame is queued", trial));
+          queued_ns[trial] = time_now;
+          queued_cycle[trial] = port_cycle;
+          frame[trial].item.arm(port_cycle);
+        end
+      join_none
+    end
+
+    // list B behind each copy of list A
+    for (int p = 0; p < PENDING_TRIALS; p++) begin
+      wait_time(base[p] + 5);
+      wait_copy_done(p);
+      addresses.delete();
+      values.delete();
+      pending_list(p, 1, addresses, values);
+      pending_admin(p, 1, change[p], addresses, values);
+      apb_write_burst(addresses, values);
+      if (model.gate[p].change_time != change[p])
+        fail($sformatf("pending change: port %0d change time %0d, expected %0d", p, model.gate[p].change_time, change[p]));
+      if (time_now >= due[p])
+        fail($sformatf("pending change: port %0d change to list B requested after its frame was due", p));
+    end
+
+    // each frame ends before its gate closes, and starts when list B's entry 2 opens
+    for (int p = 0; p < PENDING_TRIALS; p++) begin
+      wait_time(change[p] + entry2);
+      limit = port_cycle + START_BOUND;
+      while (!started_yet(frame[p]) && port_cycle < limit) @(port_event);
+      if (!started_yet(frame[p])) begin
+        fail($sformatf({"pending change, port %0d: frame %08h did not start within %0d port cycles of list B's entry 2 ",
+                        "opening queue %0d (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
+                       p, frame[p].id, START_BOUND, PENDING_QUEUE));
+        continue;
+      end
+      start_ns = real'(queued_ns[p]) + real'(record(frame[p]).start_cycle - queued_cycle[p]) * port_ns;
+      end_ns = start_ns + wire_ns;
+      pending_spans(base[p], change[p], change[p] + 2 * PENDING_B_CYCLE, spans);
+      close_ns = pending_close(spans, PENDING_QUEUE, start_ns);
+      lag_ns = start_ns - real'(change[p] + entry2);
+      $display("%s", $sformatf({"NOTE pending change, port %0d: frame %08h queued %0d ns into entry 4, from the change ",
+                                "it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns"}, p,
+                               frame[p].id, queued_ns[p] - base[p] - entry4, start_ns - real'(change[p]),
+                               end_ns - real'(change[p]), PENDING_QUEUE, close_ns - real'(change[p])));
+      if (end_ns > close_ns) begin
+        overruns++;
+        fail($sformatf({"pending change, port %0d: frame %08h ends %0.1f ns after queue %0d's gate closes, %0.1f ns after ",
+                        "the change (Interface Datasheet, section 4.2: a frame ends before its gate closes)"},
+                       p, frame[p].id, end_ns - close_ns, PENDING_QUEUE, close_ns - real'(change[p])));
+      end else if (lag_ns < 0.0 || lag_ns > real'(START_BOUND) * port_ns) begin
+        fail($sformatf({"pending change, port %0d: frame %08h started %0.1f ns after list B's entry 2 opened queue %0d, ",
+                        "expected 0 to %0.1f (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
+                       p, frame[p].id, lag_ns, PENDING_QUEUE, real'(START_BOUND) * port_ns));
+      end
+    end
+    $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, PENDING_TRIALS);
+
+    for (int port = 0; port < PENDING_TRIALS; port++) gate_stop(port);
+  endtask
