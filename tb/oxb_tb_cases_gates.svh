@@ -3,21 +3,24 @@
 // ============================================================================
 
   // ==================================================================== lists of the pending change
-  localparam int     PENDING_TRIALS   = 4;
-  localparam int     PENDING_QUEUE    = 1;
-  localparam int     PENDING_LENGTH   = 955;
-  localparam longint PENDING_STAGGER  = 600;     // between the changes of two ports
-  localparam longint PENDING_INTO_CUT = 315;     // change time inside list A's entry 5
+  localparam int     PENDING_TRIALS      = 4;
+  localparam int     PENDING_QUEUE       = 1;
+  localparam int     PENDING_LENGTH      = 955;
+  localparam longint PENDING_STAGGER     = 600;   // between the changes of two ports
+  localparam longint PENDING_INTO_ENTRY5 = 315;   // change time inside list A's entry 5
 
   localparam int     PENDING_A_ENTRIES = 7;
   localparam longint PENDING_A_CYCLE   = 10188;
   localparam longint PENDING_A_INTERVAL[PENDING_A_ENTRIES] = '{1923, 1967, 1897, 307, 498, 2200, 1396};
   localparam int     PENDING_A_STATES[PENDING_A_ENTRIES]   = '{'h0a3, 'h005, 'h0ee, 'h037, 'h072, 'h06b, 'h0ff};
+  localparam longint PENDING_A_ENTRY4  = PENDING_A_INTERVAL[0] + PENDING_A_INTERVAL[1] + PENDING_A_INTERVAL[2]
+                                         + PENDING_A_INTERVAL[3];
 
   localparam int     PENDING_B_ENTRIES = 5;
   localparam longint PENDING_B_CYCLE   = 6704;
   localparam longint PENDING_B_INTERVAL[PENDING_B_ENTRIES] = '{2200, 375, 1329, 556, 1000};
   localparam int     PENDING_B_STATES[PENDING_B_ENTRIES]   = '{'h0c9, 'h008, 'h0fb, 'h096, 'h0ff};
+  localparam longint PENDING_B_ENTRY2  = PENDING_B_INTERVAL[0] + PENDING_B_INTERVAL[1];
 
   typedef struct {
     longint     start;
@@ -88,29 +91,47 @@
     values.push_back(32'h3);
   endfunction
 
+  // Start of a frame in ns, from a port cycle and time taken together, and whether it ran past its gate
+  function automatic bit pending_overrun(input int port, input oxb_tb_frame item, input longint base,
+                                         input longint change, input longint queued_ns, input longint queued_cycle,
+                                         output real start_ns);
+    pending_span_t spans[$];
+    real           end_ns;
+    real           close_ns;
+    start_ns = real'(queued_ns) + real'(record(item).start_cycle - queued_cycle) * 4.0 * period_ns;
+    end_ns = start_ns + real'(item.length() + WIRE_BYTES) * period_ns;
+    pending_spans(base, change, change + 2 * PENDING_B_CYCLE, spans);
+    close_ns = pending_close(spans, PENDING_QUEUE, start_ns);
+    $display("%s", $sformatf({"NOTE pending change, port %0d: %0d-byte frame %08h queued %0d ns into entry 4, from the ",
+                              "change it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns"},
+                             port, item.length(), item.id, queued_ns - base - PENDING_A_ENTRY4, start_ns - real'(change),
+                             end_ns - real'(change), PENDING_QUEUE, close_ns - real'(change)));
+    if (end_ns <= close_ns) return 0;
+    fail($sformatf({"pending change, port %0d: frame %08h ends %0.1f ns after queue %0d's gate closes, %0.1f ns after ",
+                    "the change (Interface Datasheet, section 4.2: a frame ends before its gate closes)"},
+                   port, item.id, end_ns - close_ns, PENDING_QUEUE, close_ns - real'(change)));
+    return 1;
+  endfunction
+
   // ==================================================================== pending change inside the lookahead
   // Each port runs list A and has a change to list B pending, due 315 ns into A's entry 5. A 955-byte frame of
   // queue 1 is queued 40 to 220 ns into A's entry 4, so it fits only with entry 5, which the change cuts, and
   // list B closes queue 1 in its entries 0 and 1. The frame must wait for B's entry 2. Odd trials give the
-  // queue through its alias.
+  // queue through its alias. On ports 2 and 3 a 64-byte frame, which fits before the change, is queued just
+  // ahead of it and must not wait.
   task automatic gates_pending_change();
     oxb_tb_frame   frame[PORTS];
+    oxb_tb_frame   lead[PORTS];
     longint        base[PORTS];
     longint        change[PORTS];
     longint        due[PORTS];
     longint        queued_ns[PORTS];
     longint        queued_cycle[PORTS];
-    longint        entry4 = PENDING_A_INTERVAL[0] + PENDING_A_INTERVAL[1] + PENDING_A_INTERVAL[2] + PENDING_A_INTERVAL[3];
-    longint        entry2 = PENDING_B_INTERVAL[0] + PENDING_B_INTERVAL[1];
     longint        first_base;
     int            addresses[$];
     logic [31:0]   values[$];
-    pending_span_t spans[$];
     real           port_ns = 4.0 * period_ns;
-    real           wire_ns = real'(PENDING_LENGTH + WIRE_BYTES) * period_ns;
     real           start_ns;
-    real           end_ns;
-    real           close_ns;
     real           lag_ns;
     longint        limit;
     int            overruns = 0;
@@ -121,6 +142,10 @@
 
     // frames wait at ingress for their descriptors
     for (int port = 0; port < PENDING_TRIALS; port++) begin
+      if (port >= 2) begin
+        lead[port] = traffic.make_frame((port + 2) % PORTS, 0, 64, port, PENDING_QUEUE, DESC_MANUAL);
+        traffic.send(lead[port]);
+      end
       frame[port] = traffic.make_frame((port + 2) % PORTS, 0, PENDING_LENGTH, port,
                                        port[0] ? alias_queue(PENDING_QUEUE) : PENDING_QUEUE, DESC_MANUAL);
       traffic.send(frame[port]);
@@ -134,8 +159,8 @@
     first_base = align_up(time_now + 2000, 100);
     for (int port = 0; port < PENDING_TRIALS; port++) begin
       base[port] = first_base + port * PENDING_STAGGER;
-      change[port] = base[port] + entry4 + PENDING_A_INTERVAL[4] + PENDING_INTO_CUT;
-      due[port] = base[port] + entry4 + 40 + 60 * port;
+      change[port] = base[port] + PENDING_A_ENTRY4 + PENDING_A_INTERVAL[4] + PENDING_INTO_ENTRY5;
+      due[port] = base[port] + PENDING_A_ENTRY4 + 40 + 60 * port;
       pending_admin(port, 0, base[port], addresses, values);
     end
     apb_write_burst(addresses, values);
@@ -153,6 +178,7 @@
             fail($sformatf("pending change: port %0d has no change to list B pending when its frame is queued", trial));
           queued_ns[trial] = time_now;
           queued_cycle[trial] = port_cycle;
+          if (lead[trial] != null) lead[trial].item.arm(port_cycle);
           frame[trial].item.arm(port_cycle);
         end
       join_none
@@ -173,38 +199,34 @@
         fail($sformatf("pending change: port %0d change to list B requested after its frame was due", p));
     end
 
-    // each frame ends before its gate closes, and starts when list B's entry 2 opens
+    // every frame ends before its gate closes, the short ones at once and the long ones from list B's entry 2
     for (int p = 0; p < PENDING_TRIALS; p++) begin
-      wait_time(change[p] + entry2);
+      wait_time(change[p] + PENDING_B_ENTRY2);
       limit = port_cycle + START_BOUND;
       while (!started_yet(frame[p]) && port_cycle < limit) @(port_event);
+      if (lead[p] != null) begin
+        if (!started_yet(lead[p]) || record(lead[p]).start_cycle > queued_cycle[p] + START_BOUND)
+          fail($sformatf({"pending change, port %0d: frame %08h, which fits before the change, did not start within %0d ",
+                          "port cycles of its descriptor (Interface Datasheet, section 4.2)"}, p, lead[p].id, START_BOUND));
+        else overruns += pending_overrun(p, lead[p], base[p], change[p], queued_ns[p], queued_cycle[p], start_ns);
+      end
       if (!started_yet(frame[p])) begin
         fail($sformatf({"pending change, port %0d: frame %08h did not start within %0d port cycles of list B's entry 2 ",
                         "opening queue %0d (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
                        p, frame[p].id, START_BOUND, PENDING_QUEUE));
         continue;
       end
-      start_ns = real'(queued_ns[p]) + real'(record(frame[p]).start_cycle - queued_cycle[p]) * port_ns;
-      end_ns = start_ns + wire_ns;
-      pending_spans(base[p], change[p], change[p] + 2 * PENDING_B_CYCLE, spans);
-      close_ns = pending_close(spans, PENDING_QUEUE, start_ns);
-      lag_ns = start_ns - real'(change[p] + entry2);
-      $display("%s", $sformatf({"NOTE pending change, port %0d: frame %08h queued %0d ns into entry 4, from the change ",
-                                "it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns"}, p,
-                               frame[p].id, queued_ns[p] - base[p] - entry4, start_ns - real'(change[p]),
-                               end_ns - real'(change[p]), PENDING_QUEUE, close_ns - real'(change[p])));
-      if (end_ns > close_ns) begin
+      if (pending_overrun(p, frame[p], base[p], change[p], queued_ns[p], queued_cycle[p], start_ns)) begin
         overruns++;
-        fail($sformatf({"pending change, port %0d: frame %08h ends %0.1f ns after queue %0d's gate closes, %0.1f ns after ",
-                        "the change (Interface Datasheet, section 4.2: a frame ends before its gate closes)"},
-                       p, frame[p].id, end_ns - close_ns, PENDING_QUEUE, close_ns - real'(change[p])));
-      end else if (lag_ns < 0.0 || lag_ns > real'(START_BOUND) * port_ns) begin
+        continue;
+      end
+      lag_ns = start_ns - real'(change[p] + PENDING_B_ENTRY2);
+      if (lag_ns < 0.0 || lag_ns > real'(START_BOUND) * port_ns)
         fail($sformatf({"pending change, port %0d: frame %08h started %0.1f ns after list B's entry 2 opened queue %0d, ",
                         "expected 0 to %0.1f (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
                        p, frame[p].id, lag_ns, PENDING_QUEUE, real'(START_BOUND) * port_ns));
-      end
     end
-    $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, PENDING_TRIALS);
+    $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, PENDING_TRIALS + 2);
 
     for (int port = 0; port < PENDING_TRIALS; port++) gate_stop(port);
   endtask
