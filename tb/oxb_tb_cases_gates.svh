@@ -3,14 +3,14 @@
 // ============================================================================
 
   // ==================================================================== lists of the pending change
-  localparam int     PENDING_TRIALS      = 4;
+  localparam int     PENDING_TRIALS      = 5;
+  localparam int     PENDING_WRAP_PORT   = 4;
   localparam int     PENDING_QUEUE       = 1;
   localparam int     PENDING_LENGTH      = 955;
   localparam longint PENDING_STAGGER     = 600;   // between the changes of two ports
   localparam longint PENDING_INTO_ENTRY5 = 315;   // change time inside list A's entry 5
 
   localparam int     PENDING_A_ENTRIES = 7;
-  localparam longint PENDING_A_CYCLE   = 10188;
   localparam longint PENDING_A_INTERVAL[PENDING_A_ENTRIES] = '{1923, 1967, 1897, 307, 498, 2200, 1396};
   localparam int     PENDING_A_STATES[PENDING_A_ENTRIES]   = '{'h0a3, 'h005, 'h0ee, 'h037, 'h072, 'h06b, 'h0ff};
   localparam longint PENDING_A_ENTRY4  = PENDING_A_INTERVAL[0] + PENDING_A_INTERVAL[1] + PENDING_A_INTERVAL[2]
@@ -28,9 +28,21 @@
     logic [7:0] states;
   } pending_span_t;
 
+  // The wrap port runs list A's first five entries, in a cycle of their sum.
+  function automatic int pending_a_entries(int port);
+    return (port == PENDING_WRAP_PORT) ? 5 : PENDING_A_ENTRIES;
+  endfunction
+
+  function automatic longint pending_a_cycle(int port);
+    longint cycle = 0;
+    for (int e = 0; e < pending_a_entries(port); e++) cycle += PENDING_A_INTERVAL[e];
+    return cycle;
+  endfunction
+
   // Gate states from list A's base on, list B from the change until horizon. List B ends before its cycle
   // does, so its last entry holds to the cycle end.
-  function automatic void pending_spans(longint base, longint change, longint horizon, ref pending_span_t spans[$]);
+  function automatic void pending_spans(input int port, input longint base, input longint change,
+                                        input longint horizon, ref pending_span_t spans[$]);
     longint start = base;
     longint stop;
     int     e = 0;
@@ -40,7 +52,7 @@
       if (stop > change) stop = change;
       spans.push_back('{start, stop, 8'(PENDING_A_STATES[e])});
       start = stop;
-      e = (e + 1) % PENDING_A_ENTRIES;
+      e = (e + 1) % pending_a_entries(port);
     end
     for (longint cycle = change; cycle < horizon; cycle += PENDING_B_CYCLE) begin
       start = cycle;
@@ -66,7 +78,7 @@
   // Burst items of a list, and of its administrative values with the change request
   function automatic void pending_list(input int port, input bit list_b, ref int addresses[$],
                                        ref logic [31:0] values[$]);
-    int entries = list_b ? PENDING_B_ENTRIES : PENDING_A_ENTRIES;
+    int entries = list_b ? PENDING_B_ENTRIES : pending_a_entries(port);
     for (int e = 0; e < entries; e++) begin
       addresses.push_back(list_reg(port, e, 0));
       values.push_back(32'(list_b ? PENDING_B_INTERVAL[e] : PENDING_A_INTERVAL[e]));
@@ -84,9 +96,9 @@
       values.push_back(base[63:32]);
     end
     addresses.push_back(port_reg(port, REG_ADMIN_CYCLE));
-    values.push_back(32'(list_b ? PENDING_B_CYCLE : PENDING_A_CYCLE));
+    values.push_back(32'(list_b ? PENDING_B_CYCLE : pending_a_cycle(port)));
     addresses.push_back(port_reg(port, REG_ADMIN_LENGTH));
-    values.push_back(list_b ? PENDING_B_ENTRIES : PENDING_A_ENTRIES);
+    values.push_back(list_b ? PENDING_B_ENTRIES : pending_a_entries(port));
     addresses.push_back(port_reg(port, REG_GATE_CONTROL));
     values.push_back(32'h3);
   endfunction
@@ -100,7 +112,7 @@
     real           close_ns;
     start_ns = real'(queued_ns) + real'(record(item).start_cycle - queued_cycle) * 4.0 * period_ns;
     end_ns = start_ns + real'(item.length() + WIRE_BYTES) * period_ns;
-    pending_spans(base, change, change + 2 * PENDING_B_CYCLE, spans);
+    pending_spans(port, base, change, change + 2 * PENDING_B_CYCLE, spans);
     close_ns = pending_close(spans, PENDING_QUEUE, start_ns);
     $display("%s", $sformatf({"NOTE pending change, port %0d: %0d-byte frame %08h queued %0d ns into entry 4, from the ",
                               "change it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns"},
@@ -117,8 +129,9 @@
   // Each port runs list A and has a change to list B pending, due 315 ns into A's entry 5. A 955-byte frame of
   // queue 1 is queued 40 to 220 ns into A's entry 4, so it fits only with entry 5, which the change cuts, and
   // list B closes queue 1 in its entries 0 and 1. The frame must wait for B's entry 2. Odd trials give the
-  // queue through its alias. On ports 2 and 3 a 64-byte frame, which fits before the change, is queued just
-  // ahead of it and must not wait.
+  // queue through its alias. From port 2 on, a 64-byte frame, which fits before the change, is queued just
+  // ahead of it and must not wait. On the wrap port entry 4 is the last, and the change falls at the same time
+  // inside entry 0 of the next cycle.
   task automatic gates_pending_change();
     oxb_tb_frame   frame[PORTS];
     oxb_tb_frame   lead[PORTS];
@@ -135,6 +148,7 @@
     real           lag_ns;
     longint        limit;
     int            overruns = 0;
+    int            frames = 0;
 
     wait_idle();
     wait_changes();
@@ -145,10 +159,12 @@
       if (port >= 2) begin
         lead[port] = traffic.make_frame((port + 2) % PORTS, 0, 64, port, PENDING_QUEUE, DESC_MANUAL);
         traffic.send(lead[port]);
+        frames++;
       end
       frame[port] = traffic.make_frame((port + 2) % PORTS, 0, PENDING_LENGTH, port,
                                        port[0] ? alias_queue(PENDING_QUEUE) : PENDING_QUEUE, DESC_MANUAL);
       traffic.send(frame[port]);
+      frames++;
     end
 
     // list A on every port
@@ -156,7 +172,7 @@
     apb_write_burst(addresses, values);
     addresses.delete();
     values.delete();
-    first_base = align_up(time_now + 2000, 100);
+    first_base = align_up(time_now + 1000, 100);
     for (int port = 0; port < PENDING_TRIALS; port++) begin
       base[port] = first_base + port * PENDING_STAGGER;
       change[port] = base[port] + PENDING_A_ENTRY4 + PENDING_A_INTERVAL[4] + PENDING_INTO_ENTRY5;
@@ -226,7 +242,7 @@
                         "expected 0 to %0.1f (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
                        p, frame[p].id, lag_ns, PENDING_QUEUE, real'(START_BOUND) * port_ns));
     end
-    $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, PENDING_TRIALS + 2);
+    $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, frames);
 
     for (int port = 0; port < PENDING_TRIALS; port++) gate_stop(port);
   endtask
