@@ -114,14 +114,14 @@
     end_ns = start_ns + real'(item.length() + WIRE_BYTES) * period_ns;
     pending_spans(port, base, change, change + 2 * PENDING_B_CYCLE, spans);
     close_ns = pending_close(spans, PENDING_QUEUE, start_ns);
-    $display("%s", $sformatf({"NOTE pending change, port %0d: %0d-byte frame %08h queued %0d ns into entry 4, from the ",
-                              "change it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns"},
-                             port, item.length(), item.id, queued_ns - base - PENDING_A_ENTRY4, start_ns - real'(change),
-                             end_ns - real'(change), PENDING_QUEUE, close_ns - real'(change)));
+    $display("%s%s", $sformatf("NOTE pending change, port %0d: %0d-byte frame %08h queued %0d ns into entry 4, ", port,
+                               item.length(), item.id, queued_ns - base - PENDING_A_ENTRY4),
+             $sformatf("from the change it starts at %0.1f ns and ends at %0.1f ns, and queue %0d closes at %0.1f ns",
+                       start_ns - real'(change), end_ns - real'(change), PENDING_QUEUE, close_ns - real'(change)));
     if (end_ns <= close_ns) return 0;
-    fail($sformatf({"pending change, port %0d: frame %08h ends %0.1f ns after queue %0d's gate closes, %0.1f ns after ",
-                    "the change (Interface Datasheet, section 4.2: a frame ends before its gate closes)"},
-                   port, item.id, end_ns - close_ns, PENDING_QUEUE, close_ns - real'(change)));
+    fail({$sformatf("pending change, port %0d: frame %08h ends %0.1f ns after queue %0d's gate closes, %0.1f ns after the change",
+                    port, item.id, end_ns - close_ns, PENDING_QUEUE, close_ns - real'(change)),
+          " (Interface Datasheet, section 4.2: a frame ends before its gate closes)"});
     return 1;
   endfunction
 
@@ -222,14 +222,15 @@
       while (!started_yet(frame[p]) && port_cycle < limit) @(port_event);
       if (lead[p] != null) begin
         if (!started_yet(lead[p]) || record(lead[p]).start_cycle > queued_cycle[p] + START_BOUND)
-          fail($sformatf({"pending change, port %0d: frame %08h, which fits before the change, did not start within %0d ",
-                          "port cycles of its descriptor (Interface Datasheet, section 4.2)"}, p, lead[p].id, START_BOUND));
+          fail({$sformatf("pending change, port %0d: frame %08h, which fits before the change, did not start within %0d",
+                          p, lead[p].id, START_BOUND), " port cycles of its descriptor (Interface Datasheet, section 4.2)"});
         else overruns += pending_overrun(p, lead[p], base[p], change[p], queued_ns[p], queued_cycle[p], start_ns);
       end
       if (!started_yet(frame[p])) begin
-        fail($sformatf({"pending change, port %0d: frame %08h did not start within %0d port cycles of list B's entry 2 ",
-                        "opening queue %0d (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
-                       p, frame[p].id, START_BOUND, PENDING_QUEUE));
+        fail({$sformatf("pending change, port %0d: frame %08h did not start within %0d port cycles of list B's entry 2",
+                        p, frame[p].id, START_BOUND),
+              $sformatf(" opening queue %0d (Interface Datasheet, section 4.2: it waits for the first window it fits)",
+                        PENDING_QUEUE)});
         continue;
       end
       if (pending_overrun(p, frame[p], base[p], change[p], queued_ns[p], queued_cycle[p], start_ns)) begin
@@ -238,9 +239,10 @@
       end
       lag_ns = start_ns - real'(change[p] + PENDING_B_ENTRY2);
       if (lag_ns < 0.0 || lag_ns > real'(START_BOUND) * port_ns)
-        fail($sformatf({"pending change, port %0d: frame %08h started %0.1f ns after list B's entry 2 opened queue %0d, ",
-                        "expected 0 to %0.1f (Interface Datasheet, section 4.2: it waits for the first window it fits)"},
-                       p, frame[p].id, lag_ns, PENDING_QUEUE, real'(START_BOUND) * port_ns));
+        fail({$sformatf("pending change, port %0d: frame %08h started %0.1f ns after list B's entry 2 opened queue %0d,",
+                        p, frame[p].id, lag_ns, PENDING_QUEUE),
+              $sformatf(" expected 0 to %0.1f (Interface Datasheet, section 4.2: it waits for the first window it fits)",
+                        real'(START_BOUND) * port_ns)});
     end
     $display("NOTE pending change: %0d of %0d frames ran into a closed gate", overruns, frames);
 
