@@ -1,0 +1,205 @@
+// ============================================================================
+// oxb_tb_cases_transmit.svh : express cut and line-rate cases
+// ============================================================================
+
+  // ==================================================================== transmit watch
+  localparam int CUT_BOUND    = 8;      // port cycles
+  localparam int HOLD_LEAD    = 40;     // port cycles from the long frame's start to the hold
+  localparam int HOLD_WATCH   = 400;    // port cycles
+
+  bit     watch_on = 0;
+  bit     watch_open[PORTS] = '{default: '0};
+  int     watch_gaps[PORTS] = '{default: '0};
+  longint watch_first_gap[PORTS] = '{default: '0};
+  int     watch_length[PORTS] = '{default: '0};
+  int     watch_frame_bytes[PORTS] = '{default: '0};
+  int     watch_fragment_bytes[PORTS] = '{default: '0};
+  longint watch_allowed[PORTS] = '{default: '0};
+  longint watch_cut[PORTS] = '{default: '0};
+  longint watch_cut_allowed[PORTS] = '{default: '0};
+  longint watch_express[PORTS] = '{default: '0};
+
+  task automatic watch_clear();
+    for (int p = 0; p < PORTS; p++) begin
+      watch_gaps[p] = 0;
+      watch_first_gap[p] = -1;
+      watch_allowed[p] = -1;
+      watch_cut[p] = -1;
+      watch_cut_allowed[p] = -1;
+      watch_express[p] = -1;
+    end
+  endtask
+
+  // Fragment state of every port from the beats it offered and the MAC took
+  task automatic watch_port(int p);
+    beat_t beat = offered_beat[p];
+    int    count;
+    if (!offered_valid[p]) begin
+      if (watch_open[p]) begin
+        if (watch_gaps[p] == 0) watch_first_gap[p] = port_cycle;
+        watch_gaps[p]++;
+      end
+      return;
+    end
+    if (!offered_ready[p]) return;
+
+    count = beat.last ? int'(beat.bytes) + 1 : 4;
+    watch_open[p] = !beat.last;
+    if (beat.express) begin
+      if (beat.start) watch_express[p] = port_cycle;
+      return;
+    end
+
+    // preemptable fragment and the first beat that may carry a cut
+    if (beat.start && !beat.cont) begin
+      watch_frame_bytes[p] = 0;
+      watch_length[p] = model.by_id.exists(beat.data) ? model.by_id[beat.data].length() : 0;
+    end
+    if (beat.start) begin
+      watch_fragment_bytes[p] = 0;
+      watch_allowed[p] = -1;
+    end
+    watch_frame_bytes[p] += count;
+    watch_fragment_bytes[p] += count;
+    if (!beat.last && watch_allowed[p] < 0 && watch_fragment_bytes[p] >= min_fragment(model.frag_size[p])
+        && watch_length[p] - watch_frame_bytes[p] >= MIN_FRAME_BYTES)
+      watch_allowed[p] = port_cycle;
+    if (beat.last && !beat.final_frag) begin
+      watch_cut[p] = port_cycle;
+      watch_cut_allowed[p] = watch_allowed[p];
+    end
+  endtask
+
+  initial forever begin
+    @(port_event);
+    if (watch_on)
+      for (int p = 0; p < PORTS; p++) watch_port(p);
+  end
+
+  // ==================================================================== express queues changed mid-frame
+  task automatic transmit_express_class_change();
+    if (model.stage_latency < 0) begin
+      fail("express class change: staging latency not measured");
+      return;
+    end
+    transmit_class_change(0);
+    transmit_class_change(1);
+    apb_write(REG_EXPRESS_QUEUES_LO, {4{EXPRESS_DEFAULT}});
+    apb_write(REG_EXPRESS_QUEUES_HI, {4{EXPRESS_DEFAULT}});
+  endtask
+
+  // A 2048-byte frame of queue 3 starts as preemptable, queue 3 then turns express, and a 64-byte frame of
+  // express queue 0 or 1 follows. With hold, a Set-And-Hold-MAC entry has paused the long frame first.
+  task automatic transmit_class_change(bit hold);
+    int           port = 5;
+    int           queue = random.range(0, 1);
+    string        what = hold ? "express frame under hold" : "express cut after a class change";
+    oxb_tb_frame  long_frame;
+    oxb_tb_frame  express_frame;
+    oxb_ref_frame seen;
+    longint       base;
+    longint       start;
+    longint       changed;
+    longint       eligible;
+    longint       allowed;
+    longint       reference;
+    longint       limit;
+    longint       beats;
+    int           latency;
+    int           bound;
+    bit           cut;
+
+    wait_idle();
+    apb_write(REG_FRAG_SIZE, 32'h0);
+    apb_write(REG_EXPRESS_QUEUES_LO, {4{queue_byte('b0011)}});
+    apb_write(REG_EXPRESS_QUEUES_HI, {4{queue_byte('b0011)}});
+
+    // both frames wait in the buffer for their descriptors
+    long_frame = traffic.make_frame(4, 0, 2048, port, 3, DESC_MANUAL);
+    traffic.send(long_frame);
+    express_frame = traffic.make_frame(3, 1, 64, port, queue, DESC_MANUAL);
+    traffic.send(express_frame);
+    wait_received(long_frame);
+    wait_received(express_frame);
+    watch_clear();
+    watch_on = 1;
+
+    // hold from the end of entry 0, about HOLD_LEAD beats into the long frame
+    if (hold) begin
+      apb_write(REG_HOLD_ADVANCE, 0);
+      apb_write(REG_RELEASE_ADVANCE, 0);
+      write_entry(port, 0, 1000, 8'hFF, OP_SET);
+      write_entry(port, 1, 4000, 8'hFF, OP_HOLD);
+      write_entry(port, 2, 1000, 8'hFF, OP_RELEASE);
+      start_schedule(port, align_up(time_now + 3000, 1000), 6000, 3, base);
+      wait_time(base + 1000 - (model.stage_latency + 1 + HOLD_LEAD) * 16 / 5);
+    end
+
+    long_frame.item.arm(port_cycle);
+    wait_started(long_frame);
+    if (!started_yet(long_frame)) begin
+      watch_on = 0;
+      return;
+    end
+    start = record(long_frame).start_cycle;
+
+    // queue 3 turns express while its frame is under way
+    wait_cycle(start + random.range(60, 100));
+    if (hold) begin
+      limit = port_cycle + PROBE_TIMEOUT;
+      while (watch_cut[port] < 0 && port_cycle < limit) @(port_event);
+      if (watch_cut[port] < 0) fail($sformatf("%s: the hold did not cut frame %08h", what, long_frame.id));
+    end
+    apb_write(REG_EXPRESS_QUEUES_LO, {4{queue_byte('b1011)}});
+    apb_write(REG_EXPRESS_QUEUES_HI, {4{queue_byte('b1011)}});
+    changed = port_cycle;
+
+    wait_port_cycles(random.range(40, 80));
+    beats = port_beats[port];
+    express_frame.item.arm(port_cycle);
+
+    // paused frame: the express frame starts as on an idle port
+    if (hold) begin
+      limit = port_cycle + HOLD_WATCH;
+      while (!started_yet(express_frame) && port_cycle < limit) @(port_event);
+      seen = record(express_frame);
+      bound = model.stage_latency + 1 + model.eligible_margin;
+      $display("NOTE %s: long frame started at cycle %0d, cut at %0d, queue 3 express from %0d, queue %0d frame paired at %0d",
+               what, start, watch_cut[port], changed, queue, seen.pair_cycle);
+      if (started_yet(express_frame)) begin
+        latency = int'(seen.start_cycle - seen.pair_cycle);
+        $display("NOTE %s: started %0d port cycles after pairing, bound %0d", what, latency, bound);
+        if (latency > bound)
+          fail($sformatf("%s: frame %08h started %0d port cycles after pairing while hold paused the long frame, bound %0d (Interface Datasheet, section 4.3)",
+                         what, express_frame.id, latency, bound));
+      end else begin
+        $display("NOTE %s: not started %0d port cycles after pairing, port sent %0d beats meanwhile", what,
+                 port_cycle - seen.pair_cycle, port_beats[port] - beats);
+        fail($sformatf("%s: frame %08h not started %0d port cycles after pairing while hold paused the long frame, bound %0d (Interface Datasheet, section 4.3)",
+                       what, express_frame.id, port_cycle - seen.pair_cycle, bound));
+      end
+      gate_stop(port);
+      wait_ended(express_frame);
+      wait_ended(long_frame);
+      watch_on = 0;
+      return;
+    end
+
+    // The cut is timed from the later of the first allowed beat and the latest believable eligibility.
+    wait_ended(express_frame);
+    wait_ended(long_frame);
+    watch_on = 0;
+    seen = record(express_frame);
+    if (seen == null || seen.start_cycle < 0) return;
+    eligible = seen.pair_cycle + model.stage_latency + model.eligible_margin;
+    cut = watch_cut[port] >= seen.pair_cycle && watch_cut[port] < seen.start_cycle;
+    allowed = cut ? watch_cut_allowed[port] : watch_allowed[port];
+    reference = allowed > eligible ? allowed : eligible;
+    latency = int'((cut ? watch_cut[port] : seen.start_cycle - 1) - reference);
+    if (latency < 0) latency = 0;
+    $display("NOTE %s: %s at cycle %0d, allowed from %0d, express eligible by %0d, latency %0d", what,
+             cut ? "cut" : "no cut, frame end", cut ? watch_cut[port] : seen.start_cycle - 1, allowed, eligible, latency);
+    if (latency > CUT_BOUND)
+      fail($sformatf("%s: port %0d took %0d port cycles from the first allowed cut to the end of the fragment, bound %0d (Interface Datasheet, section 5.2)",
+                     what, port, latency, CUT_BOUND));
+  endtask
