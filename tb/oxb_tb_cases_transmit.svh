@@ -6,6 +6,10 @@
   localparam int CUT_BOUND    = 8;      // port cycles
   localparam int HOLD_LEAD    = 40;     // port cycles from the long frame's start to the hold
   localparam int HOLD_WATCH   = 400;    // port cycles
+  localparam int RATE_BACKLOG = 40;     // frames per port before ready rises
+  localparam int RATE_QUEUED  = 39;     // frames per port throughout the window
+  localparam int RATE_WINDOW  = 1280;   // port cycles
+  localparam int RATE_MIXES   = 3;
 
   bit     watch_on = 0;
   bit     watch_open[PORTS] = '{default: '0};
@@ -202,4 +206,109 @@
     if (latency > CUT_BOUND)
       fail($sformatf("%s: port %0d took %0d port cycles from the first allowed cut to the end of the fragment, bound %0d (Interface Datasheet, section 5.2)",
                      what, port, latency, CUT_BOUND));
+  endtask
+
+  // ==================================================================== sustained line rate, several queues
+  function automatic string rate_mix_name(int mix);
+    case (mix)
+      0:       return "queue i mod 4";
+      1:       return "random queues";
+      default: return "express and preemptable in turn";
+    endcase
+  endfunction
+
+  function automatic int rate_queue(int mix, int index);
+    case (mix)
+      0:       return index % QUEUES_PER_PORT;
+      1:       return random.range(0, QUEUE_FIELDS - 1);
+      default: return (index % 2) ? 2 + (index / 2) % 2 : (index / 2) % 2;
+    endcase
+  endfunction
+
+  // Frame i of every ingress port goes to port (p + i) mod 8, so every port gets one frame per 16 cycles.
+  task automatic rate_frames(int mix, int first, int count);
+    int queue;
+    for (int i = first; i < first + count; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        queue = rate_queue(mix, i);
+        traffic.send(traffic.make_frame(p, EXPRESS_DEFAULT[queue % QUEUES_PER_PORT], 64, (p + i) % PORTS, queue,
+                                        DESC_AFTER_START, 1));
+      end
+  endtask
+
+  task automatic transmit_line_rate();
+    wait_idle();
+    setup_defaults();
+    for (int mix = 0; mix < RATE_MIXES; mix++) transmit_rate_mix(mix);
+  endtask
+
+  task automatic transmit_rate_mix(int mix);
+    string  name = rate_mix_name(mix);
+    string  text = "";
+    longint beats[PORTS];
+    int     cycles[PORTS];
+    int     fewest[PORTS];
+    longint limit;
+    bit     ahead;
+    real    rate;
+
+    // backlog with transmit held
+    for (int p = 0; p < PORTS; p++) ready_mode[p] = READY_LOW;
+    rate_frames(mix, 0, RATE_BACKLOG);
+    wait_receive_idle();
+    wait_paired();
+    for (int p = 0; p < PORTS; p++)
+      if (model.backlog(p) != RATE_BACKLOG)
+        fail($sformatf("line rate, %s: port %0d holds %0d frames before ready rises, expected %0d", name, p,
+                       model.backlog(p), RATE_BACKLOG));
+
+    // arrivals at line rate, ready once one more frame is queued everywhere
+    rate_frames(mix, RATE_BACKLOG, RATE_WINDOW / 16 + 4);
+    limit = port_cycle + PROBE_TIMEOUT;
+    do begin
+      @(port_event);
+      ahead = 1;
+      for (int p = 0; p < PORTS; p++) if (model.backlog(p) <= RATE_BACKLOG) ahead = 0;
+    end while (!ahead && port_cycle < limit);
+    if (!ahead) fail($sformatf("line rate, %s: arrivals never reached every port", name));
+
+    // window
+    watch_clear();
+    for (int p = 0; p < PORTS; p++) begin
+      watch_open[p] = 0;
+      beats[p] = port_beats[p];
+      cycles[p] = 0;
+      fewest[p] = model.backlog(p);
+      ready_mode[p] = READY_HIGH;
+    end
+    watch_on = 1;
+    repeat (RATE_WINDOW) begin
+      @(port_event);
+      for (int p = 0; p < PORTS; p++) begin
+        if (offered_ready[p]) cycles[p]++;
+        if (model.backlog(p) < fewest[p]) fewest[p] = model.backlog(p);
+      end
+    end
+    watch_on = 0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      rate = cycles[p] > 0 ? real'(port_beats[p] - beats[p]) / real'(cycles[p]) : 0.0;
+      text = {text, $sformatf(" %0d:%0.4f", p, rate)};
+      if (fewest[p] < RATE_QUEUED)
+        fail($sformatf("line rate, %s: port %0d fell to %0d queued frames, the window needs %0d", name, p, fewest[p],
+                       RATE_QUEUED));
+      if (rate < 0.99)
+        fail($sformatf("line rate, %s: port %0d sent %0d beats in %0d cycles, rate %0.4f under 0.99 (Interface Datasheet, section 6)",
+                       name, p, port_beats[p] - beats[p], cycles[p], rate));
+      if (watch_gaps[p] > 0)
+        fail($sformatf("line rate, %s: port %0d mac_tx_valid fell inside a fragment in %0d cycles, first at cycle %0d (Interface Datasheet, section 6)",
+                       name, p, watch_gaps[p], watch_first_gap[p]));
+    end
+    $display("NOTE line rate, %s, over %0d port cycles, port:rate%s", name, RATE_WINDOW, text);
+    text = "";
+    for (int p = 0; p < PORTS; p++) text = {text, $sformatf(" %0d", fewest[p])};
+    $display("NOTE line rate, %s, fewest frames queued per port:%s", name, text);
+
+    wait_receive_idle();
+    wait_idle();
   endtask
