@@ -136,7 +136,7 @@
       write_entry(port, 1, 4000, 8'hFF, OP_HOLD);
       write_entry(port, 2, 1000, 8'hFF, OP_RELEASE);
       start_schedule(port, align_up(time_now + 3000, 1000), 6000, 3, base);
-      wait_time(base + 1000 - (model.stage_latency + 1 + HOLD_LEAD) * 16 / 5);
+      wait_time(base + 1000 - longint'(real'(model.stage_latency + 1 + HOLD_LEAD) * 4.0 * period_ns));
     end
 
     long_frame.item.arm(port_cycle);
