@@ -21,7 +21,6 @@
   longint watch_allowed[PORTS] = '{default: '0};
   longint watch_cut[PORTS] = '{default: '0};
   longint watch_cut_allowed[PORTS] = '{default: '0};
-  longint watch_express[PORTS] = '{default: '0};
 
   task automatic watch_clear();
     for (int p = 0; p < PORTS; p++) begin
@@ -30,7 +29,6 @@
       watch_allowed[p] = -1;
       watch_cut[p] = -1;
       watch_cut_allowed[p] = -1;
-      watch_express[p] = -1;
     end
   endtask
 
@@ -49,10 +47,7 @@
 
     count = beat.last ? int'(beat.bytes) + 1 : 4;
     watch_open[p] = !beat.last;
-    if (beat.express) begin
-      if (beat.start) watch_express[p] = port_cycle;
-      return;
-    end
+    if (beat.express) return;
 
     // preemptable fragment and the first beat that may carry a cut
     if (beat.start && !beat.cont) begin
