@@ -258,9 +258,11 @@ it only while the core group is in reset, so that clk_port then rises at
 the same clk_core edges as the MAC ring's copy. The counter has no reset
 and is not reloaded in operation, so a divided period is not shortened.
 Outside reset a pulse in any other core cycle sets PHASE_ERROR. A steady
-pulse in every port period is the normal case. At least one pulse must
-come while rst_core_n is asserted, because the core group does not leave
-reset before one has.
+pulse in every port period is the normal case. phase_sync must pulse until
+fwd_reset falls, because the core group counts only a pulse that comes
+after the release of rst_core_n has passed its synchronizer, and leaves
+reset one full port period after it. Pulses that stop at the release leave
+the core group in reset.
 
 4.2 Resets
 ----------

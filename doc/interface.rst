@@ -129,6 +129,14 @@ fragment is still open
 express fragment ending with final 0       frame discarded at that beat
 =========================================  ==============================================================
 
+The allocator keeps up to two free cells ready for each port and class
+(32 in all), and FREE_CELLS counts them, but once no other cell is free a
+frame can take only those of its own port and class. A frame can
+therefore be discarded for want of a cell while FREE_CELLS reads up to
+30. BUFFER_FULL is set only by a frame discarded because it needed a cell
+and none was free. Taking the last free cell sets no bit, and neither
+does a frame discarded at that beat for another reason.
+
 Only discarded frames count in RX_DISCARDS. A dropped beat, fragment or
 frame start that belongs to no open frame is not counted. A frame
 discarded within its first three beats holds no cell yet.
@@ -160,10 +168,11 @@ presented while fwd_reset is 0.
 
 A descriptor is taken at every clk_core edge where fwd_valid and
 fwd_ready are both 1. fwd_ready comes from a register, and is 0 while the
-core group is in reset. After the release it may rise one core cycle
-late and may fall for one cycle after each descriptor taken, but a
-descriptor offered from the first core cycle after the release is taken
-within 4 core cycles. The 40 bits are laid out as below. Every bit is
+core group is in reset. Outside reset it is 1 in every other core cycle,
+also while no descriptor is offered, so at most one descriptor is taken
+in two core cycles. After the release it may rise one core cycle late,
+but a descriptor offered from the first core cycle after the release is
+taken within 4 core cycles. The 40 bits are laid out as below. Every bit is
 used except bit 16, the top bit of the queue field, while there are four
 queues per port.
 
@@ -186,20 +195,19 @@ For the oldest frame and the oldest descriptor of a pair of queues:
 Condition                              Outcome
 =====================================  ==============================================================
 seq equal, length equal, drop 0        frame enqueued on (egress_port, queue)
-seq equal, drop 1                      frame freed, counted in DESC_DROPS
-seq equal, length differs              frame freed, counted in LENGTH_MISMATCH
+seq equal, drop 1, any length          frame freed, counted in DESC_DROPS
+seq equal, drop 0, length differs      frame freed, counted in LENGTH_MISMATCH
 descriptor seq older than frame seq    descriptor discarded (its frame was discarded at ingress), DESC_STALE
 frame seq older than descriptor seq    frame freed (it had no descriptor), DESC_MISSING
 =====================================  ==============================================================
 
-A descriptor whose frame was discarded at ingress waits, as the table
-shows, until a later completed frame of its (ingress port, class) meets
-it. Once a frame has been dropped for want of a place (below), and until
-the next completed frame of its (port, class) is kept, descriptors of
-that (port, class) do not wait: while no completed frame of it waits, a
-descriptor whose seq is not newer than that of the last frame reported
-there (completed, discarded with at least one cell, or dropped) is
-discarded at once and counted in DESC_STALE.
+Once a frame has been discarded at ingress, with or without cells, or
+dropped for want of a place (below), and until the next completed frame
+of its (ingress port, class) is kept, descriptors of that (port, class)
+do not wait. While no completed frame of it waits, a descriptor whose seq
+is not newer than that of the last frame reported there (completed,
+discarded or dropped) is discarded at once and counted in DESC_STALE. A
+descriptor of a discarded frame therefore never holds fwd_ready at 0.
 
 Completed frames wait for their descriptors in six places per ingress
 port, which both classes share. A frame holds a place of its ingress port
@@ -216,7 +224,8 @@ it holds no cell, is counted in RX_DISCARDS and sets RX_DISCARD, but does
 not set BUFFER_FULL. Every reported frame therefore finds its place.
 
 A completed frame that finds fewer than two free places of its ingress
-port when it is reported, counting its own, is dropped into its place as
+port when it is reported, counting its own and not those held by open
+frames, is dropped into its place as
 a frame being freed: its cells are freed, it is never queued, it is
 counted in LATE_DROPS of its ingress port, and it sets DESC_ERROR. It
 still counts in RX_FRAMES. At most five completed frames of one ingress
@@ -236,14 +245,24 @@ freed before the next one takes its first cell, frames 1 to 5 wait and
 frames 6, 7 and 8 are dropped (LATE_DROPS +3). When the eight descriptors then arrive, frames 1 to 5 are sent and
 descriptors 6, 7 and 8 are discarded (DESC_STALE +3).
 
-"Older" is decided by the sign of the 16-bit difference. Each port has
+"Older" is decided by the sign of the 16-bit difference of descriptor seq
+minus frame seq, so at a difference of exactly 0x8000 the descriptor is
+the older one and is discarded (DESC_STALE). Each port has
 four transmit queues (QUEUES_PER_PORT is 4), and a queue field of 4 to 7
 is taken modulo 4. Gate-state and EXPRESS_QUEUES bits of queues 4 to 7
-have no effect. The block
-holds up to two descriptors for each (ingress port, class) that has not
-yet completed the frames they name. A descriptor for a full pair of
-queues holds fwd_ready at 0 until it is taken, so the forwarding engine
-must not run more than two descriptors ahead of any (port, class).
+have no effect.
+
+The block holds up to two descriptors for each (ingress port, class)
+until pairing takes them, also when their frames have completed. A
+descriptor for a full pair of queues holds fwd_ready at 0 until one of
+them is taken, so the forwarding engine must not run more than two
+descriptors ahead of any (port, class). In a burst of descriptors of one
+(port, class) for completed frames, each descriptor waits 7 to 25 core
+cycles. How long pairing takes to take a held descriptor whose frame has
+completed depends on the traffic, because pairs whose frames are to be
+queued take turns for one enqueue register. Under the sustained workload
+(section 6) the longest wait seen is 58 core cycles, and with every port
+sending to one egress port 133. The design sets no upper bound.
 
 2.5 Transmit beats
 ------------------
@@ -329,6 +348,7 @@ Offset  Name               Type  Side    Fields
 ======  =================  ====  ======  =================================================================
 0x000   ID                 RO    apb     0x0B1F_0001
 0x004   STATUS             RO    core    [0] always 0 when readable, [15:8] COPY_BUSY per port, [25:16] FREE_CELLS
+                                         (free cells, the spare cells of every port and class included, section 2.2)
 0x008   IRQ_STATUS         W1C   apb     [0] PHASE_ERROR, [1] RX_DISCARD, [2] BUFFER_FULL, [3] DESC_ERROR, [4] CORE_RESET
 0x00C   IRQ_ENABLE         RW    apb     same bits as IRQ_STATUS
 0x010   PORT_CONTROL       RW    apb     [7:0] RX_ENABLE, [15:8] TX_ENABLE, reset 0xFFFF
@@ -343,6 +363,9 @@ Offset  Name               Type  Side    Fields
 0x03C   LENGTH_MISMATCH    RO    core    frames freed for a length mismatch
 ======  =================  ====  ======  =================================================================
 
+With TX_ENABLE 0 no frame starts on the port. Frames under way,
+continuations included, complete, and queued frames wait.
+
 apb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE. PHASE_ERROR is set when
 phase_sync disagrees with the divider phase outside reset. RX_DISCARD is
 set by frames counted in RX_DISCARDS of any port, and DESC_ERROR by
@@ -351,9 +374,11 @@ or LATE_DROPS of any port. One status bit reports any number of events
 once, while the counters count each. No event is lost: an event that
 comes while an earlier one is still being carried to clk_apb sets the bit
 again once that one has been taken, also after a write of 1 has cleared
-it. Events while the core group or the APB side is in reset set no bit,
-and neither do events in the first two clk_apb cycles after an APB reset.
-CORE_RESET is set when the core group enters reset. Counters are 32 bits,
+it. Events while the core group or the APB side is in reset set no bit.
+An event in the first two clk_apb cycles after an APB reset may be lost,
+and every later event sets its bit. CORE_RESET is set when the core group
+enters reset. A core reset that begins while the APB side is in reset or
+in those two cycles may leave it at 0. Counters are 32 bits,
 wrap, and are cleared by a core reset.
 
 Each port p has the registers below at 0x100 + 0x40 * p.
@@ -369,8 +394,8 @@ Offset  Name               Type  Side    Fields
 0x14    OPER_STATUS        RO    core    [5:0] current entry, [8] operational bank, [9] COPY_BUSY, [10] STEP_PENDING
 0x18    RX_FRAMES          RO    core    frames completed at ingress
 0x1C    RX_DISCARDS        RO    core    frames discarded at ingress
-0x20    TX_FRAMES          RO    core    frames sent
-0x24    TX_PREEMPTIONS     RO    core    preemptable fragments cut
+0x20    TX_FRAMES          RO    core    frames sent, counted when the frame's last beat is offered
+0x24    TX_PREEMPTIONS     RO    core    preemptable fragments cut, counted when the cut fragment's last beat is offered
 0x2C    LATE_DROPS         RO    core    completed frames dropped because pairing had no place (section 2.4)
 ======  =================  ====  ======  =================================================================
 
@@ -386,8 +411,10 @@ Offset  Word           Fields
 
 The operations are SetGateStates (0), Set-And-Hold-MAC (1) and
 Set-And-Release-MAC (2); 3 acts as SetGateStates. A write to INTERVAL is
-held in the engine, and the entry is written to the list at the next
-write to STATES of the same port. A read returns the stored word.
+held in the engine, and a write to STATES writes its own entry to the
+list with the last INTERVAL written to the port, also when no INTERVAL
+was written since the previous STATES write. The held value is 0 after a
+core reset. A read returns the stored word.
 
 3.2 Values out of range
 -----------------------
@@ -446,7 +473,9 @@ entries or after the cycle time, whichever comes first. An entry still
 running at the cycle end is cut, and after the last entry the last states
 hold until the cycle end. The next cycle starts at the previous start plus
 the cycle time. Writing CONFIG_CHANGE with GATE_ENABLE 0 stops the
-schedule at once, with all gates open.
+schedule at once, with all gates open. GATE_ENABLE acts only in a write
+with CONFIG_CHANGE 1. A CONFIG_CHANGE write while a change is pending
+replaces it, and one with GATE_ENABLE 0 also cancels it.
 
 4.2 Transmission overrun and guard band
 ---------------------------------------
@@ -455,9 +484,21 @@ A frame of queue q starts only when its gate is open and its whole
 transmission, counted as length + 24 bytes (FCS, preamble, SMD and
 inter-packet gap) at 0.8 ns per byte, ends before the gate closes. The
 block looks one entry ahead: when the next entry also opens gate q, the
-window extends to the end of that entry. A frame that has started is
+window extends to the end of that entry. After the last entry, the next
+entry is entry 0 of the next cycle. A pending configuration change ends
+the window at its change time, on a stopped port too, and while the
+change time of a CONFIG_CHANGE write is being found no frame starts on
+its port. This holds for frames that start after the write has
+completed. A frame that has started is
 never cut by a gate closing. A preemptable frame is cut only by an
 express frame or a hold.
+
+A frame that waits for its gate starts in a window at least 31 ns longer
+than its transmission, or 40 ns when the window runs into the next
+entry, and never in one less than 28 ns (35 ns) longer. Its first beat is
+offered at most 36 ns after the gate opens (42 ns when the window runs
+into the next entry). A frame paired while its gate is open starts when
+the window left is at least 34 ns longer than its transmission.
 
 4.3 Hold and release
 --------------------
@@ -466,9 +507,11 @@ Hold is asserted HOLD_ADVANCE ns before the start of an entry whose
 operation is Set-And-Hold-MAC, and released RELEASE_ADVANCE ns before the
 start of an entry whose operation is Set-And-Release-MAC. While hold is
 asserted, no preemptable frame or continuation starts, and a preemptable
-fragment in progress is cut at the first beat at which 802.3br allows a
-cut (section 5.2). A hold or release whose advance reaches back past the
-start of the current entry acts at once.
+fragment in progress is cut within 8 port cycles of the later of the hold
+and the first beat at which a cut is allowed, as in section 5.2. A hold or
+release whose advance reaches back past the start of the current entry
+acts at once. At a change, hold takes the operation of the new list's
+entry 0, and that entry's advance acts before the change time.
 
 4.4 Time steps
 --------------
@@ -478,7 +521,9 @@ time base from before the step. At its end the schedule starts a new
 cycle at the first OperBaseTime + N * OperCycleTime that is not earlier
 than the new time. While that time is searched for (one cycle time is
 added or subtracted per clk_port cycle), the gates keep the states of the
-last entry. A step that arrives while no schedule runs has no effect.
+last entry until the new cycle starts. A step that arrives while no
+schedule runs has no effect. A change time is a time of time_ns, also
+while a cycle completes on the time base from before a step.
 
 4.5 Gate-list banks and the copy
 --------------------------------
@@ -490,14 +535,14 @@ bank is then copied into the new administrative bank, so the
 administrative list reads back as written and a change with no list writes
 installs the same list again.
 
-The copy starts in the port cycle of the change, when COPY_BUSY (STATUS
-and OPER_STATUS) rises. It moves one entry every two port cycles, so it
+COPY_BUSY (STATUS and OPER_STATUS) rises at the change and stays 1 while
+the copy waits for the other port of its macro (ports 2k and 2k+1) and
+while it runs. The copy moves one entry every two port cycles, so it
 takes at least 128 port cycles (409.6 ns). Schedule reads, start-time
 searches and APB accesses of the list macro go first and lengthen it.
-When both ports of a macro have a copy to do, the second starts only
-after the first has ended. While a port's copy runs, OPER_STATUS shows COPY_BUSY 1, the new
-operational bank and the current entry of the new schedule, and
-GATE_CONTROL shows CONFIG_CHANGE 0 and RUNNING 1.
+While COPY_BUSY is 1, OPER_STATUS shows the new operational bank and the
+current entry of the new schedule, and GATE_CONTROL shows CONFIG_CHANGE 0
+and RUNNING 1.
 
 While the copy runs, APB accesses to that port's list, writes of
 ADMIN_BASE_LO and ADMIN_BASE_HI until entries 0 to 3 are copied, and
@@ -530,8 +575,10 @@ rst_core_n asserted alone   within two port cycles: mac_tx_valid and fwd_ready f
                             clear, schedules stop with all gates open; the gate lists, the operational bank
                             and a pending copy are kept; APB accesses to core-side registers end with PSLVERR
                             (section 2.7), configuration writes complete on the APB side
-rst_core_n released         the core group leaves reset on a clk_port edge, after a phase_sync pulse has
-                            aligned the divided clocks and one full port period has followed; a pending copy
+rst_core_n released         the core group leaves reset on a clk_port edge one full port period after the
+                            first phase_sync pulse that comes once the release has passed its synchronizer
+                            (a pulse before that does not count, so phase_sync must pulse until fwd_reset
+                            falls); a pending copy
                             restarts from entry 0; configuration is taken up again from the APB side;
                             schedules stay stopped until the next CONFIG_CHANGE
 rst_apb_n asserted alone    no APB transfer is accepted (PREADY low); configuration registers return to their
@@ -559,7 +606,7 @@ bytes of the frame remain after it. The cut beat carries end 1, final 0.
 The express frame follows, and the preemptable frame resumes afterwards
 with a continuation fragment. When the remaining tail is too short to
 cut, the preemptable frame runs to its end and the express frame starts
-right after it.
+in the next port cycle.
 
 The preemption latency is the number of clk_port cycles from the later of
 (a) the express frame becoming eligible and (b) the first beat at which a
