@@ -144,6 +144,17 @@ module oxb_staging
   logic [1:0][2:0] best_queue;
   logic [1:0]      free_valid;
   logic [1:0][2:0] free_queue;
+  logic [1:0][7:0] own_queue;
+
+  // A queue whose head frame is held by a slot counts only for the class
+  // of that slot's staged frame. After an EXPRESS_QUEUES write the head
+  // frame may be under way in the other class, and counting its queue
+  // there would leave that class a best queue that it can never fetch.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      own_queue[c] = slot_valid[c] ? 8'd1 << slot_queue[c] : 8'd0;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -152,7 +163,7 @@ module oxb_staging
       free_valid[c] = 1'b0;
       free_queue[c] = '0;
       for (int q = 0; q < 8; q++) begin
-        if (usable[q] & (express_queues[q] == 1'(c))) begin
+        if (usable[q] & (express_queues[q] == 1'(c)) & (~queue_staged[q] | own_queue[c][q])) begin
           best_valid[c] = 1'b1;
           best_queue[c] = 3'(q);
           if (~queue_staged[q]) begin
