@@ -73,9 +73,6 @@ module oxb_egress_merge
   logic [3:0][1:0][1:0]  st_beat;
   logic [3:0][1:0]       st_epoch;
   logic [3:0][1:0]       st_seen;
-  logic [3:0][1:0]       st_dropping;
-  logic [3:0][1:0]       st_skip;
-  logic [3:0][1:0][2:0]  st_drop_to;
   logic [3:0]            st_owed;
   logic [3:0]            st_paused;
   logic [3:0][5:0]       st_frag_beats;
@@ -225,7 +222,9 @@ module oxb_egress_merge
   // saw it, so that its eligible bit comes from a port edge after staging.
   // It starts only once no frame of its class is in progress, but it is
   // dropped as soon as it is no longer eligible, also while a frame of its
-  // class is sent, so that the next best frame is staged in time.
+  // class is sent, so that the next best frame is staged in time. The slot
+  // takes a dropped frame's words back out of the landed count before the
+  // next frame appears, so consumed never skips.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       avail[c]    = in_landed[c] != cur_consumed[c];
@@ -285,7 +284,6 @@ module oxb_egress_merge
   logic [1:0][31:0] pipe_data;
   logic [1:0]       pipe_discard;
   logic [1:0]       pipe_fresh;
-  logic [1:0][2:0]  pipe_landed;
   logic [1:0]       pipe_slot_epoch;
   logic [1:0][11:0] pipe_slot_length;
 
@@ -309,7 +307,6 @@ module oxb_egress_merge
     pipe_owe         <= pick_preempt_next & express_due & cut_ok;
     pipe_last        <= push_last;
     pipe_data        <= cur_data;
-    pipe_landed      <= in_landed;
     pipe_slot_epoch  <= in_slot_epoch;
     pipe_slot_length <= in_slot_length;
   end
@@ -323,9 +320,6 @@ module oxb_egress_merge
   logic [1:0][2:0]  pipe_consumed;
   logic [1:0]       pipe_epoch;
   logic [1:0]       pipe_seen;
-  logic [1:0]       pipe_dropping;
-  logic [1:0]       pipe_skip;
-  logic [1:0][2:0]  pipe_drop_to;
   logic             pipe_owed;
   logic [1:0]       pipe_start_toggle;
   logic [1:0]       pipe_discard_toggle;
@@ -340,9 +334,6 @@ module oxb_egress_merge
     pipe_consumed       = '0;
     pipe_epoch          = '0;
     pipe_seen           = '0;
-    pipe_dropping       = '0;
-    pipe_skip           = '0;
-    pipe_drop_to        = '0;
     pipe_owed           = 1'b0;
     pipe_start_toggle   = '0;
     pipe_discard_toggle = '0;
@@ -356,9 +347,6 @@ module oxb_egress_merge
       pipe_consumed       |= {6{second_hot[s]}} & consumed[s];
       pipe_epoch          |= {2{second_hot[s]}} & st_epoch[s];
       pipe_seen           |= {2{second_hot[s]}} & st_seen[s];
-      pipe_dropping       |= {2{second_hot[s]}} & st_dropping[s];
-      pipe_skip           |= {2{second_hot[s]}} & st_skip[s];
-      pipe_drop_to        |= {6{second_hot[s]}} & st_drop_to[s];
       pipe_owed           |= second_hot[s] & st_owed[s];
       pipe_start_toggle   |= {2{second_hot[s]}} & start_toggle[s];
       pipe_discard_toggle |= {2{second_hot[s]}} & discard_toggle[s];
@@ -379,11 +367,6 @@ module oxb_egress_merge
   logic [1:0][2:0]  nx_consumed;
   logic [1:0]       nx_epoch;
   logic [1:0]       nx_seen;
-  logic [1:0]       nx_dropping;
-  logic [1:0]       nx_skip;
-  logic [1:0][2:0]  nx_drop_to;
-  logic [1:0]       drop_due;
-  logic [1:0]       jump;
   logic             nx_owed;
   logic [1:0]       nx_start_toggle;
   logic [1:0]       nx_discard_toggle;
@@ -395,11 +378,6 @@ module oxb_egress_merge
   assign push_remaining = pipe_first ? pipe_slot_length[pipe_class] : pipe_remaining[pipe_class];
   assign nx_remaining   = push_remaining - 12'd4;
 
-  // Words of a dropped frame wait behind those of the frame in progress.
-  // Reads issued before the discard still land afterwards, and the next
-  // frame is staged only once they have, so the drop point follows the
-  // landed count until the next frame is seen. consumed jumps to it as soon
-  // as no frame of the class is in progress.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       pushed[c]  = pipe_push & (pipe_class == 1'(c));
@@ -411,18 +389,7 @@ module oxb_egress_merge
         nx_beat[c] = word_done ? 2'd0 : pipe_beat[c] + 2'd1;
       end
 
-      nx_dropping[c] = pipe_discard[c] | (pipe_dropping[c] & ~pipe_fresh[c]);
-      nx_drop_to[c]  = (pipe_discard[c] | pipe_dropping[c]) ? pipe_landed[c] : pipe_drop_to[c];
-      drop_due[c]    = pipe_discard[c] | pipe_skip[c];
-      jump[c]        = drop_due[c] & ~nx_active[c];
-      nx_skip[c]     = drop_due[c] & ~(jump[c] & ~nx_dropping[c]);
-      if (jump[c]) begin
-        nx_consumed[c] = nx_drop_to[c];
-      end else if (pushed[c]) begin
-        nx_consumed[c] = pipe_consumed[c] + 3'(word_done);
-      end else begin
-        nx_consumed[c] = pipe_consumed[c];
-      end
+      nx_consumed[c] = pipe_consumed[c] + 3'(pushed[c] & word_done);
 
       nx_epoch[c]          = (started[c] | pipe_discard[c]) ? pipe_slot_epoch[c] : pipe_epoch[c];
       nx_seen[c]           = ~started[c] & ~pipe_discard[c] & (pipe_seen[c] | pipe_fresh[c]);
@@ -432,9 +399,6 @@ module oxb_egress_merge
   end
 
   assign nx_owed = (pipe_owed | (pipe_push & pipe_owe)) & ~started[1];
-
-  // a frame starts only after the words of a dropped one are gone
-  assert property (@(posedge clk) disable iff (rst) (started & drop_due) == 2'b00);
 
   always_comb begin
     nx_paused     = pipe_paused;
@@ -463,9 +427,6 @@ module oxb_egress_merge
       consumed       <= '0;
       st_epoch       <= '0;
       st_seen        <= '0;
-      st_dropping    <= '0;
-      st_skip        <= '0;
-      st_drop_to     <= '0;
       st_owed        <= '0;
       start_toggle   <= '0;
       discard_toggle <= '0;
@@ -480,9 +441,6 @@ module oxb_egress_merge
           consumed[s]       <= nx_consumed;
           st_epoch[s]       <= nx_epoch;
           st_seen[s]        <= nx_seen;
-          st_dropping[s]    <= nx_dropping;
-          st_skip[s]        <= nx_skip;
-          st_drop_to[s]     <= nx_drop_to;
           st_owed[s]        <= nx_owed;
           start_toggle[s]   <= nx_start_toggle;
           discard_toggle[s] <= nx_discard_toggle;

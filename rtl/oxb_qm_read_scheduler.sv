@@ -19,6 +19,8 @@ module oxb_qm_read_scheduler
   output logic [PORTS-1:0][1:0][2:0]    slot_queue,
   output logic [PORTS-1:0][1:0][11:0]   slot_length,
   output logic [PORTS-1:0][1:0]         slot_epoch,
+  output logic [PORTS-1:0][1:0]         slot_rewind,
+  output logic [PORTS-1:0][1:0][2:0]    slot_base,
 
   // ---------------------------------------------------------------- queue table
   output logic [15:0]                   op_req,
@@ -108,6 +110,8 @@ module oxb_qm_read_scheduler
       .slot_queue        (slot_queue[s/2][s%2]),
       .slot_length       (slot_length[s/2][s%2]),
       .slot_epoch        (slot_epoch[s/2][s%2]),
+      .rewind            (slot_rewind[s/2][s%2]),
+      .rewind_count      (slot_base[s/2][s%2]),
       .op_req            (op_req[s]),
       .op_deq            (op_deq[s]),
       .op_queue          (op_queue[s]),

@@ -17,6 +17,8 @@ module oxb_qm_slot (
   output logic [2:0]      slot_queue,
   output logic [11:0]     slot_length,
   output logic            slot_epoch,
+  output logic            rewind,
+  output logic [2:0]      rewind_count,
 
   // ---------------------------------------------------------------- queue table
   output logic            op_req,
@@ -118,6 +120,7 @@ module oxb_qm_slot (
   logic        cell_change;
   logic [2:0]  credit_used;
   logic        forward_hit;
+  logic        rewind_armed;
 
   assign active        = (state == STAGED) | (state == STARTED);
   assign cur_last      = cells_left == 6'd0;
@@ -167,12 +170,14 @@ module oxb_qm_slot (
 
   // A dropped frame leaves the slot once its last read has been granted,
   // without waiting for the engine, which may still be sending the frame
-  // before it, and the next fetch may go out in the same cycle. The engine
-  // takes every word landed before the next frame appears as a word of the
-  // dropped one. That holds because a word granted in cycle g lands at the
-  // port edge ending cycle g + 3 (g with buf_phase 0) or g + 4 (buf_phase
-  // 1), while the fetch goes out in a later cycle with buf_phase 1 and
-  // stages its frame at the port edge two cycles after that, never earlier.
+  // before it, and the next fetch may go out in the same cycle. Its words
+  // give their places back: issued returns to the frame's base at once,
+  // and the staging's landed count follows at the second port edge from
+  // drain_clear. A word granted in cycle g lands at the port edge ending
+  // cycle g + 3 (g with buf_phase 0) or g + 4 (buf_phase 1), so the
+  // dropped frame's last word has landed by then. The next frame is staged
+  // at that edge at the earliest, and its first word lands two port edges
+  // later.
   assign drain_clear  = ((state == DRAIN) | discard_event) & ~word_held & ~link_busy;
 
   // ---------------------------------------------------------------- state
@@ -228,6 +233,8 @@ module oxb_qm_slot (
       slot_queue   <= '0;
       slot_length  <= '0;
       slot_epoch   <= 1'b0;
+      rewind_armed <= 1'b0;
+      rewind       <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -261,6 +268,18 @@ module oxb_qm_slot (
         slot_length <= result_length;
         slot_epoch  <= ~slot_epoch;
       end
+
+      // rewind is read at port edges only
+      rewind_armed <= drain_clear & ~buf_phase;
+      if (buf_phase) begin
+        rewind <= drain_clear | rewind_armed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == FETCH) & result_hit & result_ok) begin
+      rewind_count <= issued;
     end
   end
 
@@ -313,7 +332,9 @@ module oxb_qm_slot (
         link_busy <= 1'b0;
       end
 
-      if (word_pick) begin
+      if (drain_clear) begin
+        issued <= rewind_count;
+      end else if (word_pick) begin
         issued <= issued + 3'd1;
       end
 
@@ -358,6 +379,7 @@ module oxb_qm_slot (
   assert property (@(posedge clk) disable iff (rst) !((start_level != start_seen) && (state != STAGED)));
   assert property (@(posedge clk) disable iff (rst) !((discard_level != discard_seen) && (state != STAGED)));
   assert property (@(posedge clk) disable iff (rst) !(word_pick && !word_ready));
+  assert property (@(posedge clk) disable iff (rst) !(word_pick && drain_clear));
   assert property (@(posedge clk) disable iff (rst) !(result_hit && (state != FETCH) && !(state == STARTED && deq_wait)));
 
 endmodule

@@ -31,6 +31,8 @@ module oxb_staging
   input  logic [7:0]             queue_staged,
   input  logic [1:0]             slot_valid,
   input  logic [1:0][2:0]        slot_queue,
+  input  logic [1:0]             slot_rewind,
+  input  logic [1:0][2:0]        slot_base,
   output logic [1:0]             sel_valid,
   output logic [1:0][2:0]        sel_queue,
   output logic [1:0]             eligible,
@@ -87,12 +89,18 @@ module oxb_staging
     end
   end
 
+  // The slot gives back the places of a dropped frame's words, once all
+  // of them have landed, by setting the count to the frame's base.
   always_ff @(posedge clk) begin
     if (rst) begin
       landed <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        landed[c] <= landed[c] + 3'(land_older[c]) + 3'(land_newer[c]);
+        if (slot_rewind[c]) begin
+          landed[c] <= slot_base[c];
+        end else begin
+          landed[c] <= landed[c] + 3'(land_older[c]) + 3'(land_newer[c]);
+        end
       end
     end
   end

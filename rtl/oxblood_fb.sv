@@ -212,6 +212,8 @@ module oxblood_fb
   logic [7:0][1:0][2:0]   slot_queue;
   logic [7:0][1:0][11:0]  slot_length;
   logic [7:0][1:0]        slot_epoch;
+  logic [7:0][1:0]        slot_rewind;
+  logic [7:0][1:0][2:0]   slot_base;
 
   logic [7:0][1:0]        start_toggle;
   logic [7:0][1:0]        discard_toggle;
@@ -300,6 +302,8 @@ module oxblood_fb
       .queue_staged      (queue_staged[8*p +: 8]),
       .slot_valid        (slot_valid[p]),
       .slot_queue        (slot_queue[p]),
+      .slot_rewind       (slot_rewind[p]),
+      .slot_base         (slot_base[p]),
       .sel_valid         (sel_valid[p]),
       .sel_queue         (sel_queue[p]),
       .eligible          (eligible[p]),
@@ -404,6 +408,8 @@ module oxblood_fb
     .slot_queue         (slot_queue),
     .slot_length        (slot_length),
     .slot_epoch         (slot_epoch),
+    .slot_rewind        (slot_rewind),
+    .slot_base          (slot_base),
     .start_toggle       (start_toggle),
     .discard_toggle     (discard_toggle),
     .consumed           (consumed),
