@@ -144,10 +144,33 @@ module oxb_qm_read_scheduler
     );
   end
 
+  // ---------------------------------------------------------------- turns
+  // Reads and link reads take their slots in turn, from the one above the
+  // last winner, so that a waiting slot is passed by each other slot at
+  // most once. oxb_qm_arbiter is not used here, because its search starts
+  // below the last winner and starves the upper slots of a busy read port.
+  function automatic logic [15:0] above_lowest(input logic [15:0] bits);
+    logic [15:0] spread;
+
+    spread = bits << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    return spread;
+  endfunction
+
+  function automatic logic [15:0] in_turn(input logic [15:0] request, input logic [15:0] after);
+    logic [15:0] search;
+
+    search = ((request & after) != '0) ? request & after : request;
+    return search & ~above_lowest(search);
+  endfunction
+
   // ---------------------------------------------------------------- bank reads
   // A read holds until it is granted. Read port 1 chooses after read port
   // 0 and never takes the bank that port 0 will offer, and port 0 never
   // takes the bank of a read that port 1 holds.
+  logic [1:0][7:0] read_after;
   logic [1:0]      held;
   logic [1:0][2:0] req_slot;
   logic [7:0]      ready_0;
@@ -172,13 +195,7 @@ module oxb_qm_read_scheduler
     end
   end
 
-  oxb_qm_arbiter #(.WIDTH(8)) u_read_arbiter_0 (
-    .clk     (clk),
-    .rst     (rst),
-    .request (ready_0),
-    .advance (choose[0]),
-    .grant   (pick_0)
-  );
+  assign pick_0 = 8'(in_turn(16'(ready_0), 16'(read_after[0])));
 
   always_comb begin
     bank_0 = '0;
@@ -203,13 +220,7 @@ module oxb_qm_read_scheduler
     end
   end
 
-  oxb_qm_arbiter #(.WIDTH(8)) u_read_arbiter_1 (
-    .clk     (clk),
-    .rst     (rst),
-    .request (ready_1),
-    .advance (choose[1]),
-    .grant   (pick_1)
-  );
+  assign pick_1 = 8'(in_turn(16'(ready_1), 16'(read_after[1])));
 
   always_comb begin
     bank_1 = '0;
@@ -238,11 +249,18 @@ module oxb_qm_read_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= '0;
+      read_after <= '1;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (~held[k]) begin
           read_valid[k] <= choose[k];
         end
+      end
+      if (choose[0]) begin
+        read_after[0] <= 8'(above_lowest(16'(pick_0)));
+      end
+      if (choose[1]) begin
+        read_after[1] <= 8'(above_lowest(16'(pick_1)));
       end
     end
   end
@@ -271,6 +289,7 @@ module oxb_qm_read_scheduler
   logic [GROUPS-1:0][3:0]       pick_slot;
   logic [GROUPS-1:0][7:0]       pick_addr;
   logic [GROUPS-1:0][3:0]       link_read_slot;
+  logic [GROUPS-1:0][SLOTS-1:0] link_after;
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_link
     always_comb begin
@@ -279,13 +298,15 @@ module oxb_qm_read_scheduler
       end
     end
 
-    oxb_qm_arbiter #(.WIDTH(SLOTS)) u_link_arbiter (
-      .clk     (clk),
-      .rst     (rst),
-      .request (link_request[g]),
-      .advance (1'b1),
-      .grant   (link_grant[g])
-    );
+    assign link_grant[g] = in_turn(link_request[g], link_after[g]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        link_after[g] <= '1;
+      end else if (link_request[g] != '0) begin
+        link_after[g] <= above_lowest(link_grant[g]);
+      end
+    end
 
     // A read made while an enqueue link write to its cell is pending
     // returns the old entry, which the slot drops.

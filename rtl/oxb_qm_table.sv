@@ -104,13 +104,38 @@ module oxb_qm_table
     request[16] = enq_allowed;
   end
 
-  oxb_qm_arbiter #(.WIDTH(SOURCES)) u_op_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (request),
-    .advance (1'b1),
-    .grant   (grant)
-  );
+  // An enqueue goes first in cycles with buf_phase 0, and the slots go
+  // first in cycles with buf_phase 1, the only ones in which a fetch can
+  // be granted. Slots take their turn from the one above the last slot
+  // granted in such a cycle. oxb_qm_arbiter is not used, because its
+  // search starts below the last winner and starves the upper slots.
+  function automatic logic [15:0] above_lowest(input logic [15:0] bits);
+    logic [15:0] spread;
+
+    spread = bits << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    return spread;
+  endfunction
+
+  logic [15:0] slot_after;
+  logic [15:0] slot_search;
+  logic [15:0] slot_grant;
+  logic        enq_first;
+
+  assign slot_search = ((request[15:0] & slot_after) != '0) ? request[15:0] & slot_after : request[15:0];
+  assign slot_grant  = slot_search & ~above_lowest(slot_search);
+  assign enq_first   = request[16] & (~buf_phase | (request[15:0] == '0));
+  assign grant       = enq_first ? {1'b1, 16'd0} : {1'b0, slot_grant};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_after <= '1;
+    end else if (buf_phase & (request[15:0] != '0)) begin
+      slot_after <= above_lowest(slot_grant);
+    end
+  end
 
   assign op_ack  = grant[15:0];
   assign enq_ack = grant[16];
