@@ -291,10 +291,22 @@ module oxb_qm_read_scheduler
   logic [GROUPS-1:0][3:0]       link_read_slot;
   logic [GROUPS-1:0][SLOTS-1:0] link_after;
 
+  // A cell with an enqueue link write pending is not read, because the
+  // read would return the old entry and only delay the write, which waits
+  // behind the read scheduler.
+  logic [SLOTS-1:0] link_pending;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      link_pending[s] = (enq_pending_valid[0] & (enq_pending_cell[0] == link_cell[s]))
+                      | (enq_pending_valid[1] & (enq_pending_cell[1] == link_cell[s]));
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : gen_link
     always_comb begin
       for (int s = 0; s < SLOTS; s++) begin
-        link_request[g][s] = link_need[s] & (link_cell[s][9:8] == 2'(g));
+        link_request[g][s] = link_need[s] & ~link_pending[s] & (link_cell[s][9:8] == 2'(g));
       end
     end
 
