@@ -82,7 +82,21 @@ module oxb_egress_merge
   logic [3:0] queue_room;
 
   // ---------------------------------------------------------------- read
+  // A frame starts only once two of its words are staged. Starting on one
+  // word left the next reads 4 to 8 port cycles, which a busy read port
+  // can exceed.
+  logic [3:0][1:0] primed;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        primed[s][c] = (landed[s][c] - consumed[s][c]) >= 3'd2;
+      end
+    end
+  end
+
   logic [1:0][2:0]  mux_landed;
+  logic [1:0]       mux_primed;
   logic [1:0]       mux_eligible;
   logic [1:0]       mux_slot_valid;
   logic [1:0]       mux_slot_epoch;
@@ -103,6 +117,7 @@ module oxb_egress_merge
 
   always_comb begin
     mux_landed      = '0;
+    mux_primed      = '0;
     mux_eligible    = '0;
     mux_slot_valid  = '0;
     mux_slot_epoch  = '0;
@@ -122,6 +137,7 @@ module oxb_egress_merge
     mux_frag_beats  = '0;
     for (int s = 0; s < 4; s++) begin
       mux_landed      |= {6{read_hot[s]}} & landed[s];
+      mux_primed      |= {2{read_hot[s]}} & primed[s];
       mux_eligible    |= {2{read_hot[s]}} & eligible[s];
       mux_slot_valid  |= {2{read_hot[s]}} & slot_valid[s];
       mux_slot_epoch  |= {2{read_hot[s]}} & slot_epoch[s];
@@ -143,6 +159,7 @@ module oxb_egress_merge
   end
 
   logic [1:0][2:0]  in_landed;
+  logic [1:0]       in_primed;
   logic [1:0]       in_eligible;
   logic [1:0]       in_slot_valid;
   logic [1:0]       in_slot_epoch;
@@ -163,6 +180,7 @@ module oxb_egress_merge
 
   always_ff @(posedge clk) begin
     in_landed      <= mux_landed;
+    in_primed      <= mux_primed;
     in_eligible    <= mux_eligible;
     in_slot_valid  <= mux_slot_valid;
     in_slot_epoch  <= mux_slot_epoch;
@@ -242,8 +260,8 @@ module oxb_egress_merge
   assign discard[0] = settled[0] & ~in_eligible[0];
   assign discard[1] = settled[1] & ~in_eligible[1] & ~cur_owed;
 
-  assign express_due   = decide[1] & avail[1] & ((in_eligible[1] & in_tx_enable) | cur_owed);
-  assign start_preempt = decide[0] & in_eligible[0] & avail[0] & in_tx_enable & ~in_hold;
+  assign express_due   = decide[1] & in_primed[1] & ((in_eligible[1] & in_tx_enable) | cur_owed);
+  assign start_preempt = decide[0] & in_eligible[0] & in_primed[0] & in_tx_enable & ~in_hold;
   assign resume        = cur_active[0] & cur_paused & avail[0] & ~in_hold;
 
   // beat choice
