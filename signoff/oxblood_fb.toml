@@ -99,6 +99,39 @@ module = "oxb_qm_slot"
 text   = ["default: begin"]
 reason = "state is loaded only by reset and from state_next, which takes the five named codes, so the three other codes of its three bits never occur"
 
+# ---------------------------------------------------------------- repairs of release 1.3
+# Each patch puts back the code of release 1.1 that a repair replaced, and
+# the bench run that holds the repair's case must then fail.
+[[fault]]
+name  = "discards_of_release_1_1"
+patch = "tests/cases/release11_discards.patch"
+fails = "bench:run/test=errors,seed=1"
+
+[[fault]]
+name  = "gate_window_of_release_1_1"
+patch = "tests/cases/release11_gate_window.patch"
+fails = "bench:run/test=config_change,seed=1"
+
+[[fault]]
+name  = "reset_answers_of_release_1_1"
+patch = "tests/cases/release11_reset_answers.patch"
+fails = "bench:run/test=reset_core,seed=1"
+
+[[fault]]
+name  = "event_settle_of_release_1_1"
+patch = "tests/cases/release11_reset_answers.patch"
+fails = "bench:run/test=reset_apb,seed=1"
+
+[[fault]]
+name  = "express_choice_of_release_1_1"
+patch = "tests/cases/release11_transmit.patch"
+fails = "bench:run/test=preemption,seed=1"
+
+[[fault]]
+name  = "line_rate_of_release_1_1"
+patch = "tests/cases/release11_transmit.patch"
+fails = "bench:run/test=random_ready,seed=1"
+
 # ---------------------------------------------------------------- hand-off views
 # The views that chip integration reads without the tools are committed as
 # generated files, and must equal the ones that make views has just built.
