@@ -597,8 +597,11 @@ APB side has seen the end of the core reset, which section 2.7 bounds.
 5.2 Preemption
 --------------
 
-An express frame is eligible when its first word is staged, its gate is
-open and it fits (section 4.2). When an express frame is eligible while a
+An express frame is eligible when its first two words are staged, its
+gate is open and it fits (section 4.2). A frame under way keeps the class
+it started with when EXPRESS_QUEUES changes: a preemptable frame whose
+queue becomes express is still cut by express frames of other queues as
+below, and resumes as preemptable. When an express frame is eligible while a
 preemptable fragment is being sent, the fragment is cut at the first beat
 at which all of the following hold: at least 64 * (1 + addFragSize) - 4
 bytes of the fragment have been sent including that beat, and at least 60
@@ -645,13 +648,38 @@ With all eight ports backlogged with back-to-back 64-byte frames and
 mac_tx_ready at 1, every port sends a beat in every cycle of a frame, and
 line rate (beats taken over cycles with ready at 1, inside frames and
 between them) is at least 99% of what the MAC allows, that is, one beat
-per cycle while frames are queued.
+per cycle while frames are queued. This holds for any mix of queues and
+classes.
 
 7 Releases
 ==========
 
-This datasheet describes release 1.1. Release 1.0 differs from it in the
-two points below, which release 1.1 corrects.
+This datasheet describes release 1.3. Release 1.1 differs from it in the
+points below, which release 1.3 corrects.
+
+=====================================  ==============================================================
+Point                                  Release 1.1
+=====================================  ==============================================================
+descriptors of discarded frames        a descriptor of a frame discarded at ingress waited for a
+(section 2.4)                          later completed frame of its (port, class), so with the
+                                       buffer full of frames waiting for descriptors behind it the
+                                       forwarding link could stop for good
+BUFFER_FULL (section 2.2)              set when the allocator could not replace a spare cell, not
+                                       by the discard of a frame that found no cell
+pending configuration change           the window one entry ahead ignored a pending change's time,
+(section 4.2)                          so a frame could run into the closed gate of the new list
+EXPRESS_QUEUES during a frame          a frame under way whose queue became express held back the
+(section 5.2)                          express frames of other queues until it was dequeued
+line rate (section 6)                  with frames on several queues a port could fall under 99%,
+                                       with gaps inside frames
+core reset during a write              a core-side write caught by a core reset could end with
+(section 2.7)                          PSLVERR although it had taken effect
+events after an APB reset              events up to about 38 ns after the first clk_apb edge after
+(section 3.1)                          the release set no bit
+=====================================  ==============================================================
+
+Release 1.0 differs from 1.1 in two further points, which release 1.1
+corrected.
 
 =====================================  ==============================================================
 Point                                  Release 1.0

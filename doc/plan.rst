@@ -100,7 +100,9 @@ rst_core_n is sampled by a synchronizer on clk_core for assertion and
 release alike, so no path runs from the pin into ordinary logic. A
 controller on clk_core drives one reset register in each domain (rst_core,
 rst_buf, rst_port), all asserted and released at one clk_port edge, and
-rst_port_pre, which asserts one port cycle earlier and releases with them.
+rst_port_pre, which releases with them. rst_port_pre asserts one port
+cycle earlier only when the reset request reaches the controller in core
+phase 2, and at the same clk_port edge otherwise.
 rst_port_pre clears the transmit handshake (mac_tx_valid and fwd_ready
 registers, asynchronously, so they fall in the first port cycle of a
 reset) and every macro write enable, before the other registers are reset.
@@ -174,8 +176,11 @@ class. When a context moves from one cell to the next it writes the link
 entry of the full cell (next cell). The link entry of a frame's last cell
 is written later, when the frame is enqueued. At the end of a frame the
 context reports the frame (or its discard, with the cells used so far) to
-the queue manager. Non-final fragments are whole beats, so reassembly is
-plain concatenation of beats.
+the queue manager. A frame discarded before it took a cell is reported
+too, with its sequence number, so that pairing learns of every discard.
+The context flags a discard for want of a cell, which alone sets
+BUFFER_FULL. Non-final fragments are whole beats, so reassembly is plain
+concatenation of beats.
 
 3.3 Buffer, crossbars and bank arbitration
 ------------------------------------------
@@ -196,11 +201,18 @@ read port and buf_phase, which hold their word until the next clk_port
 edge, where the staging takes it.
 
 The buffer needs one word write and one word read per clk_buf cycle at
-80 Gb/s and provides two of each. A staging queue of four words with
-three still unread gives 12 port cycles, or 24 clk_buf cycles, before it
-runs dry. The longest wait for one read is bounded by the eight staging
-queues of a read port (at most 8 requests ahead of it) plus two cycles per
-request lost to urgent writes, well below 24 cycles.
+80 Gb/s and provides two of each. Each read port and each link memory
+serves its slots in turn, starting from the slot above the last winner,
+and a slot offers one word at a time, so a word waits for at most seven
+other slots' reads (8 clk_buf cycles) while no write is urgent. Each
+cycle in which the port holds a read refused for an urgent write, or in
+which read port 1 passes over a slot for read port 0's bank, adds to
+that, so the wait has no fixed bound; the longest seen under the hot-spot
+load was 18 clk_buf cycles. A staging queue of four words with three
+still unread gives 12 port cycles, or 24 clk_buf cycles, before it runs
+dry, of which about 7 are the fixed latency from grant to the engine. A
+frame starts only once two of its words are staged, which leaves its
+third word about 12 clk_buf cycles of wait.
 
 3.4 Queue manager
 -----------------
@@ -228,14 +240,19 @@ one group holds every free cell.
 
 Each link memory takes one access per clk_buf cycle, in this order of
 priority: read scheduler, ingress link writes, enqueue link writes,
-frees to the list, list pops.
+frees to the list, list pops. A slot does not read a link entry whose
+enqueue link write is pending. The queue table gives an enqueue the
+cycles with buf_phase 0 and the slots, in turn, the cycles with
+buf_phase 1.
 
 Pairing takes, for each (ingress port, class), the oldest completed frame
 and the oldest descriptor and applies the rules of the Interface Datasheet
 section 2.4. Enqueue on an empty queue writes only the queue table; on a
 non-empty one it also writes the link entry of the tail frame's last cell.
 A frame that is freed without being sent has its chain walked and every
-cell freed.
+cell freed. Every frame discarded at ingress, with or without cells, arms
+the rule of the datasheet by which descriptors not newer than the last
+frame reported are discarded at once.
 
 3.5 Staging slots
 -----------------
@@ -244,6 +261,9 @@ Every port has one staging slot per class: four words of 128 bits and a
 landed-word count (3 bits, wrapping). The staging selects for each class
 the best queue: the highest queue of that class whose gate is open, which
 is non-empty, and whose head frame fits (Interface Datasheet section 4.2).
+A queue whose head frame is staged or under way counts only for the class
+of the slot that holds it, so a change of EXPRESS_QUEUES leaves a frame
+under way in its own class.
 It offers that queue to the read scheduler (sel_valid, sel_queue) and
 tells the engine whether the slot's staged frame is still the best one
 (eligible).
@@ -263,6 +283,7 @@ issued                    scheduler    words issued for the slot, 3-bit count
 start toggle              engine       staged frame started (commit: the queue manager dequeues it)
 discard toggle            engine       staged frame dropped from staging
 consumed                  engine       words taken from the slot, 3-bit count
+rewind, base              scheduler    the dropped frame's reads are granted, and its first word's place
 ========================  ===========  ======================================================================
 
 The scheduler issues a word only while issued - consumed < 4 (modulo 8),
@@ -271,9 +292,13 @@ slot only when no staged frame of the slot is waiting for its start and
 every word of earlier frames has been issued. The engine decides on a
 staged frame only in a turn after the one that first saw it. It drops the
 frame as soon as it is no longer eligible, also while another frame of
-the class is being sent, and then skips the dropped frame's words once the
-current frame ends. An express frame for which a cut has been decided is
-always started. On a start the queue manager dequeues the frame and frees
+the class is being sent. The scheduler then returns its issued count to
+the dropped frame's base once the frame's reads are granted, and the
+staging sets landed to that base at the second port edge after, so the
+next frame's words take the dropped frame's places. A frame starts, and a
+cut for an express frame is decided, only once two of the frame's words
+are staged. An express frame for which a cut has been decided is always
+started. On a start the queue manager dequeues the frame and frees
 each cell once all its words are read. On a discard the scheduler stops
 issuing, the slot is free again once the dropped frame's reads have been
 granted, and the frame stays at the head of its queue. A frame's words are
@@ -305,8 +330,9 @@ minimum gate interval (32 ns, 10 port cycles), so the two ports take at
 most one macro cycle in five and APB and the copy get the rest. Each port
 keeps the current and the next entry, its cycle start and entry end
 times, and provides its staging with gate states, byte times left in the
-entry (saturating at 16 bits), the next entry's states and length, and
-hold.
+entry (saturating at 16 bits), the next entry's states and its length up
+to a pending change's time, and hold. While a change's time is being
+found, both windows read empty.
 
 3.8 Configuration and management
 --------------------------------
@@ -317,7 +343,15 @@ synchronizer) carries configuration snapshots and core-side accesses into
 the clk_port domain. Data crosses only while the request is held and is
 captured under the synchronized request, with a set_max_delay bound of
 one clk_apb period. Either side's reset returns its level to 0, so the
-handshake always returns to idle.
+handshake always returns to idle. Whether an access caught by a core reset
+is answered or ends with PSLVERR follows from the order in which
+acknowledge and reset_flag reach the APB side. The gate engines take no
+access while rst_port_pre is up, and answer a gate write in the port
+cycle after it takes effect. The core side stops one port cycle after
+fwd_reset rises and sets reset_flag one port cycle after that, and each
+level's path into its synchronizer is bounded to 1600 ps, so the order is
+kept. After an APB reset, an event request already up when the
+synchronizers refill is acknowledged without setting its bit.
 
 4 Memories
 ==========
