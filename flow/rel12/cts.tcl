@@ -79,6 +79,75 @@ foreach name [lrange $clock_root_cells 1 end] {
   }
 }
 
+# ---------------------------------------------------------------- single-load tree buffers
+# The tree builder keeps a buffer at every level of its tree, also where a
+# level has one branch, and so strings buffers that drive only the next
+# buffer a few microns away. Each costs 15 to 25 ps at SS, which clk_core's
+# insertion limit cannot spare, so in the tree behind the core gate such a
+# buffer goes and its driver takes the next buffer directly. The divided
+# clocks keep their trees, which their crossings with clk_core were
+# balanced against.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    lappend found $inst
+    set found [concat $found [tree_buffers [[$inst findITerm Y] getNet]]]
+  }
+  return $found
+}
+
+proc remove_single_load_buffers {root_net reach} {
+  set removed 0
+  foreach inst [tree_buffers $root_net] {
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {![string match clkbuf_* [$next getName]]} {
+      continue
+    }
+    set here  [$inst getLocation]
+    set there [$next getLocation]
+    set span [expr {(abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])) / 1000.0}]
+    if {$span > $reach} {
+      continue
+    }
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+set core_tree [[[$block findInst [lindex $clock_root_cells 1]] findITerm GCLK] getNet]
+puts "Clock tree: [remove_single_load_buffers $core_tree $clock_chain_reach] single-load buffers removed behind the core gate"
+
+# ---------------------------------------------------------------- root gate drive
+# Each root gate drives its tree's first buffer across the core. The
+# smallest gate spends 25 ps at SS on that load, which clk_core's
+# insertion limit cannot spare, so every root gate takes a stronger drive.
+set root_gate_master [[ord::get_db] findMaster $clock_root_gate]
+foreach name [lrange $clock_root_cells 1 end] {
+  set inst [$block findInst $name]
+  set before [[$inst getMaster] getName]
+  $inst swapMaster $root_gate_master
+  puts "Clock root: $name from $before to $clock_root_gate"
+}
+
 # ---------------------------------------------------------------- macro branches
 # Each divided clock's SRAM pins hang on a branch of their own from the
 # divider gate, built once the register tree stands. The branch is delayed

@@ -31,3 +31,7 @@ proc keep_port_nets {} {
 # ---------------------------------------------------------------- pins
 # The committed abstract of release 1.1, whose pins 1.2 keeps
 set pin_abstract views/oxblood_fb_eco1/oxblood_fb.lef
+
+# ---------------------------------------------------------------- root clock gates
+set clock_root_gate ICGx4_ASAP7_75t_SL
+set clock_chain_reach 20.0
