@@ -36,11 +36,15 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
 
 # ---------------------------------------------------------------- tree
+# The tree builder may copy a gate of the clock network, and it copied the
+# APB root mux, which left half the APB registers ahead of the branch that
+# the shift stage trims, and so 190 ps early in shift. No gate is copied.
 clock_tree_synthesis \
   -root_buf    $clock_root_buffer \
   -buf_list    $clock_buffers \
   -max_skew    $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size \
+  -no_gate_clones
 
 # ---------------------------------------------------------------- root gates on the mux
 # The tree builder balances the three branches at their root, and puts a
