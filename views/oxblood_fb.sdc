@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1691.0 $mac_inputs
-  set_input_delay  -clock clk_port -min   185.3 $mac_inputs
-  set_output_delay -clock clk_port -max  1254.7 $mac_outputs
-  set_output_delay -clock clk_port -min  -251.0 $mac_outputs
-  set_input_delay  -clock clk_core -max   681.4 $fwd_inputs
-  set_input_delay  -clock clk_core -min   272.7 $fwd_inputs
-  set_output_delay -clock clk_core -max    87.3 $fwd_outputs
-  set_output_delay -clock clk_core -min  -321.4 $fwd_outputs
-  set_input_delay  -clock clk_core -max   721.4 $time_inputs
-  set_input_delay  -clock clk_core -min   272.7 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5142.0 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   120.1 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4879.9 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -142.0 $apb_outputs
+  set_input_delay  -clock clk_port -max  1664.8 $mac_inputs
+  set_input_delay  -clock clk_port -min   161.0 $mac_inputs
+  set_output_delay -clock clk_port -max  1279.0 $mac_outputs
+  set_output_delay -clock clk_port -min  -224.8 $mac_outputs
+  set_input_delay  -clock clk_core -max   657.0 $fwd_inputs
+  set_input_delay  -clock clk_core -min   252.7 $fwd_inputs
+  set_output_delay -clock clk_core -max   107.3 $fwd_outputs
+  set_output_delay -clock clk_core -min  -297.0 $fwd_outputs
+  set_input_delay  -clock clk_core -max   697.0 $time_inputs
+  set_input_delay  -clock clk_core -min   252.7 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5140.1 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   118.9 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4881.1 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -140.1 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1605.7 $mac_inputs
-  set_input_delay  -clock clk_port -min   124.7 $mac_inputs
-  set_output_delay -clock clk_port -max  1315.3 $mac_outputs
-  set_output_delay -clock clk_port -min  -165.7 $mac_outputs
-  set_input_delay  -clock clk_core -max   569.1 $fwd_inputs
-  set_input_delay  -clock clk_core -min   178.9 $fwd_inputs
-  set_output_delay -clock clk_core -max   181.1 $fwd_outputs
-  set_output_delay -clock clk_core -min  -209.1 $fwd_outputs
-  set_input_delay  -clock clk_core -max   609.1 $time_inputs
-  set_input_delay  -clock clk_core -min   178.9 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5096.9 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    82.7 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4917.3 $apb_outputs
-  set_output_delay -clock clk_apb  -min   -96.9 $apb_outputs
+  set_input_delay  -clock clk_port -max  1588.6 $mac_inputs
+  set_input_delay  -clock clk_port -min   108.2 $mac_inputs
+  set_output_delay -clock clk_port -max  1331.8 $mac_outputs
+  set_output_delay -clock clk_port -min  -148.6 $mac_outputs
+  set_input_delay  -clock clk_core -max   556.0 $fwd_inputs
+  set_input_delay  -clock clk_core -min   167.6 $fwd_inputs
+  set_output_delay -clock clk_core -max   192.4 $fwd_outputs
+  set_output_delay -clock clk_core -min  -196.0 $fwd_outputs
+  set_input_delay  -clock clk_core -max   596.0 $time_inputs
+  set_input_delay  -clock clk_core -min   167.6 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5093.9 $apb_inputs
+  set_input_delay  -clock clk_apb  -min    80.6 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4919.4 $apb_outputs
+  set_output_delay -clock clk_apb  -min   -93.9 $apb_outputs
 }
 
 # ============================================================================
@@ -159,3 +159,29 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_cl
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core clk_buf clk_port}] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks {clk_core clk_buf clk_port}]
 set_false_path -hold -from [get_clocks {clk_core clk_buf clk_port}] -to [get_clocks clk_apb]
+
+# ---------------------------------------------------------------- handshake levels
+# The order in which the levels reach the other side decides an access's
+# outcome at a core reset. An answer stands only if acknowledge is seen no
+# later than reset_flag, which the core group sets one clk_port period
+# (3200 ps) after the last answer that stands, so each level's path into its
+# synchronizer is bounded to half a clk_port period (1600 ps). Two levels
+# launched in order then arrive in order with at least 1600 ps between them,
+# and the APB side sees the end of a core reset well within its 40 ns. The
+# event requests and acknowledges and the request and reset_ack levels get
+# the same bound, so no level of one side overtakes an earlier one.
+set apb_side_stages [get_pins -hierarchical {
+  u_apb_regs.u_acknowledge_sync.sync_stage1*/D
+  u_apb_regs.u_reset_flag_sync.sync_stage1*/D
+  u_apb_regs.u_event_request_sync.sync_stage1*/D
+}]
+set core_side_stages [get_pins -hierarchical {
+  u_apb_regs.u_event_acknowledge_sync.sync_stage1*/D
+  u_apb_regs.u_port.u_request_sync.sync_stage1*/D
+  u_apb_regs.u_port.u_reset_ack_sync.sync_stage1*/D
+}]
+if {[llength $apb_side_stages] != 6 || [llength $core_side_stages] != 6} {
+  error "handshake synchronizers: [llength $apb_side_stages] and [llength $core_side_stages] first stages found, 6 and 6 expected"
+}
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks {clk_core clk_buf clk_port}] -to $apb_side_stages
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_apb] -to $core_side_stages
