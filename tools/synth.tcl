@@ -43,7 +43,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # ---------------------------------------------------------------- build
-synthesize -stages $::env(SYNTH_STAGES)
+# At the default effort the repaired RTL of release 1.3 came to 153,800
+# cells, over the ceiling of 150,000; high effort builds it in 148,300.
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # Gated registers pair with the RTL only through the hints, which go into
 # the stages folder that the equivalence check reads.
