@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1664.8 $mac_inputs
-  set_input_delay  -clock clk_port -min   161.0 $mac_inputs
-  set_output_delay -clock clk_port -max  1279.0 $mac_outputs
-  set_output_delay -clock clk_port -min  -224.8 $mac_outputs
-  set_input_delay  -clock clk_core -max   657.0 $fwd_inputs
-  set_input_delay  -clock clk_core -min   252.7 $fwd_inputs
-  set_output_delay -clock clk_core -max   107.3 $fwd_outputs
-  set_output_delay -clock clk_core -min  -297.0 $fwd_outputs
-  set_input_delay  -clock clk_core -max   697.0 $time_inputs
-  set_input_delay  -clock clk_core -min   252.7 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5140.1 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   118.9 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4881.1 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -140.1 $apb_outputs
+  set_input_delay  -clock clk_port -max  1680.7 $mac_inputs
+  set_input_delay  -clock clk_port -min   173.3 $mac_inputs
+  set_output_delay -clock clk_port -max  1266.7 $mac_outputs
+  set_output_delay -clock clk_port -min  -240.7 $mac_outputs
+  set_input_delay  -clock clk_core -max   649.3 $fwd_inputs
+  set_input_delay  -clock clk_core -min   245.1 $fwd_inputs
+  set_output_delay -clock clk_core -max   114.9 $fwd_outputs
+  set_output_delay -clock clk_core -min  -289.3 $fwd_outputs
+  set_input_delay  -clock clk_core -max   689.3 $time_inputs
+  set_input_delay  -clock clk_core -min   245.1 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5141.5 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   120.5 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4879.5 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -141.5 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1588.6 $mac_inputs
-  set_input_delay  -clock clk_port -min   108.2 $mac_inputs
-  set_output_delay -clock clk_port -max  1331.8 $mac_outputs
-  set_output_delay -clock clk_port -min  -148.6 $mac_outputs
-  set_input_delay  -clock clk_core -max   556.0 $fwd_inputs
-  set_input_delay  -clock clk_core -min   167.6 $fwd_inputs
-  set_output_delay -clock clk_core -max   192.4 $fwd_outputs
-  set_output_delay -clock clk_core -min  -196.0 $fwd_outputs
-  set_input_delay  -clock clk_core -max   596.0 $time_inputs
-  set_input_delay  -clock clk_core -min   167.6 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5093.9 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    80.6 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4919.4 $apb_outputs
-  set_output_delay -clock clk_apb  -min   -93.9 $apb_outputs
+  set_input_delay  -clock clk_port -max  1600.5 $mac_inputs
+  set_input_delay  -clock clk_port -min   120.0 $mac_inputs
+  set_output_delay -clock clk_port -max  1320.0 $mac_outputs
+  set_output_delay -clock clk_port -min  -160.5 $mac_outputs
+  set_input_delay  -clock clk_core -max   553.1 $fwd_inputs
+  set_input_delay  -clock clk_core -min   165.4 $fwd_inputs
+  set_output_delay -clock clk_core -max   194.6 $fwd_outputs
+  set_output_delay -clock clk_core -min  -193.1 $fwd_outputs
+  set_input_delay  -clock clk_core -max   593.1 $time_inputs
+  set_input_delay  -clock clk_core -min   165.4 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5095.2 $apb_inputs
+  set_input_delay  -clock clk_apb  -min    81.7 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4918.3 $apb_outputs
+  set_output_delay -clock clk_apb  -min   -95.2 $apb_outputs
 }
 
 # ============================================================================
