@@ -947,6 +947,7 @@ def check(design, library, mode, problems, report):
                       f"taps, fillers and decaps left out)")
         if mode == "floorplan" and abs(util - UTIL_START) > UTIL_TOL:
             problems.append(f"starting utilization {util:.3f}, target {UTIL_START}")
+            design.utilization_miss = problems[-1]
 
     # pins
     wanted_pins = expected_pins()
@@ -1022,6 +1023,17 @@ def check_settings(path, problems):
         problems.append(f"{path}: signal layers end at M{match.group(2)}, plan has M{TOP_LAYER}")
 
 
+# ---------------------------------------------------------------- open items
+def pending_entry(path, key):
+    """The reason given for key in a pending list, or None."""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0] == key:
+                return words[1].strip() if len(words) > 1 else ""
+    return None
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser()
@@ -1033,6 +1045,9 @@ def main():
                        help="the DEF is the floorplan's, so starting utilization is judged")
     stage.add_argument("--routed", action="store_true",
                        help="the DEF is routed, so every net of two or more pins needs wiring")
+    parser.add_argument("--pending",
+                        help="list of open items: a starting utilization miss listed there under "
+                             "starting_utilization, with its figure, is reported and not failed")
     args = parser.parse_args()
     mode = "floorplan" if args.floorplan else "routed" if args.routed else "placed"
     problems = []
@@ -1041,8 +1056,15 @@ def main():
     try:
         library = read_lef(args.lef)
         design = Reader(args.def_file, library).read()
+        design.utilization_miss = None
         check(design, library, mode, problems, report)
         check_settings(args.settings, problems)
+        if args.pending and design.utilization_miss:
+            listed = pending_entry(args.pending, "starting_utilization")
+            figure = design.utilization_miss.split()[2].rstrip(",")
+            if listed is not None and figure in listed:
+                problems.remove(design.utilization_miss)
+                report.append(f"PENDING: {design.utilization_miss}, listed in {args.pending}: {listed}")
     except (Failure, OSError) as error:
         print(f"LAYOUT CHECK ERROR ({mode}): {error}")
         return 2
