@@ -35,6 +35,10 @@ for the chip; the figures of sections 2 to 10 are those of 1.0, and
 section 11 gives the 1.1 figures where they differ. Its hand-off views
 are in views/oxblood_fb_eco1/.
 
+Release 1.3 repairs seven functional defects of 1.1 and is a new layout
+from synthesis, with the pins and outline of 1.1. Its hand-off views are
+those in views/, and section 13 gives what it changes for the chip.
+
 2 Outline and pins
 ==================
 
@@ -585,6 +589,13 @@ each before detailed routing,
 which ended with no violation; and clk_core insertion at SS is 3.0 ps
 under its limit (section 11).
 
+For release 1.3 its own sign-off holds (Run 016: Release 1.3, section 4),
+with these differences: the release bars were not run; global routing
+left 4 gcell edges over capacity by one track each; the starting
+utilization of its floorplan is 53.3% against the specification's 52%;
+and a frame that waits for its gate can end up to 2.0 ns after the gate
+closes (Run 016, section 5).
+
 11 Release 1.1
 ==============
 
@@ -675,8 +686,10 @@ counters.
 12 Release 1.2
 ==============
 
-Release 1.2 is a new layout of the 1.1 RTL for less power and area, built
-by ``make rel12-gds`` and ``make rel12-views`` under
+Release 1.2 is a new layout of the 1.1 RTL for less power and area. It
+was signed off but never released, and release 1.3 (section 13) takes its
+place in the chip. It was built by ``make rel12-gds`` and ``make
+rel12-views`` at commit 8c7c1f5, under
 build/oxblood_fb_rel12/, with its views committed in
 views/oxblood_fb_rel12/. The function is that of 1.1, and so are the
 ports, pins, pin order, layers and outline: the LEF abstract is byte for
@@ -744,3 +757,82 @@ clk_core's latest arrival at SS is 2.4 ps under its limit. Its root gate
 hangs on the clock mux with no buffer ahead of it, so clk_core now leads
 the divided clocks by more than in 1.1, and the worst crossing pair
 (clk_buf to clk_port) rose to 51.6 ps at SS, inside its 80 ps limit.
+
+13 Release 1.3
+==============
+
+Release 1.3 is the 1.1 RTL with seven functional defects repaired
+(Interface Datasheet, section 7), laid out again from synthesis by ``make
+gds`` and ``make views`` with the stages of release 1.2. Its hand-off
+views are committed in views/. The LEF abstract is byte for byte that of
+1.1 (``make check-pins`` holds its pins and outline to 1.1's), so the
+block drops into the place of 1.1. What the chip sees is listed below.
+
+=================================  ===========================================================
+Item                               Release 1.3 against release 1.1
+=================================  ===========================================================
+Outline, pins, pin order, layers   unchanged (LEF abstract identical)
+Ports and registers                unchanged in name, width and address; the behaviour
+                                   changes as the datasheet's section 7 lists
+Forwarding engine                  a descriptor of a frame discarded at ingress is discarded
+                                   at once (DESC_STALE) and never holds fwd_ready at 0
+Software                           BUFFER_FULL now means a frame discarded for want of a
+                                   cell; events after the first two clk_apb cycles of an APB
+                                   reset are never lost
+Hand-off SDC                       the handshake levels into their synchronizers are bounded
+                                   to 1600 ps (internal pins only); the plain port budgets
+                                   move as below
+Timing models                      rebuilt from the new layout at SS and FF
+Clock tree                         new; the root clock gates are ICGx4
+Power                              103.12 mW at SS on the workload against 102.74 (standard
+                                   cells 31.76 mW against 31.35, SRAMs unchanged); static IR
+                                   drop 1.60% at the same feed points
+Power and supplies                 same grid and pins
+=================================  ===========================================================
+
+The clock insertion of the hand-off models, in ps from the clock's edge
+at its pin (insertion reports written with the Liberty models), is given
+against 1.1:
+
+=========  ==========================  ==========================
+Clock      SS mean / latest            FF mean / latest
+           1.1 -> 1.3                  1.1 -> 1.3
+=========  ==========================  ==========================
+clk_core   296.0 / 331.0 -> 267.2 /    193.0 / 214.9 -> 179.3 /
+           308.6                       200.9
+clk_buf    308.7 / 353.2 -> 302.1 /    200.7 / 226.3 -> 203.0 /
+           339.9                       228.0
+clk_port   301.7 / 345.1 -> 291.6 /    199.6 / 230.0 -> 195.8 /
+           350.2                       236.0
+clk_apb    131.0 / 144.0 -> 131.0 /    89.7 / 98.8 -> 88.4 /
+           143.5                       97.4
+=========  ==========================  ==========================
+
+The plain budgets of the hand-off SDC move with the registers' mean
+arrivals: at SS the MAC ports' by 11.1 to 14.1 ps, the forwarding and
+time ports' by 27.8 to 29.7 ps (their registers' clock comes earlier),
+and the APB ports' by 0.5 ps; at FF by at most 6.4, 14.2 and 1.6 ps. A
+chip closed on 1.1 should time its MAC, forwarding and time interfaces
+again with the 1.3 models. The clock report of the new layout passes at
+both corners:
+
+=============================  ==============  ==============  ==========
+Figure                         SS 1.1 -> 1.3   FF 1.1 -> 1.3   Limit (ps)
+=============================  ==============  ==============  ==========
+clk_core latest arrival        347.0 -> 327.3  221.9 -> 208.8  350
+clk_buf latest arrival         369.3 -> 358.5  233.3 -> 235.9  420
+clk_port latest arrival        361.1 -> 368.9  237.0 -> 244.0  420
+clk_core skew                  29.6 -> 43.2    15.9 -> 22.8    80
+clk_buf skew                   29.5 -> 32.9    19.4 -> 24.9    80
+clk_port skew                  30.9 -> 50.8    24.7 -> 36.0    80
+Worst crossing pair            35.2 -> 50.9    24.5 -> 37.5    80
+=============================  ==============  ==============  ==========
+
+clk_core's latest arrival at SS is 22.7 ps under its limit. Each root
+clock gate is now an ICGx4, which took about 10 ps off clk_core's latest
+arrival on the trial layouts of run 016. The chip should balance to the
+insertion of the models rather than to the limits.
+
+phase_sync must keep pulsing until fwd_reset falls after a core reset
+(section 4.1); a pulse before the release of rst_core_n does not count.
+This was already so in 1.1, and the notes now say it.

@@ -35,6 +35,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 013    682417d   breakdown  \-          \-          \-       \-        \-         \-           \-         release 1.1 measured by class: 31.35 mW of standard cells, 27,445 um2, 15,916 hold buffers of the 1.0 flow
 014    d258ab6   trials     +15.4       +20.0       +110.7   0         +7.4       3 edges      0          release 1.2 layout trials, eleven layouts; the last is 015's
 015    d258ab6   sign-off   +15.4       +20.0       +110.7   0         +7.4       3 edges      0          145,523 / 175,299, 26,121; release 1.2: SIGNOFF FAIL on the power and area goals (the aims), 29 checks passing
+016    8eca46c   sign-off   +61.4       +131.6      +204.2   0         +5.0       4 edges      0          148,320 / 167,712 cells, 26,899; release 1.3, seven repairs of 1.1, new layout: SIGNOFF PASS, 30 checks; ten layout trials
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -81,3 +82,13 @@ the layout trials, and run 015 the sign-off of the layout built at
 commit d258ab6, which failed its power and area goals: 101.70 mW against
 99.61 and 26,121 um2 against 26,072. No RTL changed.
 
+
+Release 1.3
+===========
+
+Release 1.3 puts the 1.1 sources into rtl/, tb/ and model/ and repairs
+seven functional defects of 1.1, each with a bench case that failed on
+1.1, and bounds the APB handshake levels (run 016). Synthesis at high
+effort gives 148,320 cells. The layout is new from synthesis with the
+1.2 stages, ICGx4 root clock gates and no copies of clock network gates,
+and keeps the pins and outline of 1.1.
