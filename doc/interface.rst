@@ -493,12 +493,13 @@ completed. A frame that has started is
 never cut by a gate closing. A preemptable frame is cut only by an
 express frame or a hold.
 
-A frame that waits for its gate starts in a window at least 31 ns longer
-than its transmission, or 40 ns when the window runs into the next
-entry, and never in one less than 28 ns (35 ns) longer. Its first beat is
-offered at most 36 ns after the gate opens (42 ns when the window runs
-into the next entry). A frame paired while its gate is open starts when
-the window left is at least 34 ns longer than its transmission.
+A frame that waits for its gate starts in a window at least 35 ns longer
+than its transmission, and never in one less than 31 ns longer. When the
+window runs into the next entry, the frame never starts in one less than
+38 ns longer, and may wait in one up to 50 ns longer. A frame that fits
+when its gate opens offers its first beat at most 37 ns later. A frame
+paired while its gate is open starts when the window left is at least
+38 ns longer than its transmission.
 
 4.3 Hold and release
 --------------------

@@ -181,19 +181,27 @@ there, before the list was read.
 5 Measurements for the datasheet
 ================================
 
-Throwaway probes on the repaired RTL (a second top with hierarchical
-references, and cases in a copy of the bench) gave the figures that the
-datasheet's sections 2.4 and 4.2 now state. A frame waiting for its gate
-started when the window was 28.8 to 30.8 ns longer than its transmission
-(35.4 to 39.4 ns when the window ran into the next entry), over 2,688
-trials of 64 to 2,048 bytes; a frame paired in an open window, 29.2 to
-33.2 ns. Its first beat was offered 26.6 to 35.1 ns after the gate opened
-(up to 41.2 ns into the next entry). Measured from the edge that offers
-the first beat, 840 of the 2,688 waiting starts ended after the gate
-closed, by up to 2.0 ns (preemptable frames, windows into the next entry,
-frames paired in an open window): the staging's start margin of 16 bytes
-does not cover the cycles from the fit check to the first beat there.
-This is listed as open; it was not repaired in this release.
+Throwaway probes (a second top with hierarchical references, and cases in
+a copy of the bench) gave the figures that the datasheet's sections 2.4
+and 4.2 now state. The window sweeps were made first on the RTL without
+the two-word start (2,688 trials) and then again on the final RTL: 3,072
+trials of frames of 64 to 2,048 bytes waiting for their gate, windows 26
+to 49 ns longer than the transmission in 1 ns steps, and 1,120 trials of
+frames paired in an open window. On the final RTL a waiting frame started
+in every window at least 34.6 ns longer than its transmission and in none
+under 31.8 ns; where the window ran into the next entry it started in
+none under 38.6 ns, and 18 to 26 trials of each group skipped windows up
+to 49.8 ns longer. Its first beat came 29.8 to 36.3 ns after the gate
+opened. A frame paired in an open window started when 33.4 to 37.1 ns
+more than its transmission were left. The two-word start added about
+3 ns to each of these.
+
+Measured from the edge that offers the first beat, frames can end after
+their gate closes, by up to 2.0 ns: preemptable frames waiting for their
+gate (up to 1.8 to 2.0 ns on the final RTL) and frames paired in an open
+window (up to 1.8 ns). The staging's start margin of 16 bytes does not
+cover the cycles from the fit check to the first beat there. This is
+listed as open; it was not repaired in this release.
 
 Pairing took a held descriptor whose frame had completed within 133 core
 cycles in every bench run (hot_spot), and within 272 under a stress case
