@@ -114,6 +114,9 @@ Closed for release 1.3:
   byte for byte 1.1's), SIGNOFF PASS.
 - The datasheet, plan and integration notes describe the repaired
   behaviour (datasheet section 7 lists what 1.1 did).
+- `make ci` builds only the 1.3 flow now: a rehearsal of commit e0a180b
+  in a clean clone with an empty HOME passed 15 of 15 steps in 636 s,
+  the function step (lock, design, bench, coverage, mutants) among them.
 
 Open:
 
