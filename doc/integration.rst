@@ -518,8 +518,9 @@ The views below are written by ``make views`` from the routed layout
 (final.odb with final.spef) into build/oxblood_fb/views/. The LEF, the two
 Liberty models and the hand-off SDC are committed under views/ as
 generated files, and sign-off's rebuilt check compares each with the copy
-that ``make views`` has just built. The committed copies are those of the
-release layout.
+that ``make views`` has just built. The committed copies in views/ are
+those of release 1.3, and those of 1.1 and 1.2 lie in
+views/oxblood_fb_eco1/ and views/oxblood_fb_rel12/.
 
 ==============  ====================  =========  ===========================================
 View            File                  Committed  Content
@@ -536,7 +537,7 @@ Netlist         oxblood_fb.v          no         final gate-level netlist
 SPEF            oxblood_fb.spef       no         parasitics of the routed block, for SS and
                                                  FF alike (the kit has one set of RC rules)
 GDS             oxblood_fb.gds        no         full layout, macro cells empty
-Crossing        oxblood_fb_crossings  no         every crossing path among clk_core, clk_buf
+Crossing        oxblood_fb_crossings  yes        every crossing path among clk_core, clk_buf
 paths, SS, FF   _ss.rpt, _ff.rpt                 and clk_port with its slack and both
                                                  arrivals (section 3.2.1)
 ==============  ====================  =========  ===========================================
