@@ -122,6 +122,9 @@ Trial  RTL and change                            Insertion  Setup ps  Hold ps   
                                                                                 the ceiling of 150,000
 10     9 with high-effort synthesis              327.3      +60.8     +8.0      passes; the signed-off
                                                                                 layout
+11     10 with a core margin of 0.54 um in the   350.7      +3.1      +6.4      starting utilization
+       same die (862 rows of 6,908 sites)                                       52.9%, but clk_core over
+                                                                                its limit; not taken
 =====  ========================================  =========  ========  ========  ==========================
 
 In trial 4 the latest clk_core registers (the egress merge of ports 4 to
@@ -144,6 +147,13 @@ Trial 9 failed sign-off's size check (153,470 cells without buffers and
 ties, ceiling 150,000; the gate engines grew by 5,339 cells with the
 window repair). High-effort synthesis builds the same RTL in 148,320
 cells with the same registers (trial 10).
+
+Trial 10 starts at 53.3% utilization in the 1.1 outline, against the
+specification's 52% with the floorplan check's tolerance of one point.
+Trial 11 kept the die and its pins but gave the core 862 rows of 6,908
+sites inside a margin of 0.54 um: 52.9%, with clk_core's insertion at
+350.7 ps and setup at +3.1 ps in the flow. It was not taken, and the
+starting utilization stands in signoff/pending.
 
 4 Sign-off
 ==========

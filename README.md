@@ -123,8 +123,9 @@ Open:
 - Starting utilization: 53.3% at the floorplan against the
   specification's 52%, because the repairs add 2.2% of cell area to the
   1.1 outline, which the die-area goal and the 1.1 pins keep. Listed in
-  signoff/pending; a smaller core margin within the same die would give
-  about 52.9% and was not tried.
+  signoff/pending. A core margin of 0.54 um in the same die gave 52.9% in
+  a trial layout, with clk_core's insertion at 350.7 ps, over its limit
+  (run 016, trial 11).
 - A frame that waits for its gate can end up to 2.0 ns after the gate
   closes (preemptable frames, windows that run into the next entry, and
   frames paired in an open window), counted from the edge that offers its
