@@ -116,7 +116,8 @@ Closed for release 1.3:
   behaviour (datasheet section 7 lists what 1.1 did).
 - `make ci` builds only the 1.3 flow now: a rehearsal of commit e0a180b
   in a clean clone with an empty HOME passed 15 of 15 steps in 636 s,
-  the function step (lock, design, bench, coverage, mutants) among them.
+  the function step (lock, design, bench, coverage, mutants) among them,
+  and one of commit a790d5b, the last before this README line, in 547 s.
 
 Open:
 
