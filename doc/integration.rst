@@ -833,7 +833,3 @@ clk_core's latest arrival at SS is 22.7 ps under its limit. Each root
 clock gate is now an ICGx4, which took about 10 ps off clk_core's latest
 arrival on the trial layouts of run 016. The chip should balance to the
 insertion of the models rather than to the limits.
-
-phase_sync must keep pulsing until fwd_reset falls after a core reset
-(section 4.1); a pulse before the release of rst_core_n does not count.
-This was already so in 1.1, and the notes now say it.
