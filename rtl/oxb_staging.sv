@@ -64,12 +64,15 @@ module oxb_staging
   output logic                   tx_express
 );
 
-  // A frame counts length + 24 bytes on the line. The margin covers the
-  // port cycles from this check to its first beat on the line: the
-  // eligible register, the engine's input register and turn, and the
-  // transmit register.
+  // A frame counts length + 24 bytes on the line, and head lengths are
+  // held less one. When it is checked here, gate_bytes_left trails
+  // time_ns by less than 4.8 ns: 3 core cycles in the time input and 2
+  // port cycles in the gate engine, less its 5 ns lead, and up to 1 ns
+  // for whole ns. The first beat reaches mac_tx 3 port cycles after the
+  // check, or 4 for an express frame owed after a cut, which starts on
+  // the eligible bit of the turn before. The margin covers 4.8 + 12.8 ns.
   localparam logic [16:0] LINE_OVERHEAD = 17'd24;
-  localparam logic [16:0] START_MARGIN  = 17'd16;
+  localparam logic [16:0] START_MARGIN  = 17'd22;
 
   // ---------------------------------------------------------------- landing
   // The landing register of buf_phase 1 was written at the last port edge
