@@ -482,7 +482,8 @@ replaces it, and one with GATE_ENABLE 0 also cancels it.
 
 A frame of queue q starts only when its gate is open and its whole
 transmission, counted as length + 24 bytes (FCS, preamble, SMD and
-inter-packet gap) at 0.8 ns per byte, ends before the gate closes. The
+inter-packet gap) at 0.8 ns per byte from the clk_port edge at which its
+first beat appears on the transmit port, ends before the gate closes. The
 block looks one entry ahead: when the next entry also opens gate q, the
 window extends to the end of that entry. After the last entry, the next
 entry is entry 0 of the next cycle. A pending configuration change ends
@@ -493,13 +494,21 @@ completed. A frame that has started is
 never cut by a gate closing. A preemptable frame is cut only by an
 express frame or a hold.
 
-A frame that waits for its gate starts in a window at least 35 ns longer
-than its transmission, and never in one less than 31 ns longer. When the
-window runs into the next entry, the frame never starts in one less than
-38 ns longer, and may wait in one up to 50 ns longer. A frame that fits
-when its gate opens offers its first beat at most 37 ns later. A frame
-paired while its gate is open starts when the window left is at least
-38 ns longer than its transmission.
+The fit is tested in every port cycle with a margin of 22 byte times
+(17.6 ns). It covers the age of the window that the test reads, less than
+4.8 ns behind time_ns, and the port cycles from the test to the clk_port
+edge at which the first beat appears on the transmit port: three, or four
+for an express frame that follows the cut it caused. A frame that waits
+for its gate starts in a window at least 40 ns longer than its
+transmission, and never in one less than 36 ns longer. When the window
+runs into the next entry, the frame never starts in one less than 43 ns
+longer, and may wait in one up to 50 ns longer. A frame that fits when its
+gate opens offers its first beat at most 37 ns later, or at most 44 ns
+later when its window runs into the next entry. A frame paired while its
+gate is open starts when the window left is at least 43 ns longer than its
+transmission. These times hold while mac_tx_ready is 1. A beat that the
+MAC holds back also holds the first beat of a frame that has passed its
+fit test behind it, and the margin does not cover the cycles held.
 
 4.3 Hold and release
 --------------------
