@@ -204,6 +204,20 @@
   endtask
 
   // ==================================================================== sustained line rate, several queues
+  localparam int RATE_ROTATE       = -1;    // frame i of port p goes to port (p + i) mod 8
+  localparam int RATE_IN_TURN      = 0;
+  localparam int RATE_RANDOM_FIELD = 1;
+  localparam int RATE_CLASS_TURN   = 2;
+  localparam int RATE_RANDOM_QUEUE = 3;
+
+  typedef struct {
+    string      name;
+    int         shift;        // egress port p + shift, or RATE_ROTATE
+    int         choice;
+    logic [7:0] express;      // EXPRESS_QUEUES of every port
+    int         desc_delay;   // port cycles after the first beat
+  } rate_plan_t;
+
   function automatic string rate_mix_name(int mix);
     case (mix)
       0:       return "queue i mod 4";
@@ -212,33 +226,38 @@
     endcase
   endfunction
 
-  function automatic int rate_queue(int mix, int index);
-    case (mix)
-      0:       return index % QUEUES_PER_PORT;
-      1:       return random.range(0, QUEUE_FIELDS - 1);
-      default: return (index % 2) ? 2 + (index / 2) % 2 : (index / 2) % 2;
+  function automatic int rate_queue(int choice, int index);
+    case (choice)
+      RATE_IN_TURN:      return index % QUEUES_PER_PORT;
+      RATE_RANDOM_FIELD: return random.range(0, QUEUE_FIELDS - 1);
+      RATE_RANDOM_QUEUE: return random.range(0, QUEUES_PER_PORT - 1);
+      default:           return (index % 2) ? 2 + (index / 2) % 2 : (index / 2) % 2;
     endcase
   endfunction
 
-  // Frame i of every ingress port goes to port (p + i) mod 8, so every port gets one frame per 16 cycles.
-  task automatic rate_frames(int mix, int first, int count);
+  // Frames arrive on every port back to back, one per 16 port cycles.
+  task automatic rate_frames(rate_plan_t plan, int first, int count);
     int queue;
+    int egress;
     for (int i = first; i < first + count; i++)
       for (int p = 0; p < PORTS; p++) begin
-        queue = rate_queue(mix, i);
-        traffic.send(traffic.make_frame(p, EXPRESS_DEFAULT[queue % QUEUES_PER_PORT], 64, (p + i) % PORTS, queue,
-                                        DESC_AFTER_START, 1));
+        queue = rate_queue(plan.choice, i);
+        egress = (plan.shift == RATE_ROTATE) ? (p + i) % PORTS : (p + plan.shift) % PORTS;
+        traffic.send(traffic.make_frame(p, plan.express[queue % QUEUES_PER_PORT], 64, egress, queue,
+                                        DESC_AFTER_START, plan.desc_delay));
       end
   endtask
 
   task automatic transmit_line_rate();
+    real lowest;
     wait_idle();
     setup_defaults();
-    for (int mix = 0; mix < RATE_MIXES; mix++) transmit_rate_mix(mix);
+    for (int mix = 0; mix < RATE_MIXES; mix++)
+      transmit_rate_mix('{rate_mix_name(mix), RATE_ROTATE, mix, EXPRESS_DEFAULT, 1}, lowest);
   endtask
 
-  task automatic transmit_rate_mix(int mix);
-    string  name = rate_mix_name(mix);
+  task automatic transmit_rate_mix(input rate_plan_t plan, output real lowest);
+    string  name = plan.name;
     string  text = "";
     longint beats[PORTS];
     int     cycles[PORTS];
@@ -248,8 +267,9 @@
     real    rate;
 
     // backlog with transmit held
+    lowest = 1.0;
     for (int p = 0; p < PORTS; p++) ready_mode[p] = READY_LOW;
-    rate_frames(mix, 0, RATE_BACKLOG);
+    rate_frames(plan, 0, RATE_BACKLOG);
     wait_receive_idle();
     wait_paired();
     for (int p = 0; p < PORTS; p++)
@@ -258,7 +278,7 @@
                        model.backlog(p), RATE_BACKLOG));
 
     // arrivals at line rate, ready once one more frame is queued everywhere
-    rate_frames(mix, RATE_BACKLOG, RATE_WINDOW / 16 + 4);
+    rate_frames(plan, RATE_BACKLOG, RATE_WINDOW / 16 + 4);
     limit = port_cycle + PROBE_TIMEOUT;
     do begin
       @(port_event);
@@ -289,6 +309,7 @@
     for (int p = 0; p < PORTS; p++) begin
       rate = cycles[p] > 0 ? real'(port_beats[p] - beats[p]) / real'(cycles[p]) : 0.0;
       text = {text, $sformatf(" %0d:%0.4f", p, rate)};
+      if (rate < lowest) lowest = rate;
       if (fewest[p] < RATE_QUEUED)
         fail($sformatf("line rate, %s: port %0d fell to %0d queued frames, the window needs %0d", name, p, fewest[p],
                        RATE_QUEUED));
@@ -306,4 +327,57 @@
 
     wait_receive_idle();
     wait_idle();
+  endtask
+
+  // ==================================================================== line rate, one egress port per ingress port
+  localparam int RATE_CLASS_SETTINGS = 3;
+
+  function automatic logic [7:0] rate_class_byte(int setting);
+    case (setting)
+      0:       return 8'h00;
+      1:       return 8'hFF;
+      default: return EXPRESS_DEFAULT;
+    endcase
+  endfunction
+
+  function automatic string rate_class_name(int setting);
+    case (setting)
+      0:       return "preemptable";
+      1:       return "express";
+      default: return "both classes";
+    endcase
+  endfunction
+
+  // Port p sends every frame to port p + k, so each transmit port is fed by one receive port alone. Each k
+  // runs every class setting once, two of them with random queues and one with queues in turn.
+  task automatic transmit_fixed_egress();
+    rate_plan_t plan;
+    real        lowest;
+    real        worst = 1.0;
+    string      worst_name = "none";
+    int         passes = 0;
+    int         short_passes = 0;
+
+    wait_idle();
+    setup_defaults(8'h00);
+    for (int k = 1; k < PORTS; k++)
+      for (int pass = 0; pass < RATE_CLASS_SETTINGS; pass++) begin
+        plan.shift = k;
+        plan.choice = (pass < 2) ? RATE_RANDOM_QUEUE : RATE_IN_TURN;
+        plan.express = rate_class_byte((k + pass) % RATE_CLASS_SETTINGS);
+        plan.desc_delay = 0;
+        plan.name = $sformatf("k %0d, %s, %s", k, (pass < 2) ? "random queues" : "queues in turn",
+                              rate_class_name((k + pass) % RATE_CLASS_SETTINGS));
+        apb_write(REG_EXPRESS_QUEUES_LO, {4{plan.express}});
+        apb_write(REG_EXPRESS_QUEUES_HI, {4{plan.express}});
+        transmit_rate_mix(plan, lowest);
+        passes++;
+        if (lowest < 0.99) short_passes++;
+        if (lowest < worst) begin
+          worst = lowest;
+          worst_name = plan.name;
+        end
+      end
+    $display("NOTE line rate, fixed egress: %0d of %0d passes had a port under 0.99, lowest rate %0.4f (%s)",
+             short_passes, passes, worst, worst_name);
   endtask
