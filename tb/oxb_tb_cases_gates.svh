@@ -248,3 +248,311 @@
 
     for (int port = 0; port < PENDING_TRIALS; port++) gate_stop(port);
   endtask
+
+  // ==================================================================== gate close, exact
+  // Window lengths past a frame's transmission time. The design's fit margin lies near these, so a frame may
+  // start or wait, and only an overrun fails.
+  localparam int     CLOSE_ONE_BEYOND   = 33;     // ns, one entry opens the queue
+  localparam int     CLOSE_TWO_LOW      = 40;     // ns, two entries open the queue
+  localparam int     CLOSE_TWO_HIGH     = 42;
+  localparam longint CLOSE_BEFORE_NS    = 1200;   // every gate closed, ahead of the window
+  localparam longint CLOSE_AFTER_NS     = 1500;   // every gate closed, after it
+  localparam longint CLOSE_QUEUED_LEAD  = 300;    // frame queued this long before its window at least
+  localparam longint CLOSE_LEAD_NS      = 4000;   // change requests to the earliest base
+  localparam longint CLOSE_STOP_AFTER   = 1000;   // window close to the stop
+  localparam longint CLOSE_LIST_RUN     = 3000;   // five-entry list running time
+  localparam int     CLOSE_LIST_FRAMES  = 6;      // frames per port of a five-entry list
+  localparam int     CLOSE_ROUNDS       = 10;
+  localparam int     CLOSE_MAX_ENTRIES  = 5;
+
+  localparam int     CLOSE_ONE_ENTRY    = 0;
+  localparam int     CLOSE_TWO_ENTRIES  = 1;
+  localparam int     CLOSE_FIVE_ENTRIES = 2;
+
+  // ---------------------------------------------------------------- first beats in design time
+  // The first beat seen at a port tick appeared at the port edge after the tick before, which saw time_ns
+  // as it stood then. Time is kept in ps with the bench's fraction, so no rounding enters the check.
+  bit     close_watch_on = 0;
+  longint close_tick_ps = 0;
+  longint close_start_ps[int unsigned];
+
+  initial forever begin
+    @(port_event);
+    if (close_watch_on)
+      for (int p = 0; p < PORTS; p++)
+        if (offered_valid[p] && offer_cycle[p] == port_cycle && offered_beat[p].start && !offered_beat[p].cont
+            && !close_start_ps.exists(int'(offered_beat[p].data)))
+          close_start_ps[int'(offered_beat[p].data)] = close_tick_ps;
+    close_tick_ps = time_now * 1000 + time_frac;
+  end
+
+  // ---------------------------------------------------------------- schedule of each port
+  int          close_kind[PORTS];
+  int          close_entries[PORTS];
+  longint      close_interval[PORTS][CLOSE_MAX_ENTRIES];
+  logic [7:0]  close_states[PORTS][CLOSE_MAX_ENTRIES];
+  longint      close_base[PORTS];
+  longint      close_stop[PORTS];
+  oxb_tb_frame close_frames[$];
+  int          close_senders = 0;
+
+  function automatic longint close_cycle(int p);
+    longint cycle = 0;
+    for (int e = 0; e < close_entries[p]; e++) cycle += close_interval[p][e];
+    return cycle;
+  endfunction
+
+  // time for which queue q is open in a one- or two-entry window
+  function automatic longint close_window(int p);
+    return close_cycle(p) - CLOSE_BEFORE_NS - CLOSE_AFTER_NS;
+  endfunction
+
+  // Time in ps at which the gate of queue q closes for a frame starting at start_ps, or -1 when the gate is
+  // closed then. A gate that the list never closes stays open for good.
+  function automatic longint close_time_ps(int p, int q, longint start_ps);
+    longint from = close_base[p];
+    longint to;
+    bit     opened = 0;
+    if (start_ps < from * 1000) return -1;
+    for (int cycle = 0; cycle < 64; cycle++)
+      for (int e = 0; e < close_entries[p]; e++) begin
+        to = from + close_interval[p][e];
+        if (to * 1000 > start_ps) begin
+          if (!close_states[p][e][q]) return opened ? from * 1000 : -1;
+          opened = 1;
+        end
+        from = to;
+      end
+    return FOREVER;
+  endfunction
+
+  // ---------------------------------------------------------------- lists
+  function automatic void close_plan(int p, int kind, int length, int q);
+    longint transmit_x5 = longint'(length + WIRE_BYTES) * 4;   // transmission time in ns, times 5
+    longint window;
+    longint first;
+    close_kind[p] = kind;
+    case (kind)
+      CLOSE_ONE_ENTRY: begin
+        window = (transmit_x5 + 5 * CLOSE_ONE_BEYOND + 4) / 5;
+        close_entries[p] = 3;
+        close_interval[p][0] = CLOSE_BEFORE_NS;
+        close_states[p][0] = queue_byte(0);
+        close_interval[p][1] = window;
+        close_states[p][1] = queue_byte(1 << q);
+        close_interval[p][2] = CLOSE_AFTER_NS;
+        close_states[p][2] = queue_byte(0);
+      end
+      CLOSE_TWO_ENTRIES: begin
+        window = (transmit_x5 + 5 * CLOSE_TWO_LOW + 4) / 5 + random.range(0, CLOSE_TWO_HIGH - CLOSE_TWO_LOW - 1);
+        first = random.range(MIN_INTERVAL_NS, int'(window) - MIN_INTERVAL_NS);
+        close_entries[p] = 4;
+        close_interval[p][0] = CLOSE_BEFORE_NS;
+        close_states[p][0] = queue_byte(0);
+        close_interval[p][1] = first;
+        close_states[p][1] = queue_byte(1 << q);
+        close_interval[p][2] = window - first;
+        close_states[p][2] = queue_byte((1 << q) | random.range(0, (1 << QUEUES_PER_PORT) - 1));
+        close_interval[p][3] = CLOSE_AFTER_NS;
+        close_states[p][3] = queue_byte(0);
+      end
+      default: begin
+        close_entries[p] = CLOSE_MAX_ENTRIES;
+        for (int e = 0; e < CLOSE_MAX_ENTRIES; e++) begin
+          close_interval[p][e] = random.range(60, 260);
+          close_states[p][e] = queue_byte(random.range(0, (1 << QUEUES_PER_PORT) - 1));
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void close_list_items(int p, ref int addresses[$], ref logic [31:0] values[$]);
+    for (int e = 0; e < close_entries[p]; e++) begin
+      addresses.push_back(list_reg(p, e, 0));
+      values.push_back(32'(close_interval[p][e]));
+      addresses.push_back(list_reg(p, e, 1));
+      values.push_back({22'b0, 2'(OP_SET), close_states[p][e]});
+    end
+  endfunction
+
+  function automatic void close_admin_items(int p, ref int addresses[$], ref logic [31:0] values[$]);
+    addresses.push_back(port_reg(p, REG_ADMIN_BASE_LO));
+    values.push_back(close_base[p][31:0]);
+    if (model.gate[p].admin_base[63:32] != close_base[p][63:32]) begin
+      addresses.push_back(port_reg(p, REG_ADMIN_BASE_HI));
+      values.push_back(close_base[p][63:32]);
+    end
+    addresses.push_back(port_reg(p, REG_ADMIN_CYCLE));
+    values.push_back(32'(close_cycle(p)));
+    addresses.push_back(port_reg(p, REG_ADMIN_LENGTH));
+    values.push_back(close_entries[p]);
+    addresses.push_back(port_reg(p, REG_GATE_CONTROL));
+    values.push_back(32'h3);
+  endfunction
+
+  // ---------------------------------------------------------------- frames of one port
+  // The frame of a one- or two-entry window arrives in entry 0 and is queued at least CLOSE_QUEUED_LEAD ns
+  // before its window. Frames of a five-entry list arrive at random times while it runs. Each egress port
+  // takes its frames from an ingress port of its own.
+  task automatic close_send(int p, int ingress, int length, int q, bit express);
+    oxb_tb_frame frame;
+    longint      at[$];
+    longint      queued_by;
+    close_senders++;
+    if (close_kind[p] != CLOSE_FIVE_ENTRIES) begin
+      wait_time(close_base[p] + random.range(0, 400));
+      frame = traffic.make_frame(ingress, express, length, p, q, DESC_AFTER_END, 0);
+      traffic.send(frame);
+      close_frames.push_back(frame);
+      queued_by = close_base[p] + CLOSE_BEFORE_NS - CLOSE_QUEUED_LEAD;
+      wait_time(queued_by);
+      if (record(frame) == null || record(frame).pair_cycle < 0)
+        fail($sformatf("gate close, port %0d: frame %08h not queued %0d ns before its window", p, frame.id,
+                       CLOSE_QUEUED_LEAD));
+    end else begin
+      for (int i = 0; i < CLOSE_LIST_FRAMES; i++) at.push_back(close_base[p] + random.range(0, CLOSE_LIST_RUN - 600));
+      at.sort();
+      foreach (at[i]) begin
+        wait_time(at[i]);
+        q = random.range(0, QUEUES_PER_PORT - 1);
+        frame = traffic.make_frame(ingress, model.express_queues[p][q], random.chance(50) ? 61 : 75, p, q,
+                                   DESC_AFTER_END, 0);
+        traffic.send(frame);
+        close_frames.push_back(frame);
+      end
+    end
+    close_senders--;
+  endtask
+
+  // ---------------------------------------------------------------- one frame against its schedule
+  // Returns 1 for a frame that started while its schedule ran, 0 for one that waited for the stop.
+  function automatic bit close_judge(oxb_tb_frame frame, ref int overruns);
+    int     p = frame.egress_port;
+    int     q = frame.queue % QUEUES_PER_PORT;
+    longint base_ps = close_base[p] * 1000;
+    longint start_ps;
+    longint end_ps;
+    longint close_ps;
+    string  what;
+    if (!close_start_ps.exists(frame.id)) begin
+      fail($sformatf("gate close, port %0d: no first beat seen for frame %08h", p, frame.id));
+      return 0;
+    end
+    start_ps = close_start_ps[frame.id];
+    if (start_ps >= close_stop[p] * 1000) return 0;
+
+    end_ps = start_ps + longint'(frame.length() + WIRE_BYTES) * 800;
+    close_ps = close_time_ps(p, q, start_ps);
+    what = $sformatf("gate close, port %0d: %0d-byte %s frame %08h of queue %0d", p, frame.length(),
+                     model.express_queues[p][q] ? "express" : "preemptable", frame.id, q);
+    if (close_kind[p] != CLOSE_FIVE_ENTRIES)
+      $display("NOTE %s starts %0.3f ns after its base, %0.3f ns from its end to the close (window %0d ns, %0.1f ns past the frame)",
+               what, real'(start_ps - base_ps) / 1000.0, real'(close_ps - end_ps) / 1000.0, close_window(p),
+               real'(close_window(p)) - real'(frame.length() + WIRE_BYTES) * 0.8);
+    if (close_ps < 0) begin
+      overruns++;
+      fail($sformatf("%s starts %0.3f ns after its base with its gate closed (Interface Datasheet, section 4.2)", what,
+                     real'(start_ps - base_ps) / 1000.0));
+    end else if (end_ps > close_ps) begin
+      overruns++;
+      fail($sformatf("%s starts %0.3f ns after its base and ends %0.3f ns after its gate closes (Interface Datasheet, section 4.2)",
+                     what, real'(start_ps - base_ps) / 1000.0, real'(end_ps - close_ps) / 1000.0));
+    end
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------- rounds
+  task automatic gates_close_round(int round, ref int started[3], ref int waited[3], ref int overruns[3]);
+    int          addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] express_lo = '0;
+    logic [31:0] express_hi = '0;
+    int          kind[PORTS];
+    int          length[PORTS];
+    int          queue[PORTS];
+    int          order[$];
+    longint      first_base;
+    int          first_frame;
+    int          p;
+
+    wait_idle();
+    close_frames.delete();
+
+    // classes: each port draws its express queues
+    for (p = 0; p < PORTS; p++) begin
+      if (p < 4) express_lo[8*p +: 8] = queue_byte(random.range(0, (1 << QUEUES_PER_PORT) - 1));
+      else express_hi[8*(p-4) +: 8] = queue_byte(random.range(0, (1 << QUEUES_PER_PORT) - 1));
+    end
+    apb_write(REG_EXPRESS_QUEUES_LO, express_lo);
+    apb_write(REG_EXPRESS_QUEUES_HI, express_hi);
+
+    // four one-entry windows, two two-entry windows and two five-entry lists, moved round the ports
+    for (p = 0; p < PORTS; p++) begin
+      kind[p] = ((p + round) % PORTS < 4) ? CLOSE_ONE_ENTRY : ((p + round) % PORTS < 6) ? CLOSE_TWO_ENTRIES
+                                                                                      : CLOSE_FIVE_ENTRIES;
+      length[p] = random.range(MIN_FRAME_BYTES, 376);
+      queue[p] = random.range(0, QUEUES_PER_PORT - 1);
+      close_plan(p, kind[p], length[p], queue[p]);
+      close_list_items(p, addresses, values);
+    end
+    apb_write_burst(addresses, values);
+
+    addresses.delete();
+    values.delete();
+    first_base = align_up(time_now + CLOSE_LEAD_NS, 100);
+    for (p = 0; p < PORTS; p++) begin
+      close_base[p] = first_base + random.range(0, 399);
+      close_stop[p] = (kind[p] == CLOSE_FIVE_ENTRIES) ? close_base[p] + CLOSE_LIST_RUN
+                                                      : close_base[p] + close_cycle(p) - CLOSE_AFTER_NS + CLOSE_STOP_AFTER;
+      close_admin_items(p, addresses, values);
+    end
+    apb_write_burst(addresses, values);
+    for (p = 0; p < PORTS; p++)
+      if (model.gate[p].change_time != close_base[p])
+        fail($sformatf("gate close: port %0d change requested after its base time", p));
+
+    // frames, then each schedule stops in the order of its stop time
+    for (p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        automatic int ingress = (p + 1 + round) % PORTS;
+        close_send(port, ingress, length[port], queue[port], model.express_queues[port][queue[port]]);
+      join_none
+    end
+    for (p = 0; p < PORTS; p++) begin
+      int at = 0;
+      while (at < order.size() && close_stop[order[at]] <= close_stop[p]) at++;
+      order.insert(at, p);
+    end
+    foreach (order[i]) begin
+      wait_time(close_stop[order[i]]);
+      close_stop[order[i]] = time_now;
+      gate_stop(order[i]);
+    end
+    while (close_senders > 0) @(port_event);
+    wait_receive_idle();
+    wait_idle();
+
+    foreach (close_frames[i]) begin
+      p = close_frames[i].egress_port;
+      if (close_judge(close_frames[i], overruns[close_kind[p]])) started[close_kind[p]]++;
+      else waited[close_kind[p]]++;
+    end
+  endtask
+
+  task automatic gates_close();
+    int    started[3] = '{default: 0};
+    int    waited[3] = '{default: 0};
+    int    overruns[3] = '{default: 0};
+    string names[3] = '{"one-entry windows", "two-entry windows", "five-entry lists"};
+
+    setup_defaults();
+    close_watch_on = 1;
+    for (int round = 0; round < CLOSE_ROUNDS; round++) gates_close_round(round, started, waited, overruns);
+    close_watch_on = 0;
+
+    for (int kind = 0; kind < 3; kind++)
+      $display("NOTE gate close, %s: %0d frames started in their windows, %0d waited for the stop, %0d ran past the close",
+               names[kind], started[kind], waited[kind], overruns[kind]);
+    if (started[0] + started[1] + started[2] == 0) fail("gate close: no frame started under its schedule");
+  endtask
