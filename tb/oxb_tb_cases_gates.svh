@@ -293,8 +293,15 @@
   logic [7:0]  close_states[PORTS][CLOSE_MAX_ENTRIES];
   longint      close_base[PORTS];
   longint      close_stop[PORTS];
+  int          close_sends[PORTS];
+  longint      close_send_at[PORTS][CLOSE_LIST_FRAMES];
+  int          close_send_length[PORTS][CLOSE_LIST_FRAMES];
+  int          close_send_queue[PORTS][CLOSE_LIST_FRAMES];
   oxb_tb_frame close_frames[$];
   int          close_senders = 0;
+  int          close_started[3] = '{default: 0};
+  int          close_waited[3] = '{default: 0};
+  int          close_overruns[3] = '{default: 0};
 
   function automatic longint close_cycle(int p);
     longint cycle = 0;
@@ -327,11 +334,21 @@
   endfunction
 
   // ---------------------------------------------------------------- lists
-  function automatic void close_plan(int p, int kind, int length, int q);
+  // The frame of a one- or two-entry window arrives in entry 0 and is queued at least CLOSE_QUEUED_LEAD ns
+  // before its window. Frames of a five-entry list arrive at random times while it runs. Every draw is made
+  // here, ahead of the processes that send, so that the run does not depend on their order.
+  function automatic void close_plan(int p, int kind);
+    int     length = random.range(MIN_FRAME_BYTES, 376);
+    int     q = random.range(0, QUEUES_PER_PORT - 1);
     longint transmit_x5 = longint'(length + WIRE_BYTES) * 4;   // transmission time in ns, times 5
     longint window;
     longint first;
+    longint at;
     close_kind[p] = kind;
+    close_sends[p] = 1;
+    close_send_at[p][0] = random.range(0, 400);
+    close_send_length[p][0] = length;
+    close_send_queue[p][0] = q;
     case (kind)
       CLOSE_ONE_ENTRY: begin
         window = (transmit_x5 + 5 * CLOSE_ONE_BEYOND + 4) / 5;
@@ -362,6 +379,18 @@
           close_interval[p][e] = random.range(60, 260);
           close_states[p][e] = queue_byte(random.range(0, (1 << QUEUES_PER_PORT) - 1));
         end
+        close_sends[p] = CLOSE_LIST_FRAMES;
+        for (int i = 0; i < CLOSE_LIST_FRAMES; i++) begin
+          close_send_at[p][i] = random.range(0, CLOSE_LIST_RUN - 600);
+          close_send_length[p][i] = random.chance(50) ? 61 : 75;
+          close_send_queue[p][i] = random.range(0, QUEUES_PER_PORT - 1);
+        end
+        for (int i = 1; i < CLOSE_LIST_FRAMES; i++)
+          for (int j = i; j > 0 && close_send_at[p][j - 1] > close_send_at[p][j]; j--) begin
+            at = close_send_at[p][j];
+            close_send_at[p][j] = close_send_at[p][j - 1];
+            close_send_at[p][j - 1] = at;
+          end
       end
     endcase
   endfunction
@@ -391,44 +420,33 @@
   endfunction
 
   // ---------------------------------------------------------------- frames of one port
-  // The frame of a one- or two-entry window arrives in entry 0 and is queued at least CLOSE_QUEUED_LEAD ns
-  // before its window. Frames of a five-entry list arrive at random times while it runs. Each egress port
-  // takes its frames from an ingress port of its own.
-  task automatic close_send(int p, int ingress, int length, int q, bit express);
+  // Each egress port takes its frames from an ingress port of its own.
+  task automatic close_send(int p, int ingress);
     oxb_tb_frame frame;
-    longint      at[$];
-    longint      queued_by;
-    close_senders++;
-    if (close_kind[p] != CLOSE_FIVE_ENTRIES) begin
-      wait_time(close_base[p] + random.range(0, 400));
-      frame = traffic.make_frame(ingress, express, length, p, q, DESC_AFTER_END, 0);
+    int          q;
+    for (int i = 0; i < close_sends[p]; i++) begin
+      wait_time(close_base[p] + close_send_at[p][i]);
+      q = close_send_queue[p][i];
+      frame = traffic.make_frame(ingress, model.express_queues[p][q], close_send_length[p][i], p, q,
+                                 DESC_AFTER_END, 0);
       traffic.send(frame);
       close_frames.push_back(frame);
-      queued_by = close_base[p] + CLOSE_BEFORE_NS - CLOSE_QUEUED_LEAD;
-      wait_time(queued_by);
+    end
+    if (close_kind[p] != CLOSE_FIVE_ENTRIES) begin
+      wait_time(close_base[p] + CLOSE_BEFORE_NS - CLOSE_QUEUED_LEAD);
       if (record(frame) == null || record(frame).pair_cycle < 0)
         fail($sformatf("gate close, port %0d: frame %08h not queued %0d ns before its window", p, frame.id,
                        CLOSE_QUEUED_LEAD));
-    end else begin
-      for (int i = 0; i < CLOSE_LIST_FRAMES; i++) at.push_back(close_base[p] + random.range(0, CLOSE_LIST_RUN - 600));
-      at.sort();
-      foreach (at[i]) begin
-        wait_time(at[i]);
-        q = random.range(0, QUEUES_PER_PORT - 1);
-        frame = traffic.make_frame(ingress, model.express_queues[p][q], random.chance(50) ? 61 : 75, p, q,
-                                   DESC_AFTER_END, 0);
-        traffic.send(frame);
-        close_frames.push_back(frame);
-      end
     end
     close_senders--;
   endtask
 
   // ---------------------------------------------------------------- one frame against its schedule
-  // Returns 1 for a frame that started while its schedule ran, 0 for one that waited for the stop.
-  function automatic bit close_judge(oxb_tb_frame frame, ref int overruns);
+  // A frame that starts once its schedule is stopped waited, and the open gates let it go.
+  function automatic void close_judge(oxb_tb_frame frame);
     int     p = frame.egress_port;
     int     q = frame.queue % QUEUES_PER_PORT;
+    int     kind = close_kind[p];
     longint base_ps = close_base[p] * 1000;
     longint start_ps;
     longint end_ps;
@@ -436,43 +454,45 @@
     string  what;
     if (!close_start_ps.exists(frame.id)) begin
       fail($sformatf("gate close, port %0d: no first beat seen for frame %08h", p, frame.id));
-      return 0;
+      return;
     end
     start_ps = close_start_ps[frame.id];
-    if (start_ps >= close_stop[p] * 1000) return 0;
+    if (start_ps >= close_stop[p] * 1000) begin
+      close_waited[kind]++;
+      return;
+    end
+    close_started[kind]++;
 
     end_ps = start_ps + longint'(frame.length() + WIRE_BYTES) * 800;
     close_ps = close_time_ps(p, q, start_ps);
-    what = $sformatf("gate close, port %0d: %0d-byte %s frame %08h of queue %0d", p, frame.length(),
-                     model.express_queues[p][q] ? "express" : "preemptable", frame.id, q);
-    if (close_kind[p] != CLOSE_FIVE_ENTRIES)
+    if (model.express_queues[p][q]) what = "express";
+    else what = "preemptable";
+    what = $sformatf("gate close, port %0d: %0d-byte %s frame %08h of queue %0d", p, frame.length(), what, frame.id, q);
+    if (kind != CLOSE_FIVE_ENTRIES)
       $display("NOTE %s starts %0.3f ns after its base, %0.3f ns from its end to the close (window %0d ns, %0.1f ns past the frame)",
                what, real'(start_ps - base_ps) / 1000.0, real'(close_ps - end_ps) / 1000.0, close_window(p),
                real'(close_window(p)) - real'(frame.length() + WIRE_BYTES) * 0.8);
     if (close_ps < 0) begin
-      overruns++;
+      close_overruns[kind]++;
       fail($sformatf("%s starts %0.3f ns after its base with its gate closed (Interface Datasheet, section 4.2)", what,
                      real'(start_ps - base_ps) / 1000.0));
     end else if (end_ps > close_ps) begin
-      overruns++;
+      close_overruns[kind]++;
       fail($sformatf("%s starts %0.3f ns after its base and ends %0.3f ns after its gate closes (Interface Datasheet, section 4.2)",
                      what, real'(start_ps - base_ps) / 1000.0, real'(end_ps - close_ps) / 1000.0));
     end
-    return 1;
   endfunction
 
   // ---------------------------------------------------------------- rounds
-  task automatic gates_close_round(int round, ref int started[3], ref int waited[3], ref int overruns[3]);
+  task automatic gates_close_round(int round);
     int          addresses[$];
     logic [31:0] values[$];
     logic [31:0] express_lo = '0;
     logic [31:0] express_hi = '0;
-    int          kind[PORTS];
-    int          length[PORTS];
-    int          queue[PORTS];
+    int          kind;
     int          order[$];
     longint      first_base;
-    int          first_frame;
+    int          slot;
     int          p;
 
     wait_idle();
@@ -488,11 +508,9 @@
 
     // four one-entry windows, two two-entry windows and two five-entry lists, moved round the ports
     for (p = 0; p < PORTS; p++) begin
-      kind[p] = ((p + round) % PORTS < 4) ? CLOSE_ONE_ENTRY : ((p + round) % PORTS < 6) ? CLOSE_TWO_ENTRIES
-                                                                                      : CLOSE_FIVE_ENTRIES;
-      length[p] = random.range(MIN_FRAME_BYTES, 376);
-      queue[p] = random.range(0, QUEUES_PER_PORT - 1);
-      close_plan(p, kind[p], length[p], queue[p]);
+      kind = ((p + round) % PORTS < 4) ? CLOSE_ONE_ENTRY : ((p + round) % PORTS < 6) ? CLOSE_TWO_ENTRIES
+                                                                                   : CLOSE_FIVE_ENTRIES;
+      close_plan(p, kind);
       close_list_items(p, addresses, values);
     end
     apb_write_burst(addresses, values);
@@ -502,8 +520,9 @@
     first_base = align_up(time_now + CLOSE_LEAD_NS, 100);
     for (p = 0; p < PORTS; p++) begin
       close_base[p] = first_base + random.range(0, 399);
-      close_stop[p] = (kind[p] == CLOSE_FIVE_ENTRIES) ? close_base[p] + CLOSE_LIST_RUN
-                                                      : close_base[p] + close_cycle(p) - CLOSE_AFTER_NS + CLOSE_STOP_AFTER;
+      close_stop[p] = (close_kind[p] == CLOSE_FIVE_ENTRIES) ? close_base[p] + CLOSE_LIST_RUN
+                                                            : close_base[p] + close_cycle(p) - CLOSE_AFTER_NS
+                                                              + CLOSE_STOP_AFTER;
       close_admin_items(p, addresses, values);
     end
     apb_write_burst(addresses, values);
@@ -512,17 +531,17 @@
         fail($sformatf("gate close: port %0d change requested after its base time", p));
 
     // frames, then each schedule stops in the order of its stop time
+    close_senders = PORTS;
     for (p = 0; p < PORTS; p++) begin
       fork
         automatic int port = p;
-        automatic int ingress = (p + 1 + round) % PORTS;
-        close_send(port, ingress, length[port], queue[port], model.express_queues[port][queue[port]]);
+        close_send(port, (port + 1 + round) % PORTS);
       join_none
     end
     for (p = 0; p < PORTS; p++) begin
-      int at = 0;
-      while (at < order.size() && close_stop[order[at]] <= close_stop[p]) at++;
-      order.insert(at, p);
+      slot = 0;
+      while (slot < order.size() && close_stop[order[slot]] <= close_stop[p]) slot++;
+      order.insert(slot, p);
     end
     foreach (order[i]) begin
       wait_time(close_stop[order[i]]);
@@ -533,26 +552,20 @@
     wait_receive_idle();
     wait_idle();
 
-    foreach (close_frames[i]) begin
-      p = close_frames[i].egress_port;
-      if (close_judge(close_frames[i], overruns[close_kind[p]])) started[close_kind[p]]++;
-      else waited[close_kind[p]]++;
-    end
+    foreach (close_frames[i]) close_judge(close_frames[i]);
   endtask
 
   task automatic gates_close();
-    int    started[3] = '{default: 0};
-    int    waited[3] = '{default: 0};
-    int    overruns[3] = '{default: 0};
     string names[3] = '{"one-entry windows", "two-entry windows", "five-entry lists"};
 
     setup_defaults();
     close_watch_on = 1;
-    for (int round = 0; round < CLOSE_ROUNDS; round++) gates_close_round(round, started, waited, overruns);
+    for (int round = 0; round < CLOSE_ROUNDS; round++) gates_close_round(round);
     close_watch_on = 0;
 
     for (int kind = 0; kind < 3; kind++)
       $display("NOTE gate close, %s: %0d frames started in their windows, %0d waited for the stop, %0d ran past the close",
-               names[kind], started[kind], waited[kind], overruns[kind]);
-    if (started[0] + started[1] + started[2] == 0) fail("gate close: no frame started under its schedule");
+               names[kind], close_started[kind], close_waited[kind], close_overruns[kind]);
+    if (close_started[0] + close_started[1] + close_started[2] == 0)
+      fail("gate close: no frame started under its schedule");
   endtask

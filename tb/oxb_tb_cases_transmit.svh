@@ -366,8 +366,9 @@
         plan.choice = (pass < 2) ? RATE_RANDOM_QUEUE : RATE_IN_TURN;
         plan.express = rate_class_byte((k + pass) % RATE_CLASS_SETTINGS);
         plan.desc_delay = 0;
-        plan.name = $sformatf("k %0d, %s, %s", k, (pass < 2) ? "random queues" : "queues in turn",
-                              rate_class_name((k + pass) % RATE_CLASS_SETTINGS));
+        if (pass < 2) plan.name = "random queues";
+        else plan.name = "queues in turn";
+        plan.name = $sformatf("k %0d, %s, %s", k, plan.name, rate_class_name((k + pass) % RATE_CLASS_SETTINGS));
         apb_write(REG_EXPRESS_QUEUES_LO, {4{plan.express}});
         apb_write(REG_EXPRESS_QUEUES_HI, {4{plan.express}});
         transmit_rate_mix(plan, lowest);
