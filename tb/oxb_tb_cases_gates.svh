@@ -255,6 +255,8 @@
   localparam int     CLOSE_ONE_BEYOND   = 33;     // ns, one entry opens the queue
   localparam int     CLOSE_TWO_LOW      = 40;     // ns, two entries open the queue
   localparam int     CLOSE_TWO_HIGH     = 42;
+  localparam int     CLOSE_SWEEP_LOW    = 34;     // ns, one entry, swept across the margin
+  localparam int     CLOSE_SWEEP_HIGH   = 60;
   localparam longint CLOSE_BEFORE_NS    = 1200;   // every gate closed, ahead of the window
   localparam longint CLOSE_AFTER_NS     = 1500;   // every gate closed, after it
   localparam longint CLOSE_QUEUED_LEAD  = 300;    // frame queued this long before its window at least
@@ -266,8 +268,10 @@
   localparam int     CLOSE_MAX_ENTRIES  = 5;
 
   localparam int     CLOSE_ONE_ENTRY    = 0;
-  localparam int     CLOSE_TWO_ENTRIES  = 1;
-  localparam int     CLOSE_FIVE_ENTRIES = 2;
+  localparam int     CLOSE_SWEPT        = 1;
+  localparam int     CLOSE_TWO_ENTRIES  = 2;
+  localparam int     CLOSE_FIVE_ENTRIES = 3;
+  localparam int     CLOSE_KINDS        = 4;
 
   // ---------------------------------------------------------------- first beats in design time
   // The first beat seen at a port tick appeared at the port edge after the tick before, which saw time_ns
@@ -299,9 +303,11 @@
   int          close_send_queue[PORTS][CLOSE_LIST_FRAMES];
   oxb_tb_frame close_frames[$];
   int          close_senders = 0;
-  int          close_started[3] = '{default: 0};
-  int          close_waited[3] = '{default: 0};
-  int          close_overruns[3] = '{default: 0};
+  int          close_started[CLOSE_KINDS] = '{default: 0};
+  int          close_waited[CLOSE_KINDS] = '{default: 0};
+  int          close_overruns[CLOSE_KINDS] = '{default: 0};
+  real         close_least_started[CLOSE_KINDS] = '{default: 1.0e9};   // ns of window past the frame
+  real         close_most_waited[CLOSE_KINDS] = '{default: -1.0e9};
 
   function automatic longint close_cycle(int p);
     longint cycle = 0;
@@ -350,8 +356,9 @@
     close_send_length[p][0] = length;
     close_send_queue[p][0] = q;
     case (kind)
-      CLOSE_ONE_ENTRY: begin
-        window = (transmit_x5 + 5 * CLOSE_ONE_BEYOND + 4) / 5;
+      CLOSE_ONE_ENTRY, CLOSE_SWEPT: begin
+        if (kind == CLOSE_ONE_ENTRY) window = (transmit_x5 + 5 * CLOSE_ONE_BEYOND + 4) / 5;
+        else window = (transmit_x5 + 5 * random.range(CLOSE_SWEEP_LOW, CLOSE_SWEEP_HIGH) + 4) / 5;
         close_entries[p] = 3;
         close_interval[p][0] = CLOSE_BEFORE_NS;
         close_states[p][0] = queue_byte(0);
@@ -451,17 +458,21 @@
     longint start_ps;
     longint end_ps;
     longint close_ps;
+    real    excess;
     string  what;
     if (!close_start_ps.exists(frame.id)) begin
       fail($sformatf("gate close, port %0d: no first beat seen for frame %08h", p, frame.id));
       return;
     end
     start_ps = close_start_ps[frame.id];
+    excess = real'(close_window(p)) - real'(frame.length() + WIRE_BYTES) * 0.8;
     if (start_ps >= close_stop[p] * 1000) begin
       close_waited[kind]++;
+      if (kind != CLOSE_FIVE_ENTRIES && excess > close_most_waited[kind]) close_most_waited[kind] = excess;
       return;
     end
     close_started[kind]++;
+    if (kind != CLOSE_FIVE_ENTRIES && excess < close_least_started[kind]) close_least_started[kind] = excess;
 
     end_ps = start_ps + longint'(frame.length() + WIRE_BYTES) * 800;
     close_ps = close_time_ps(p, q, start_ps);
@@ -470,8 +481,7 @@
     what = $sformatf("gate close, port %0d: %0d-byte %s frame %08h of queue %0d", p, frame.length(), what, frame.id, q);
     if (kind != CLOSE_FIVE_ENTRIES)
       $display("NOTE %s starts %0.3f ns after its base, %0.3f ns from its end to the close (window %0d ns, %0.1f ns past the frame)",
-               what, real'(start_ps - base_ps) / 1000.0, real'(close_ps - end_ps) / 1000.0, close_window(p),
-               real'(close_window(p)) - real'(frame.length() + WIRE_BYTES) * 0.8);
+               what, real'(start_ps - base_ps) / 1000.0, real'(close_ps - end_ps) / 1000.0, close_window(p), excess);
     if (close_ps < 0) begin
       close_overruns[kind]++;
       fail($sformatf("%s starts %0.3f ns after its base with its gate closed (Interface Datasheet, section 4.2)", what,
@@ -506,10 +516,14 @@
     apb_write(REG_EXPRESS_QUEUES_LO, express_lo);
     apb_write(REG_EXPRESS_QUEUES_HI, express_hi);
 
-    // four one-entry windows, two two-entry windows and two five-entry lists, moved round the ports
+    // three one-entry windows, one swept, two two-entry windows and two five-entry lists, moved round the ports
     for (p = 0; p < PORTS; p++) begin
-      kind = ((p + round) % PORTS < 4) ? CLOSE_ONE_ENTRY : ((p + round) % PORTS < 6) ? CLOSE_TWO_ENTRIES
-                                                                                   : CLOSE_FIVE_ENTRIES;
+      case ((p + round) % PORTS)
+        0, 1, 2: kind = CLOSE_ONE_ENTRY;
+        3:       kind = CLOSE_SWEPT;
+        4, 5:    kind = CLOSE_TWO_ENTRIES;
+        default: kind = CLOSE_FIVE_ENTRIES;
+      endcase
       close_plan(p, kind);
       close_list_items(p, addresses, values);
     end
@@ -556,16 +570,24 @@
   endtask
 
   task automatic gates_close();
-    string names[3] = '{"one-entry windows", "two-entry windows", "five-entry lists"};
+    string names[CLOSE_KINDS] = '{"one-entry windows", "swept windows", "two-entry windows", "five-entry lists"};
+    string text;
 
     setup_defaults();
     close_watch_on = 1;
     for (int round = 0; round < CLOSE_ROUNDS; round++) gates_close_round(round);
     close_watch_on = 0;
 
-    for (int kind = 0; kind < 3; kind++)
-      $display("NOTE gate close, %s: %0d frames started in their windows, %0d waited for the stop, %0d ran past the close",
-               names[kind], close_started[kind], close_waited[kind], close_overruns[kind]);
-    if (close_started[0] + close_started[1] + close_started[2] == 0)
+    for (int kind = 0; kind < CLOSE_KINDS; kind++) begin
+      text = "";
+      if (kind != CLOSE_FIVE_ENTRIES && close_started[kind] > 0)
+        text = {text, $sformatf(", least window past a frame that started %0.1f ns", close_least_started[kind])};
+      if (kind != CLOSE_FIVE_ENTRIES && close_waited[kind] > 0)
+        text = {text, $sformatf(", most past a frame that waited %0.1f ns", close_most_waited[kind])};
+      $display("NOTE gate close, %s: %0d frames started in their windows, %0d waited for the stop, %0d ran past the close%s",
+               names[kind], close_started[kind], close_waited[kind], close_overruns[kind], text);
+    end
+    if (close_started[CLOSE_ONE_ENTRY] + close_started[CLOSE_SWEPT] + close_started[CLOSE_TWO_ENTRIES]
+        + close_started[CLOSE_FIVE_ENTRIES] == 0)
       fail("gate close: no frame started under its schedule");
   endtask
