@@ -1,5 +1,5 @@
 // ============================================================================
-// oxb_tb_cases_gates.svh : gate window ended by a pending change
+// oxb_tb_cases_gates.svh : gate windows, pending changes and exact closes
 // ============================================================================
 
   // ==================================================================== lists of the pending change
@@ -264,6 +264,7 @@
   localparam longint CLOSE_STOP_AFTER   = 1000;   // window close to the stop
   localparam longint CLOSE_LIST_RUN     = 3000;   // five-entry list running time
   localparam int     CLOSE_LIST_FRAMES  = 6;      // frames per port of a five-entry list
+  localparam int     CLOSE_MAX_LENGTH   = 376;    // bytes, frames of one- and two-entry windows
   localparam int     CLOSE_ROUNDS       = 10;
   localparam int     CLOSE_MAX_ENTRIES  = 5;
 
@@ -344,7 +345,7 @@
   // before its window. Frames of a five-entry list arrive at random times while it runs. Every draw is made
   // here, ahead of the processes that send, so that the run does not depend on their order.
   function automatic void close_plan(int p, int kind);
-    int     length = random.range(MIN_FRAME_BYTES, 376);
+    int     length = random.range(MIN_FRAME_BYTES, CLOSE_MAX_LENGTH);
     int     q = random.range(0, QUEUES_PER_PORT - 1);
     longint transmit_x5 = longint'(length + WIRE_BYTES) * 4;   // transmission time in ns, times 5
     longint window;
