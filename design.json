@@ -96,9 +96,7 @@
       "+test=errors +seed=1",
       "+test=hot_spot +seed=1",
       "+test=random_ready +seed=1",
-      "+test=corner_cases +seed=1",
-      "+test=line_rate +seed=1",
-      "+test=gate_close +seed=1"
+      "+test=corner_cases +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
