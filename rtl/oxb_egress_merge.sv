@@ -19,6 +19,7 @@ module oxb_egress_merge
   input  logic [3:0][1:0][2:0]        landed,
   input  logic [3:0][1:0]             eligible,
   input  logic [3:0][1:0]             slot_valid,
+  input  logic [3:0][1:0]             slot_usable,
   input  logic [3:0][1:0][11:0]       slot_length,
   input  logic [3:0][1:0]             slot_epoch,
   output logic [3:0][1:0]             start_toggle,
@@ -43,6 +44,7 @@ module oxb_egress_merge
 );
 
   localparam logic [11:0] MIN_TAIL_REMAINING = 12'(MIN_FRAME_BYTES + 3);
+  localparam logic [11:0] NEAR_BYTES         = 12'd64;
 
   // ---------------------------------------------------------------- turn
   // Port s decides in core_phase s. Its state and inputs are read into
@@ -69,6 +71,7 @@ module oxb_egress_merge
   logic [3:0][1:0]       st_active;
   logic [3:0][1:0][11:0] st_remaining;
   logic [3:0][1:0]       st_last;
+  logic [3:0][1:0]       st_near;
   logic [3:0]            st_tail_ok;
   logic [3:0][1:0][1:0]  st_beat;
   logic [3:0][1:0]       st_epoch;
@@ -98,6 +101,7 @@ module oxb_egress_merge
   logic [1:0][2:0]  mux_landed;
   logic [1:0]       mux_primed;
   logic [1:0]       mux_eligible;
+  logic [1:0]       mux_slot_usable;
   logic [1:0]       mux_slot_valid;
   logic [1:0]       mux_slot_epoch;
   logic [1:0][11:0] mux_slot_length;
@@ -106,6 +110,8 @@ module oxb_egress_merge
   logic [1:0]       mux_frag_size;
   logic [1:0]       mux_active;
   logic [1:0]       mux_last;
+  logic [1:0]       mux_near;
+  logic             mux_moving;
   logic             mux_tail_ok;
   logic [1:0][1:0]  mux_beat;
   logic [1:0][2:0]  mux_consumed;
@@ -119,6 +125,7 @@ module oxb_egress_merge
     mux_landed      = '0;
     mux_primed      = '0;
     mux_eligible    = '0;
+    mux_slot_usable = '0;
     mux_slot_valid  = '0;
     mux_slot_epoch  = '0;
     mux_slot_length = '0;
@@ -127,6 +134,8 @@ module oxb_egress_merge
     mux_frag_size   = '0;
     mux_active      = '0;
     mux_last        = '0;
+    mux_near        = '0;
+    mux_moving      = 1'b0;
     mux_tail_ok     = 1'b0;
     mux_beat        = '0;
     mux_consumed    = '0;
@@ -139,6 +148,7 @@ module oxb_egress_merge
       mux_landed      |= {6{read_hot[s]}} & landed[s];
       mux_primed      |= {2{read_hot[s]}} & primed[s];
       mux_eligible    |= {2{read_hot[s]}} & eligible[s];
+      mux_slot_usable |= {2{read_hot[s]}} & slot_usable[s];
       mux_slot_valid  |= {2{read_hot[s]}} & slot_valid[s];
       mux_slot_epoch  |= {2{read_hot[s]}} & slot_epoch[s];
       mux_slot_length |= {24{read_hot[s]}} & slot_length[s];
@@ -147,6 +157,8 @@ module oxb_egress_merge
       mux_frag_size   |= {2{read_hot[s]}} & frag_size[s];
       mux_active      |= {2{read_hot[s]}} & st_active[s];
       mux_last        |= {2{read_hot[s]}} & st_last[s];
+      mux_near        |= {2{read_hot[s]}} & st_near[s];
+      mux_moving      |= read_hot[s] & (beat_loaded[s] | ~beat_valid[s]);
       mux_tail_ok     |= read_hot[s] & st_tail_ok[s];
       mux_beat        |= {4{read_hot[s]}} & st_beat[s];
       mux_consumed    |= {6{read_hot[s]}} & consumed[s];
@@ -158,9 +170,29 @@ module oxb_egress_merge
     end
   end
 
+  // ---------------------------------------------------------------- read: kept frames
+  // Within NEAR_BYTES of the port being free for a class, the staged frame
+  // of the class is kept while its own queue stays usable, even when a
+  // higher queue has become the best. A refetch takes up to 15 port cycles
+  // from the drop, so a drop there would leave the line idle. The frame is
+  // not kept while the MAC holds a beat back, to avoid a long priority
+  // inversion on a stalled port. A paused preemptable frame resumes ahead
+  // of any new one, so it never counts as near.
+  logic [1:0] free_soon;
+  logic [1:0] keep;
+  logic [1:0] mux_go;
+
+  assign free_soon[0] = mux_active[0] ? ~mux_paused & mux_near[0] : ~mux_active[1] | mux_near[1];
+  assign free_soon[1] = mux_active[1] ? mux_near[1] : ~mux_active[0] | mux_paused | mux_near[0];
+
+  assign keep[0] = mux_slot_usable[0] & free_soon[0] & mux_moving & mux_tx_enable & ~mux_hold;
+  assign keep[1] = mux_slot_usable[1] & free_soon[1] & mux_moving & mux_tx_enable;
+
+  assign mux_go = mux_eligible | keep;
+
   logic [1:0][2:0]  in_landed;
   logic [1:0]       in_primed;
-  logic [1:0]       in_eligible;
+  logic [1:0]       in_go;
   logic [1:0]       in_slot_valid;
   logic [1:0]       in_slot_epoch;
   logic [1:0][11:0] in_slot_length;
@@ -181,7 +213,7 @@ module oxb_egress_merge
   always_ff @(posedge clk) begin
     in_landed      <= mux_landed;
     in_primed      <= mux_primed;
-    in_eligible    <= mux_eligible;
+    in_go          <= mux_go;
     in_slot_valid  <= mux_slot_valid;
     in_slot_epoch  <= mux_slot_epoch;
     in_slot_length <= mux_slot_length;
@@ -238,11 +270,11 @@ module oxb_egress_merge
 
   // A staged frame is decided on only in a turn after the one that first
   // saw it, so that its eligible bit comes from a port edge after staging.
-  // It starts only once no frame of its class is in progress, but it is
-  // dropped as soon as it is no longer eligible, also while a frame of its
-  // class is sent, so that the next best frame is staged in time. The slot
-  // takes a dropped frame's words back out of the landed count before the
-  // next frame appears, so consumed never skips.
+  // It starts only once no frame of its class is in progress, but unless
+  // it is kept it is dropped as soon as it is no longer eligible, also
+  // while a frame of its class is sent, so that the next best frame is
+  // staged in time. The slot takes a dropped frame's words back out of the
+  // landed count before the next frame appears, so consumed never skips.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       avail[c]    = in_landed[c] != cur_consumed[c];
@@ -257,11 +289,11 @@ module oxb_egress_merge
   // already sit in the beat registers, so the frame starts in the next turn
   // with room even when it has lost its eligibility or TX_ENABLE meanwhile,
   // and it is never dropped.
-  assign discard[0] = settled[0] & ~in_eligible[0];
-  assign discard[1] = settled[1] & ~in_eligible[1] & ~cur_owed;
+  assign discard[0] = settled[0] & ~in_go[0];
+  assign discard[1] = settled[1] & ~in_go[1] & ~cur_owed;
 
-  assign express_due   = decide[1] & in_primed[1] & ((in_eligible[1] & in_tx_enable) | cur_owed);
-  assign start_preempt = decide[0] & in_eligible[0] & in_primed[0] & in_tx_enable & ~in_hold;
+  assign express_due   = decide[1] & in_primed[1] & ((in_go[1] & in_tx_enable) | cur_owed);
+  assign start_preempt = decide[0] & in_go[0] & in_primed[0] & in_tx_enable & ~in_hold;
   assign resume        = cur_active[0] & cur_paused & avail[0] & ~in_hold;
 
   // beat choice
@@ -470,13 +502,15 @@ module oxb_egress_merge
     end
   end
 
-  // bytes left and their flags are read only while the class is active
+  // Bytes left and their flags are read only while the class is active.
+  // nx_remaining holds bytes left minus one.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 2; c++) begin
         if (second_hot[s] & pushed[c]) begin
           st_remaining[s][c] <= nx_remaining;
           st_last[s][c]      <= nx_remaining[11:2] == 10'd0;
+          st_near[s][c]      <= nx_remaining < NEAR_BYTES;
         end
       end
       if (second_hot[s] & pushed[0]) begin

@@ -36,6 +36,7 @@ module oxb_staging
   output logic [1:0]             sel_valid,
   output logic [1:0][2:0]        sel_queue,
   output logic [1:0]             eligible,
+  output logic [1:0]             slot_usable,
   output logic [1:0][2:0]        landed,
   output logic [1:0][3:0][127:0] staged_words,
 
@@ -186,16 +187,20 @@ module oxb_staging
     end
   end
 
+  // slot_usable takes the same usable bits as eligible, so a kept frame
+  // meets the same gate and fit rule
   always_ff @(posedge clk) begin
     if (rst) begin
-      sel_valid <= '0;
-      sel_queue <= '0;
-      eligible  <= '0;
+      sel_valid   <= '0;
+      sel_queue   <= '0;
+      eligible    <= '0;
+      slot_usable <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        sel_valid[c] <= free_valid[c] & tx_enable;
-        sel_queue[c] <= free_queue[c];
-        eligible[c]  <= slot_valid[c] & best_valid[c] & (slot_queue[c] == best_queue[c]);
+        sel_valid[c]   <= free_valid[c] & tx_enable;
+        sel_queue[c]   <= free_queue[c];
+        eligible[c]    <= slot_valid[c] & best_valid[c] & (slot_queue[c] == best_queue[c]);
+        slot_usable[c] <= slot_valid[c] & usable[slot_queue[c]] & (express_queues[slot_queue[c]] == 1'(c));
       end
     end
   end

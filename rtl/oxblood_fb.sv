@@ -209,6 +209,7 @@ module oxblood_fb
   logic [7:0][1:0]        sel_valid;
   logic [7:0][1:0][2:0]   sel_queue;
   logic [7:0][1:0]        eligible;
+  logic [7:0][1:0]        slot_usable;
   logic [7:0][1:0][2:0]   landed;
   logic [7:0][1:0][3:0][127:0] staged_words;
 
@@ -315,6 +316,7 @@ module oxblood_fb
       .sel_valid         (sel_valid[p]),
       .sel_queue         (sel_queue[p]),
       .eligible          (eligible[p]),
+      .slot_usable       (slot_usable[p]),
       .landed            (landed[p]),
       .staged_words      (staged_words[p]),
       .beat_valid        (beat_valid[p]),
@@ -447,6 +449,7 @@ module oxblood_fb
       .staged_words   (staged_words[4*e +: 4]),
       .landed         (landed[4*e +: 4]),
       .eligible       (eligible[4*e +: 4]),
+      .slot_usable    (slot_usable[4*e +: 4]),
       .slot_valid     (slot_valid[4*e +: 4]),
       .slot_length    (slot_length[4*e +: 4]),
       .slot_epoch     (slot_epoch[4*e +: 4]),
