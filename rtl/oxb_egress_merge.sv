@@ -44,7 +44,7 @@ module oxb_egress_merge
 );
 
   localparam logic [11:0] MIN_TAIL_REMAINING = 12'(MIN_FRAME_BYTES + 3);
-  localparam logic [11:0] NEAR_BYTES         = 12'd64;
+  localparam logic [11:0] NEAR_BYTES         = 12'd80;
 
   // ---------------------------------------------------------------- turn
   // Port s decides in core_phase s. Its state and inputs are read into
