@@ -197,7 +197,7 @@ module oxb_staging
       slot_usable <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        sel_valid[c]   <= free_valid[c] & tx_enable;
+        sel_valid[c]   <= free_valid[c] & tx_enable & (free_queue[c] == best_queue[c]);
         sel_queue[c]   <= free_queue[c];
         eligible[c]    <= slot_valid[c] & best_valid[c] & (slot_queue[c] == best_queue[c]);
         slot_usable[c] <= slot_valid[c] & usable[slot_queue[c]] & (express_queues[slot_queue[c]] == 1'(c));
