@@ -176,13 +176,14 @@ module oxb_egress_merge
   // higher queue has become the best. A refetch takes up to 15 port cycles
   // from the drop, so a drop there would leave the line idle. The frame is
   // not kept while the MAC holds a beat back, to avoid a long priority
-  // inversion on a stalled port. A paused preemptable frame resumes ahead
-  // of any new one, so it never counts as near.
+  // inversion on a stalled port. A staged express frame and a paused
+  // preemptable frame go ahead of a new preemptable one, so the
+  // preemptable class is never near while either waits.
   logic [1:0] free_soon;
   logic [1:0] keep;
   logic [1:0] mux_go;
 
-  assign free_soon[0] = mux_active[0] ? ~mux_paused & mux_near[0] : ~mux_active[1] | mux_near[1];
+  assign free_soon[0] = ~mux_slot_valid[1] & (mux_active[0] ? ~mux_paused & mux_near[0] : ~mux_active[1] | mux_near[1]);
   assign free_soon[1] = mux_active[1] ? mux_near[1] : ~mux_active[0] | mux_paused | mux_near[0];
 
   assign keep[0] = mux_slot_usable[0] & free_soon[0] & mux_moving & mux_tx_enable & ~mux_hold;
