@@ -247,8 +247,10 @@ module oxb_qm_slot (
 
       // Staging's selection is registered at the port edge, so it shows a
       // change of this slot's queue only from the second port edge on. A
-      // drain needs no wait: the selection made while the dropped frame was
-      // still marked staged names another queue, which is valid to fetch.
+      // drain needs no wait: while the dropped frame is still marked staged,
+      // the selection is valid only for another queue that is the best of
+      // its class, and a dropped frame whose queue is still the best is
+      // fetched again once the selection shows its queue free.
       if ((result_hit & ~result_ok) | ((state == STARTED) & deq_wait & result_hit)) begin
         sel_hold <= 1'b1;
       end else if (buf_phase) begin
