@@ -278,6 +278,22 @@ mac_tx_valid may fall between frames and, when the buffer is slow to
 deliver, inside a fragment. The sustained workload shows no such gap
 (section 6).
 
+The next frame of a class is the head frame of the class's highest queue
+whose gate is open and which fits (section 4.2). Express frames go ahead
+of preemptable ones (section 5.2). The choice is made again in every port
+cycle until the port is about to be free for the class. From then on the
+staged frame is kept while it still fits, even when a frame reaches a
+higher queue of its class, so that the line does not wait for another
+frame to be fetched. The port is about to be free for a class when it
+sends nothing or when the frame ahead has at most 80 bytes left to
+offer, which is 24 port cycles or less before that frame ends with
+mac_tx_ready at 1. This does not hold for the preemptable class while an
+express frame is staged or a cut preemptable frame waits to resume. No
+frame is kept in a port cycle in which the MAC holds a beat back, and no
+preemptable frame while TX_ENABLE is 0 or hold is asserted. A frame that
+reaches a higher queue in the last 24 port cycles of the frame in
+progress can therefore go after the next frame of its class.
+
 2.6 802.1AS time
 ----------------
 
@@ -646,9 +662,10 @@ time step and list-cycle boundary in one cycle   the step applies at that bounda
 configuration change and running cycle           the running cycle is cut at the change time
 configuration write during a core reset          kept on the APB side and taken up at release
 two staged frames of one class                   only one is staged per class and port; an unstarted staged
-                                                 frame is dropped from staging (not from its queue) when
-                                                 another queue of its class becomes the best choice or it
-                                                 no longer fits
+                                                 frame is dropped from staging (not from its queue) when it
+                                                 no longer fits, or when another queue of its class becomes
+                                                 the best choice before the port is about to be free for
+                                                 its class (section 2.5)
 ===============================================  ==============================================================
 
 6 Performance
@@ -664,8 +681,22 @@ classes.
 7 Releases
 ==========
 
-This datasheet describes release 1.3. Release 1.1 differs from it in the
-points below, which release 1.3 corrects.
+This datasheet describes release 1.4. Release 1.3 differs from it in the
+points below, which release 1.4 corrects.
+
+=====================================  ==============================================================
+Point                                  Release 1.3
+=====================================  ==============================================================
+line rate (section 6)                  with frames on several queues a port could fall under 99%,
+                                       because a staged frame was dropped for a frame of a higher
+                                       queue up to the end of the frame ahead, and the line then
+                                       waited for the new frame to be fetched
+gate close (section 4.2)               the fit was tested with a margin of 16 byte times, so a frame
+                                       could end up to 1.6 ns after its gate closed
+=====================================  ==============================================================
+
+Release 1.1 differs from 1.3 in the points below, which release 1.3
+corrected.
 
 =====================================  ==============================================================
 Point                                  Release 1.1
