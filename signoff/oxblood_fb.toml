@@ -132,6 +132,18 @@ name  = "line_rate_of_release_1_1"
 patch = "tests/cases/release11_transmit.patch"
 fails = "bench:run/test=random_ready,seed=1"
 
+# ---------------------------------------------------------------- repairs of release 1.4
+# Each patch puts back the code of release 1.3 that a repair replaced.
+[[fault]]
+name  = "frame_choice_of_release_1_3"
+patch = "tests/cases/release13_line_rate.patch"
+fails = "bench:run/test=random_ready,seed=1"
+
+[[fault]]
+name  = "start_margin_of_release_1_3"
+patch = "tests/cases/release13_start_margin.patch"
+fails = "bench:run/test=gates,seed=1"
+
 # ---------------------------------------------------------------- hand-off views
 # The views that chip integration reads without the tools are committed as
 # generated files, and must equal the ones that make views has just built.
