@@ -104,11 +104,24 @@ proc tree_buffers {net} {
   return $found
 }
 
+# The buffer's loads move to its input net, and the buffer goes.
+proc bypass_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  set input  [[$inst findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc remove_single_load_buffers {root_net reach} {
   set removed 0
   foreach inst [tree_buffers $root_net] {
     set output [[$inst findITerm Y] getNet]
-    set input  [[$inst findITerm A] getNet]
     set loads {}
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
@@ -129,10 +142,7 @@ proc remove_single_load_buffers {root_net reach} {
     if {$span > $reach} {
       continue
     }
-    $load disconnect
-    $load connect $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    bypass_buffer $inst
     incr removed
   }
   return $removed
@@ -189,6 +199,73 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- divider enable registers
+# The divider enable registers are clocked by the mux itself, ahead of the
+# root gates. The tree builder balances them against the whole tree, whose
+# depth the divided clocks set, with a string of single-load buffers (11
+# or 12 of 21 ps each), and so they came last of clk_core: 350.7 ps where
+# the divided trees had one level more. The string is cut from the mux end
+# until they lie inside the window of the registers behind the core gate.
+proc root_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match clkbuf_* [$inst getName]]} {
+      set pins [concat $pins [root_register_pins [[$inst findITerm Y] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc single_load_buffers {net} {
+  set found {}
+  foreach inst [tree_buffers $net] {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set enable_pins [root_register_pins $mux_net]
+if {[llength $enable_pins] == 0} {
+  fail "no register hangs on the clock mux ahead of the root gates"
+}
+set core_pins   [register_pins_below $core_tree]
+set core_late   [pin_arrivals $core_pins]
+set core_low    [tcl::mathfunc::min {*}$core_late]
+set core_high   [tcl::mathfunc::max {*}$core_late]
+set enable_target [expr {$core_low + $clock_enable_share * ($core_high - $core_low)}]
+set enable_late [tcl::mathfunc::max {*}[pin_arrivals $enable_pins]]
+set enable_before $enable_late
+set enable_step $branch_trim_step
+set enable_removed 0
+while {$enable_late - $enable_target > $enable_step / 2.0} {
+  set chain [single_load_buffers $mux_net]
+  if {[llength $chain] == 0} {
+    break
+  }
+  bypass_buffer [lindex $chain 0]
+  incr enable_removed
+  estimate_parasitics -placement
+  set before $enable_late
+  set enable_late [tcl::mathfunc::max {*}[pin_arrivals $enable_pins]]
+  set enable_step [expr {max(1.0, $before - $enable_late)}]
+}
+puts [format "Clock enables: %d registers from %.1f to %.1f ps, %d buffers removed; core gate registers %.1f to %.1f, target %.1f" \
+  [llength $enable_pins] $enable_before $enable_late $enable_removed $core_low $core_high $enable_target]
 
 # ---------------------------------------------------------------- branch trim
 dict for {key root} $branches {

@@ -4,6 +4,12 @@
 
 source [file dirname [info script]]/../late.tcl
 
+# ---------------------------------------------------------------- clock tree
+# The divider enable registers land a quarter into the core gate's
+# register window, since the estimate before routing reads the window's
+# late end 15 to 40 ps high.
+set clock_enable_share 0.25
+
 # ---------------------------------------------------------------- power recovery
 # Spare setup slack after the post-tree repair goes to smaller and slower
 # cells, on every path that has it.
