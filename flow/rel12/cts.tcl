@@ -200,6 +200,109 @@ read_constraints $::env(SDC_FUNC)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- late core registers
+# Balanced against the divided trees, the registers behind the core gate
+# came 20 ps later in the 0.27 um core margin than in the 1.08 um one, to
+# 352.3 ps at SS. On the clock paths of the latest of them, those within
+# clock_late_band of the last, a single-load buffer whose next buffer lies
+# within clock_late_reach goes, the one nearest the register first, and so
+# on while the latest stays more than half the skew limit above the
+# earliest. A buffer goes only if every register below it stays half the
+# skew limit above the earliest, because cuts that moved the early end
+# took a core to port crossing pair to 79.7 ps.
+proc clock_path_buffers {pin stop} {
+  set block  [ord::get_db_block]
+  set found  {}
+  set iterm  [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  while 1 {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[$driver getName] eq $stop} {
+      return $found
+    }
+    if {[string match clkbuf_* [$driver getName]]} {
+      lappend found $driver
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      return $found
+    }
+  }
+}
+
+# The one tree buffer that a buffer drives, or nothing
+proc sole_buffer_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+proc removable {inst reach} {
+  set next [sole_buffer_load $inst]
+  if {$next eq ""} {
+    return 0
+  }
+  set here  [$inst getLocation]
+  set there [$next getLocation]
+  set span [expr {(abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])) / 1000.0}]
+  return [expr {$span <= $reach}]
+}
+
+set core_pins [register_pins_below $core_tree]
+set late_before [tcl::mathfunc::max {*}[pin_arrivals $core_pins]]
+set late_floor  [tcl::mathfunc::min {*}[pin_arrivals $core_pins]]
+set late_removed 0
+while {$late_removed < $clock_late_limit} {
+  set arrivals [pin_arrivals $core_pins]
+  set late_time [tcl::mathfunc::max {*}$arrivals]
+  if {$late_time - $late_floor <= $clock_max_skew / 2.0} {
+    break
+  }
+  set candidate ""
+  set judged [dict create]
+  set ranked [lsort -real -decreasing -index 1 [lmap pin $core_pins arrival $arrivals {list $pin $arrival}]]
+  foreach entry $ranked {
+    lassign $entry pin arrival
+    if {$arrival < $late_time - $clock_late_band} {
+      break
+    }
+    foreach inst [clock_path_buffers $pin [lindex $clock_root_cells 1]] {
+      set name [$inst getName]
+      if {![dict exists $judged $name]} {
+        set fit [removable $inst $clock_late_reach]
+        if {$fit} {
+          set below [pin_arrivals [register_pins_below [[$inst findITerm Y] getNet]]]
+          set fit [expr {[tcl::mathfunc::min {*}$below] - $clock_max_skew / 2.0 >= $late_floor}]
+        }
+        dict set judged $name $fit
+      }
+      if {[dict get $judged $name]} {
+        set candidate $inst
+        break
+      }
+    }
+    if {$candidate ne ""} {
+      break
+    }
+  }
+  if {$candidate eq ""} {
+    break
+  }
+  bypass_buffer $candidate
+  incr late_removed
+  estimate_parasitics -placement
+}
+set late_time [tcl::mathfunc::max {*}[pin_arrivals $core_pins]]
+puts [format "Clock tree: latest core gate register from %.1f to %.1f ps, %d buffers removed on late paths" \
+  $late_before $late_time $late_removed]
+
 # ---------------------------------------------------------------- divider enable registers
 # The divider enable registers are clocked by the mux itself, ahead of the
 # root gates. The tree builder balances them against the whole tree, whose
@@ -226,13 +329,7 @@ proc root_register_pins {net} {
 proc single_load_buffers {net} {
   set found {}
   foreach inst [tree_buffers $net] {
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
+    if {[sole_buffer_load $inst] ne ""} {
       lappend found $inst
     }
   }

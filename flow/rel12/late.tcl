@@ -5,6 +5,12 @@
 source [file dirname [info script]]/../late.tcl
 
 # ---------------------------------------------------------------- clock tree
+# A tree buffer costs 20 to 25 ps at SS, more than its driver loses on the
+# wire to a next buffer up to 40 um away.
+set clock_late_reach 40.0
+set clock_late_band  10.0
+set clock_late_limit 12
+
 # The divider enable registers land a quarter into the core gate's
 # register window, since the estimate before routing reads the window's
 # late end 15 to 40 ps high.
