@@ -46,6 +46,11 @@ set m7_width        0.544
 set m7_spacing      0.128
 set m7_pitch        10.80
 set m7_offset       2.000
+# Strap offsets count from the core edge of the 1.1 outline, 1.08 um in
+# from the die edge, so that the M7 straps, which are the supply pins, lie
+# where the 1.1 abstract has them.
+set grid_edge       1.08
+set grid_shift      [expr {$grid_edge - $core_margin}]
 # Macro straps start 0.1 um in, so that the last pair on a 16.72 um macro
 # still lies on its M4 bars (which end 0.048 um from each edge).
 set macro_m5_offset 0.100
