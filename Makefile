@@ -242,12 +242,12 @@ LAYOUT_CASE = tests/cases/layout_case.def
 .PHONY: check-floorplan check-layout check-layout-faults
 
 # A starting utilization miss passes only while signoff/pending lists it
-# with its figure; with an empty list it must fail.
+# with its figure. Rows moved off the core make a miss that no list
+# holds, and it must fail.
 check-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/scan.def --floorplan --pending signoff/pending $(CHECK_ARGS)
-	$(call expect_failure,utilization_not_listed,\
-	  python3 scripts/check_floorplan.py $(BUILD_DIR)/scan.def --floorplan --pending tests/cases/pending_none $(CHECK_ARGS),\
-	  starting utilization)
+	python3 scripts/test_check_floorplan.py $(BUILD_DIR)/scan.def tests/cases/floorplan_start_faults.tsv \
+	  --floorplan --pending signoff/pending $(CHECK_ARGS)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/placed.def $(CHECK_ARGS)
 	python3 scripts/test_check_floorplan.py $(BUILD_DIR)/placed.def tests/cases/floorplan_faults.tsv $(CHECK_ARGS)
 

@@ -14,10 +14,13 @@ file mkdir $report_dir
 set aspect          1.6
 set utilization     0.52
 # Outline frozen with the RTL at 52% (374.112 x 233.820 um), which the
-# limits hold as the die area goal; later RTL fills it a little more.
-set outline_rows    858
-set outline_sites   6888
-set core_margin     1.08
+# limits hold as the die area goal. The repaired RTL of release 1.3 filled
+# the core inside a margin of 1.08 um to 53.3%, so the core reaches to
+# 0.27 um of the die edge (52.7%). With no margin at all, two wires at
+# east pins (apb_prdata[8] and apb_pslverr) touched other metal.
+set outline_rows    864
+set outline_sites   6918
+set core_margin     0.27
 set row_height      0.270
 set site_width      0.054
 set keepout_size    18.0
