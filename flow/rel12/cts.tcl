@@ -14,6 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree takes SLVT buffers, which repair may not use.
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 
 # ---------------------------------------------------------------- macros off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -82,6 +83,34 @@ foreach name [lrange $clock_root_cells 1 end] {
     odb::dbNet_destroy $output
   }
 }
+
+# ---------------------------------------------------------------- divided gates behind a buffer
+# The clock mux (AO22x2, the kit's largest) spent 40 to 50 ps at SS on the
+# three root gates and the divider enable string. Every clock hangs on it,
+# and clk_core's insertion limit is the tight one, so the two divided root
+# gates and the enable string move behind one root buffer beside the mux,
+# and the mux drives the core gate and that buffer alone. The divided
+# trees come later by about the buffer's delay, inside their 420 ps limit.
+set mux_inst     [$block findInst $scan_core_root]
+set divided_net  [odb::dbNet_create $block clk_divided_root]
+set divided_buf  [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_divided_root]
+set core_gate    [$block findInst [lindex $clock_root_cells 1]]
+set moved {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $core_gate} {
+    lappend moved $iterm
+  }
+}
+foreach iterm $moved {
+  $iterm disconnect
+  $iterm connect $divided_net
+}
+[$divided_buf findITerm A] connect $mux_net
+[$divided_buf findITerm Y] connect $divided_net
+lassign [$mux_inst getLocation] mux_x mux_y
+$divided_buf setLocation $mux_x [expr {$mux_y + round($row_height * $dbu)}]
+$divided_buf setPlacementStatus PLACED
+puts "Clock root: [llength $moved] loads of the clock mux moved behind clkbuf_divided_root"
 
 # ---------------------------------------------------------------- single-load tree buffers
 # The tree builder keeps a buffer at every level of its tree, also where a
@@ -161,6 +190,43 @@ foreach name [lrange $clock_root_cells 1 end] {
   $inst swapMaster $root_gate_master
   puts "Clock root: $name from $before to $clock_root_gate"
 }
+
+# ---------------------------------------------------------------- core tree drive
+# The tree builder balances the core gate's tree against the deeper
+# divided trees, and its buffers of x8 and x12 drive up to 30 registers
+# at 30 to 40 ps a level at SS. clk_core's insertion limit lies 70 ps
+# under the divided clocks', while its crossing pairs with them kept over
+# 50 ps of their 80 ps limit, so every buffer of the core tree takes the
+# strongest drive, which moves the core registers earlier as a whole.
+set strong_master [[ord::get_db] findMaster $clock_core_buffer]
+set strengthened 0
+foreach inst [tree_buffers $core_tree] {
+  if {[[$inst getMaster] getName] ne $clock_core_buffer} {
+    $inst swapMaster $strong_master
+    incr strengthened
+  }
+}
+puts "Clock tree: $strengthened buffers behind the core gate set to $clock_core_buffer"
+
+# The inferred clock gates of the core tree come out of the tree builder
+# mostly in L or R cells, which cost about 10 ps more than SLVT at SS on
+# the core registers' clock paths. They take the SLVT cell of their size.
+set core_nets [list $core_tree]
+foreach inst [tree_buffers $core_tree] {
+  lappend core_nets [[$inst findITerm Y] getNet]
+}
+set gates_swapped 0
+foreach net $core_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^(ICGx[0-9p]+_ASAP7_75t)_(L|R)$} [$master getName] -> stem]} {
+      continue
+    }
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster ${stem}_SL]
+    incr gates_swapped
+  }
+}
+puts "Clock tree: $gates_swapped clock gates behind the core gate set to SLVT"
 
 # ---------------------------------------------------------------- macro branches
 # Each divided clock's SRAM pins hang on a branch of their own from the

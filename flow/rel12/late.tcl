@@ -10,6 +10,7 @@ source [file dirname [info script]]/../late.tcl
 set clock_late_reach 40.0
 set clock_late_band  10.0
 set clock_late_limit 12
+set clock_core_buffer BUFx16f_ASAP7_75t_SL
 
 # The divider enable registers land a quarter into the core gate's
 # register window, since the estimate before routing reads the window's
