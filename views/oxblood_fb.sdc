@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1680.7 $mac_inputs
-  set_input_delay  -clock clk_port -min   173.3 $mac_inputs
-  set_output_delay -clock clk_port -max  1266.7 $mac_outputs
-  set_output_delay -clock clk_port -min  -240.7 $mac_outputs
-  set_input_delay  -clock clk_core -max   649.3 $fwd_inputs
-  set_input_delay  -clock clk_core -min   245.1 $fwd_inputs
-  set_output_delay -clock clk_core -max   114.9 $fwd_outputs
-  set_output_delay -clock clk_core -min  -289.3 $fwd_outputs
-  set_input_delay  -clock clk_core -max   689.3 $time_inputs
-  set_input_delay  -clock clk_core -min   245.1 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5141.5 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   120.5 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4879.5 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -141.5 $apb_outputs
+  set_input_delay  -clock clk_port -max  1688.5 $mac_inputs
+  set_input_delay  -clock clk_port -min   180.1 $mac_inputs
+  set_output_delay -clock clk_port -max  1259.9 $mac_outputs
+  set_output_delay -clock clk_port -min  -248.5 $mac_outputs
+  set_input_delay  -clock clk_core -max   667.0 $fwd_inputs
+  set_input_delay  -clock clk_core -min   258.7 $fwd_inputs
+  set_output_delay -clock clk_core -max   101.3 $fwd_outputs
+  set_output_delay -clock clk_core -min  -307.0 $fwd_outputs
+  set_input_delay  -clock clk_core -max   707.0 $time_inputs
+  set_input_delay  -clock clk_core -min   258.7 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5143.2 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   122.2 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4877.8 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -143.2 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1600.5 $mac_inputs
-  set_input_delay  -clock clk_port -min   120.0 $mac_inputs
-  set_output_delay -clock clk_port -max  1320.0 $mac_outputs
-  set_output_delay -clock clk_port -min  -160.5 $mac_outputs
-  set_input_delay  -clock clk_core -max   553.1 $fwd_inputs
-  set_input_delay  -clock clk_core -min   165.4 $fwd_inputs
-  set_output_delay -clock clk_core -max   194.6 $fwd_outputs
-  set_output_delay -clock clk_core -min  -193.1 $fwd_outputs
-  set_input_delay  -clock clk_core -max   593.1 $time_inputs
-  set_input_delay  -clock clk_core -min   165.4 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5095.2 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    81.7 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4918.3 $apb_outputs
-  set_output_delay -clock clk_apb  -min   -95.2 $apb_outputs
+  set_input_delay  -clock clk_port -max  1606.0 $mac_inputs
+  set_input_delay  -clock clk_port -min   123.7 $mac_inputs
+  set_output_delay -clock clk_port -max  1316.3 $mac_outputs
+  set_output_delay -clock clk_port -min  -166.0 $mac_outputs
+  set_input_delay  -clock clk_core -max   569.9 $fwd_inputs
+  set_input_delay  -clock clk_core -min   179.7 $fwd_inputs
+  set_output_delay -clock clk_core -max   180.3 $fwd_outputs
+  set_output_delay -clock clk_core -min  -209.9 $fwd_outputs
+  set_input_delay  -clock clk_core -max   609.9 $time_inputs
+  set_input_delay  -clock clk_core -min   179.7 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5095.7 $apb_inputs
+  set_input_delay  -clock clk_apb  -min    82.0 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4918.0 $apb_outputs
+  set_output_delay -clock clk_apb  -min   -95.7 $apb_outputs
 }
 
 # ============================================================================
