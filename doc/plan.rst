@@ -60,7 +60,13 @@ The root mux and the three branch gates stand fixed in the free row
 nearest the die centre, so each branch reaches the corners over about
 half the die. They and every gate that synthesis infers are SLVT cells,
 because each clock path passes through the mux, a branch gate and, for
-most registers, an inferred gate. The tree builder leaves the SRAM clock
+most registers, an inferred gate. The mux drives the clk_core branch gate
+and one root buffer beside it, which drives the two divided branch gates
+and the divider's enable registers. This keeps the mux's load, and so the
+delay ahead of every clk_core register, small, while the divided clocks,
+with 70 ps more insertion allowed, take the buffer's delay. For the same
+reason every buffer of the clk_core branch is the strongest clock buffer
+(BUFx16f). The tree builder leaves the SRAM clock
 pins out of the register tree, since it would give them a tree of their
 own that runs ahead of the registers. Once the register tree stands, the
 SRAM pins of each divided clock get a branch of their own from the
@@ -376,8 +382,12 @@ is an estimate.
 The outline is a rectangle with width 1.6 times its height, sized for
 52% starting utilization of standard cells and macros. The macros take
 20,950 um2. The standard-cell area of the frozen RTL set the outline at
-374.112 by 233.820 um, which is kept since: the later RTL changes fill
-it to 52.7%.
+374.112 by 233.820 um, which is kept since with the pins of release 1.1.
+The core rows reach to 0.27 um of the die edge: 864 rows of 0.270 um
+and 6,918 sites of 0.054 um give a core of 373.572 by 233.280 um
+(87,146 um2). The current RTL's cells, flops counted at the size of
+their scan twins, take 24,975 um2, so cells and macros start at 52.7%.
+With no margin at all, wires at two east pins touched other metal.
 
 The planned size is about 143,000 cells after synthesis and 187,000
 placed instances, taps, end caps and repair buffers included. An early
