@@ -234,3 +234,13 @@ out, with their cover.
      - low
      - Release 1.1 bench: the model finds the restart from the end of the stepped cycle on the new time base; the bench's direct read stays, and the time_step run fails if the model waits past the stepped end
      - time_step (step of whole cycles)
+   * - P19
+     - Release 1.3: with frames on several queues a port fell under 99% of line rate, because a staged frame was dropped for a frame of a higher queue also when the frame ahead ended before the better frame could be fetched, staged and started on two words; the fixed-egress rate passes fail on the 1.3 RTL with 7 or 8 of 21 passes short, down to 0.943
+     - high
+     - Release 1.4: the staged frame of a class is kept while it still fits once the frame ahead has 80 bytes or fewer left to offer, and a slot fetches only the best queue of its class (Interface Datasheet, sections 2.5 and 5.3)
+     - random_ready (fixed-egress passes: k = 1 to 7, random queues and queues in turn, three class settings; lowest pass 0.9906 over seeds 1 to 12)
+   * - P20
+     - Release 1.3: the fit of a frame in its window was tested with a margin of 16 byte times, which did not cover the age of the window count and the port cycles to the first beat, so a frame could end up to 1.6 ns after its gate closed; the gate-close rounds fail on the 1.3 RTL with 11 to 16 frames per run over their close
+     - high
+     - Release 1.4: the margin is 22 byte times, derived from a window count at most 4.8 ns old and at most four port cycles to the first beat (Interface Datasheet, section 4.2)
+     - gates (gate-close rounds: one-entry, swept, two-entry and five-entry windows in both classes, each start timed exactly in the design's time)

@@ -35,9 +35,11 @@ for the chip; the figures of sections 2 to 10 are those of 1.0, and
 section 11 gives the 1.1 figures where they differ. Its hand-off views
 are in views/oxblood_fb_eco1/.
 
-Release 1.3 repairs seven functional defects of 1.1 and is a new layout
-from synthesis, with the pins and outline of 1.1. Its hand-off views are
-those in views/, and section 13 gives what it changes for the chip.
+Release 1.3 repaired seven functional defects of 1.1 and was a new
+layout from synthesis, with the pins and outline of 1.1 (section 13).
+Release 1.4 repairs two functional defects of 1.3 and is again a new
+layout from synthesis with the same pins and outline. Its hand-off views
+are those in views/, and section 14 gives what it changes for the chip.
 
 2 Outline and pins
 ==================
@@ -519,7 +521,7 @@ The views below are written by ``make views`` from the routed layout
 Liberty models and the hand-off SDC are committed under views/ as
 generated files, and sign-off's rebuilt check compares each with the copy
 that ``make views`` has just built. The committed copies in views/ are
-those of release 1.3, and those of 1.1 and 1.2 lie in
+those of release 1.4, and those of 1.1 and 1.2 lie in
 views/oxblood_fb_eco1/ and views/oxblood_fb_rel12/.
 
 ==============  ====================  =========  ===========================================
@@ -590,12 +592,9 @@ each before detailed routing,
 which ended with no violation; and clk_core insertion at SS is 3.0 ps
 under its limit (section 11).
 
-For release 1.3 its own sign-off holds (Run 016: Release 1.3, section 4),
-with these differences: the release bars were not run; global routing
-left 4 gcell edges over capacity by one track each; the starting
-utilization of its floorplan is 53.3% against the specification's 52%;
-and a frame that waits for its gate can end up to 2.0 ns after the gate
-closes (Run 016, section 5).
+For release 1.4 its own sign-off holds (Run 017: Release 1.4, section
+4), with these differences: the release bars were not run; and global
+routing left 1 gcell edge over capacity by one track.
 
 11 Release 1.1
 ==============
@@ -833,3 +832,73 @@ clk_core's latest arrival at SS is 22.7 ps under its limit. Each root
 clock gate is now an ICGx4, which took about 10 ps off clk_core's latest
 arrival on the trial layouts of run 016. The chip should balance to the
 insertion of the models rather than to the limits.
+
+14 Release 1.4
+==============
+
+Release 1.4 is the 1.3 RTL with two functional defects repaired
+(Interface Datasheet, section 7), laid out again from synthesis by ``make
+gds`` and ``make views``. Its core rows reach to 0.27 um of the die edge
+so that the block starts at 52.7% utilization in the same outline. The
+LEF abstract is byte for byte that of 1.3 and 1.1 (``make check-pins``
+holds its pins and outline to 1.1's), so the block drops into the same
+place. What the chip sees is listed below.
+
+=================================  ===========================================================
+Item                               Release 1.4 against release 1.3
+=================================  ===========================================================
+Outline, pins, pin order, layers   unchanged (LEF abstract identical)
+Ports and registers                unchanged in name, width and address
+Gate schedules                     a frame needs a window 6 bytes (4.8 ns) longer than in 1.3
+                                   to start, since the fit is tested with a margin of 22 byte
+                                   times; no frame ends after its gate closes
+Transmit order                     the next frame of a class is kept, while it still fits, once
+                                   the frame ahead has 80 bytes or fewer left to offer, so a
+                                   frame of a higher queue that arrives in the last 24 port
+                                   cycles of a frame can go one frame later
+Hand-off SDC                       the plain port budgets move as below
+Timing models                      rebuilt from the new layout at SS and FF
+Clock tree                         new; the divided root gates hang behind one buffer on the
+                                   clock mux, and the clk_core branch has full-drive buffers
+Power and supplies                 same grid and pins
+=================================  ===========================================================
+
+The clock insertion of the hand-off models, in ps from the clock's edge
+at its pin (insertion reports written with the Liberty models), is given
+against 1.3:
+
+=========  ==========================  ==========================
+Clock      SS mean / latest            FF mean / latest
+           1.3 -> 1.4                  1.3 -> 1.4
+=========  ==========================  ==========================
+clk_core   267.2 / 308.6 -> 282.8 /    179.3 / 200.9 -> 194.8 /
+           321.0                       222.3
+clk_buf    302.1 / 339.9 -> 296.5 /    203.0 / 228.0 -> 197.3 /
+           335.1                       222.0
+clk_port   291.6 / 350.2 -> 311.4 /    195.8 / 236.0 -> 210.2 /
+           348.2                       238.3
+clk_apb    131.0 / 143.5 -> 132.7 /    88.4 / 97.4 -> 88.8 /
+           145.8                       97.8
+=========  ==========================  ==========================
+
+The plain budgets of the hand-off SDC move with the registers' mean
+arrivals: at SS the MAC ports' by 6.8 to 7.8 ps, the forwarding and time
+ports' by 13.6 to 17.7 ps (their registers' clock comes later), and the
+APB ports' by 1.7 ps; at FF by at most 5.5, 16.8 and 0.5 ps. A chip closed
+on 1.3 should time its forwarding and time interfaces again with the 1.4
+models. The clock report of the new layout passes at both corners:
+
+=============================  ==============  ==============  ==========
+Figure                         SS 1.3 -> 1.4   FF 1.3 -> 1.4   Limit (ps)
+=============================  ==============  ==============  ==========
+clk_core latest arrival        327.3 -> 340.7  208.8 -> 230.6  350
+clk_buf latest arrival         358.5 -> 354.7  235.9 -> 230.3  420
+clk_port latest arrival        368.9 -> 367.9  244.0 -> 246.6  420
+clk_core skew                  43.2 -> 37.2    22.8 -> 30.7    80
+clk_buf skew                   32.9 -> 31.4    24.9 -> 20.5    80
+clk_port skew                  50.8 -> 25.9    36.0 -> 22.7    80
+Worst crossing pair            50.9 -> 56.0    37.5 -> 37.4    80
+=============================  ==============  ==============  ==========
+
+clk_core's latest arrival at SS is 9.3 ps under its limit. The chip
+should balance to the insertion of the models rather than to the limits.

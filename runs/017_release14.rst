@@ -68,3 +68,95 @@ start margin comes from the path from the window count to the first
 beat: 4.8 ns of count age (three core cycles in the time input and two
 port cycles in the gate engine, less its 5 ns lead, and up to 1 ns of
 whole ns) and at most four port cycles to the first beat, 17.6 ns in all.
+
+2 Starting utilization
+======================
+
+Release 1.3 started at 53.3% in the outline that the RTL freeze set
+(374.112 by 233.820 um, 858 rows of 6,888 sites inside a core margin of
+1.08 um), against the specification's 52% and the floorplan check's
+tolerance of one point. The die, its area goal (87,475 um2) and the pins
+of release 1.1 stay, so the attempts worked inside the die.
+
+=======================================  ===========  ==========================================
+Attempt                                  Start        Result
+=======================================  ===========  ==========================================
+core margin 0.54 um, 1.3 clock stage     52.9%        clk_core 350.7 ps at SS, over its limit
+(run 016, trial 11)
+core margin 0                            52.5%        two wires at east pins (apb_prdata[8],
+                                                      apb_pslverr) shorted in extraction; not
+                                                      taken
+maximum synthesis effort                 53.26%       36 um2 less cell area (0.14%); not taken
+core margin 0.27 um with the clock       52.7%        taken: clk_core 340.7 ps at SS on the
+stage below                                           1.4 RTL (section 3)
+=======================================  ===========  ==========================================
+
+With a smaller core margin the supply straps moved with the core edge,
+and the M7 straps that form the supply pins would have left the pins of
+1.1, which ``make check-pins`` refuses (trial 11 would have failed it
+too). The grid now counts its strap offsets from the 1.1 core edge and
+cuts the M7 straps back to the 1.1 span, which changes nothing at
+1.08 um. The floorplan check's own test no longer needs the open list: it
+moves rows off the core of the good floorplan and must see the miss.
+
+3 Clock tree
+============
+
+clk_core's insertion limit (350 ps at SS) lies 70 ps under the divided
+clocks'. The tree builder balances the three gated trees against each
+other, so the core tree takes the depth that the divided trees (31,000
+sinks against 3,500) need, and its latest arrival moved by 20 to 25 ps
+between placements of the same netlist. The following causes were found
+on the latest paths and mended in the clock stage (flow/rel12/cts.tcl),
+each judged on a whole layout to the routed, filled database with the
+clock report at SS.
+
+- The three divider enable registers hang on the clock mux ahead of the
+  root gates, and the tree builder balanced them against the whole tree
+  with a string of single-load buffers of 21 ps each: 11 in the 1.08 um
+  margin, 12 in the 0.54 um margin, where the divided trees came one
+  level deeper and the enable registers came last of clk_core at
+  350.7 ps. The string is now cut from the mux end until the registers
+  lie a quarter into the window of the core gate's registers.
+- On the clock paths of the latest core registers, single-load tree
+  buffers whose next buffer lies within 40 um go, as long as every
+  register below stays half the skew limit above the earliest one.
+  Cutting every such buffer took a core to port crossing pair to
+  79.7 ps.
+- The clock mux (AO22x2, the kit's largest AO22) drove the three root
+  gates and the enable string and spent 40 to 51 ps at SS. The two
+  divided root gates and the enable string now hang behind one root
+  buffer beside the mux, so the mux drives the core gate and that buffer
+  alone.
+- The core tree's x8 and x12 buffers drove up to 30 registers at 30 to
+  40 ps a level; every buffer of the core tree is now a BUFx16f, and its
+  inferred clock gates, which the tree builder leaves in L or R cells,
+  take the SLVT cell of their size.
+
+On the 1.3 netlist the first two cuts took trial 11's layout (0.54 um)
+from 350.7 to 329.9 ps and a 0.27 um layout from 351.6 to 339.8 ps, with
+setup at +22.0 and +25.6 ps in the flow. On the 1.4 netlist the whole
+core tree sat 15 ps later, so the last two changes followed.
+
+Trials on the 1.4 RTL (flow figures after fill; insertion is clk_core's
+latest register arrival at SS from the clock report):
+
+=====  ===============================================  ======  =========  ========  =======
+Trial  Floorplan and clock stage                        Start   Insertion  Setup ps  Hold ps
+=====  ===============================================  ======  =========  ========  =======
+1      1.08 um, clock stage of 1.3                      53.3%   348.6      +35.9     +4.5
+2      0.27 um, enable string and late-path cuts        52.7%   355.4      +17.9     +7.7
+3      2 with the core tree at full drive               52.7%   349.0      +0.2      +6.8
+4      3 with the core tree's gates in SLVT             52.7%   349.4      +48.3     +7.0
+5      4 in a 0.54 um margin                            52.9%   354.1      +7.8      +6.8
+6      4 with the divided gates behind a buffer         52.7%   340.7      +49.8     +8.7
+7      6 in a 0.54 um margin                            52.9%   341.7      +1.4      +6.7
+=====  ===============================================  ======  =========  ========  =======
+
+Trial 6 is the signed-off layout. Built again from an empty folder with
+eight threads in place of seven, it gave the same final.def (md5
+f799ac74...). Trial 3's setup path (+0.2 ps) ran inside the egress
+merge, from word_hot to pipe_data through the word multiplexer's fan-out
+of about a thousand loads, launched from a register behind a second leaf
+buffer 42 ps later than its capture; it moves with each placement (trials
+3, 5 and 7) and stays the design's weakest path.
