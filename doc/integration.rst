@@ -860,6 +860,9 @@ Hand-off SDC                       the plain port budgets move as below
 Timing models                      rebuilt from the new layout at SS and FF
 Clock tree                         new; the divided root gates hang behind one buffer on the
                                    clock mux, and the clk_core branch has full-drive buffers
+Power                              103.43 mW at SS on the workload against 103.12 (standard
+                                   cells 32.07 mW against 31.76, SRAMs unchanged); static IR
+                                   drop 1.63% at the same feed points
 Power and supplies                 same grid and pins
 =================================  ===========================================================
 

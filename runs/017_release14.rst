@@ -160,3 +160,65 @@ merge, from word_hot to pipe_data through the word multiplexer's fan-out
 of about a thousand loads, launched from a register behind a second leaf
 buffer 42 ps later than its capture; it moves with each placement (trials
 3, 5 and 7) and stays the design's weakest path.
+
+4 Sign-off
+==========
+
+The layout of trial 6, built by ``make gds`` and ``make views
+THREADS=8`` at commit 27a504e (final.def md5 f799ac74...), was signed
+off with ``signoff run signoff/oxblood_fb.toml -j 10 --record`` in 63
+minutes (runs/017_signoff.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS oxblood_fb: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: ... synth_cells=1.4801e+05 ... core_area_um2=87147 cell_area_um2=26937
+            power_mw=103.43 period_ns=0.8 setup_slack_ns=0.054956 hold_slack_ns=0.007838
+
+The faults check passed 8 of 8: the 1.3 code of both repairs and the 1.1
+code of the six earlier ones each failed the bench run that holds its
+case. The 1.1 transmit patch was rebuilt on top of the new frame choice,
+since its earlier form no longer applied.
+
+===============================  ==================  ==================
+Figure                           Release 1.3 (016)   Release 1.4 (017)
+===============================  ==================  ==================
+starting utilization             53.3%               52.7%
+setup SS / TT / FF (ps)          +67.5 / +206.8 /    +55.0 / +172.1 /
+                                 +251.8              +228.0
+hold SS / TT / FF (ps)           +28.6 / +16.4 /     +32.2 / +18.6 /
+                                 +7.8                +7.8
+clk_core insertion SS (ps)       327.3               340.7
+worst crossing pair SS (ps)      50.9                56.0
+cells (sign-off count)           147,990             148,009
+cell area (um2)                  26,899              26,937
+power at SS, workload (mW)       103.12              103.43
+static IR drop                   1.60%               1.63%
+hold buffers added by the flow   3,910               3,034
+global routing overflow          4 edges             1 edge
+coverage lines / branches        99.7% / 99.6%       99.7% / 99.5%
+mutants all / control            28 of 30 / 18 of    28 of 30 / 18 of
+                                 20                  20
+===============================  ==================  ==================
+
+On the same layout the project's checks passed: the clock report at SS
+and FF, ``make check-floorplan`` (52.7%, with the open list holding no
+utilization row), ``make check-layout`` (SLVT 2.3% of the cells,
+utilization 55.0%), ``make xcheck``, ``make scan-flush`` (35,931 flops in
+eight chains), ``make equiv-final`` (20 steps), ``make check-views``
+(worst arc +1.12 ps), ``make check-pins`` (911 pins and the outline equal
+to 1.1's) and ``make hold-causes``.
+
+5 Not checked
+=============
+
+The release run with the release bars was not made. The gate-close case
+shows no frame over its close in its rounds; windows into the next entry
+were tried with one split of the window over the two entries, and the
+start of a preemptable frame after an express frame rests on the
+derivation, since no run produced that order at a window's edge. With
+mac_tx_ready at 0 a decided start has no bound (datasheet section 4.2).
+The datasheet's 24 port cycles for a late higher-queue frame is derived
+from the 80-byte bound, not measured. The lowest fixed-egress pass is
+0.9906; its loss comes from the queue table serving slots in turn, which
+was measured and not changed.

@@ -36,6 +36,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 014    d258ab6   trials     +15.4       +20.0       +110.7   0         +7.4       3 edges      0          release 1.2 layout trials, eleven layouts; the last is 015's
 015    d258ab6   sign-off   +15.4       +20.0       +110.7   0         +7.4       3 edges      0          145,523 / 175,299, 26,121; release 1.2: SIGNOFF FAIL on the power and area goals (the aims), 29 checks passing
 016    8eca46c   sign-off   +61.4       +131.6      +204.2   0         +5.0       4 edges      0          148,320 / 167,712 cells, 26,899; release 1.3, seven repairs of 1.1, new layout: SIGNOFF PASS, 30 checks; ten layout trials
+017    27a504e   sign-off   +49.8       +104.6      +180.3   0         +8.7       1 edge       0          148,029 / 174,788, 26,937; release 1.4, two repairs of 1.3, 52.7% start: SIGNOFF PASS, 30 checks; seven layout trials
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -92,3 +93,13 @@ seven functional defects of 1.1, each with a bench case that failed on
 effort gives 148,320 cells. The layout is new from synthesis with the
 1.2 stages, ICGx4 root clock gates and no copies of clock network gates,
 and keeps the pins and outline of 1.1.
+
+
+Release 1.4
+===========
+
+Release 1.4 repairs two functional defects of 1.3, each with a bench
+case that failed on 1.3, and starts its floorplan at 52.7% in the outline
+and pins of 1.1, with a clock stage that keeps clk_core's insertion
+under its limit in the larger core (run 017). Synthesis gives 148,029
+cells.
