@@ -68,6 +68,17 @@ start margin comes from the path from the window count to the first
 beat: 4.8 ns of count age (three core cycles in the time input and two
 port cycles in the gate engine, less its 5 ns lead, and up to 1 ns of
 whole ns) and at most four port cycles to the first beat, 17.6 ns in all.
+The start bands and first-beat times of the datasheet's section 4.2 come
+from a measurement with a scratch copy of the bench outside the
+repository: on the repaired fit check, frames in one-entry windows started
+from 36.6 ns past their transmission and waited up to 39.2 ns past it,
+frames whose window ran into the next entry started from 43.2 ns and
+waited up to 45.8 ns, and a frame paired in an open window started with
+42.6 ns left and waited with 42.4 ns. On the final RTL the same copy
+timed 160 starts of each kind in windows 45 to 120 ns longer than the
+frame (seeds 1 and 2): the first beat came at most 35.8 ns after the gate
+opened in one-entry windows and at most 42.3 ns in windows into the next
+entry, against the datasheet's 37 and 44 ns.
 
 2 Starting utilization
 ======================
