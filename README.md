@@ -108,6 +108,8 @@ Closed for release 1.4:
   one entry and into the next entry (section 4.2), and what 1.3 did
   (section 7); the integration notes give what 1.4 changes for the chip
   (section 14).
+- `make ci`: a rehearsal of commit 7ba94c3 in a clean clone with an
+  empty HOME passed 15 of 15 steps in 575 s.
 
 Open:
 
