@@ -40,6 +40,7 @@ layout from synthesis, with the pins and outline of 1.1 (section 13).
 Release 1.4 repairs two functional defects of 1.3 and is again a new
 layout from synthesis with the same pins and outline. Its hand-off views
 are those in views/, and section 14 gives what it changes for the chip.
+Section 2.1 gives the outline of release 1.4.
 
 2 Outline and pins
 ==================
@@ -49,21 +50,20 @@ are those in views/, and section 14 gives what it changes for the chip.
 
 The outline was sized from the synthesized cell area at 52% starting
 utilization, with a width of 1.6 times the height (Design Plan, section
-5), and was frozen with the RTL at 858 rows of 6,888 sites. The later RTL
-of commit dbfa2d8 fills it a little more, and the sizing would now give
-864 rows. The figures below are read from logs/floorplan.log and
-final.def of the release layout (run 009).
+5), and was frozen with the RTL. The core rows reach to 0.27 um of the
+die edge. The figures below are read from logs/floorplan.log and
+final.def of the release 1.4 layout (run 017).
 
 ==============================  ================================================
 Item                            Value
 ==============================  ================================================
 Die                             374.112 x 233.820 um (87,475 um2)
-Core                            371.952 x 231.660 um, 1.080 um inside the die
-Rows                            858 rows of 0.270 um, cut into 4,012 around the
-                                macros and the keep-out
-Standard cells (scan size)      24,436.4 um2
+Core                            373.572 x 233.280 um, 0.270 um inside the die
+Rows                            864 rows of 0.270 um and 6,918 sites, cut into
+                                4,018 around the macros and the keep-out
+Standard cells (scan size)      24,974.9 um2
 Macros                          20,950.2 um2
-Starting utilization            52.7% of a core area of 86,166.4 um2
+Starting utilization            52.7% of a core area of 87,146.9 um2
 Top routing layer               M7 (signals and supplies)
 ==============================  ================================================
 
@@ -848,6 +848,8 @@ place. What the chip sees is listed below.
 Item                               Release 1.4 against release 1.3
 =================================  ===========================================================
 Outline, pins, pin order, layers   unchanged (LEF abstract identical)
+Core rows                          reach to 0.27 um of the die edge in place of 1.08 um
+                                   (section 2.1); nothing changes at the pins
 Ports and registers                unchanged in name, width and address
 Gate schedules                     a frame needs a window 6 bytes (4.8 ns) longer than in 1.3
                                    to start, since the fit is tested with a margin of 22 byte
