@@ -91,7 +91,7 @@ check, scan flush, four-state reset run, equivalence of the final
 netlist, view check, pin check against 1.1, and hold causes of every
 stage (3,034 hold buffers). The release run with the release bars has
 not been made. The figures of this README come from run 017 at commit
-27a504e; later commits change records and documents only.
+27a504e; later commits add the views it built and change records and documents only.
 
 Closed for release 1.4:
 
