@@ -20,6 +20,7 @@ module oxb_egress_merge
   input  logic [3:0][1:0]             eligible,
   input  logic [3:0][1:0]             slot_valid,
   input  logic [3:0][1:0]             slot_usable,
+  input  logic [3:0][1:0][7:0]        slot_slack,
   input  logic [3:0][1:0][11:0]       slot_length,
   input  logic [3:0][1:0]             slot_epoch,
   output logic [3:0][1:0]             start_toggle,
@@ -28,6 +29,8 @@ module oxb_egress_merge
 
   // ---------------------------------------------------------------- prepared beats
   input  logic [3:0]                  beat_loaded,
+  input  logic [3:0]                  beat_held,
+  output logic [3:0]                  beat_block,
   output logic [3:0]                  beat_valid,
   output logic [3:0][31:0]            beat_data,
   output logic [3:0]                  beat_start,
@@ -76,13 +79,16 @@ module oxb_egress_merge
   logic [3:0][1:0][1:0]  st_beat;
   logic [3:0][1:0]       st_epoch;
   logic [3:0][1:0]       st_seen;
-  logic [3:0]            st_owed;
   logic [3:0]            st_paused;
   logic [3:0][5:0]       st_frag_beats;
   logic [3:0][1:0]       st_frag_count;
 
   // free beat register of each port, defined with the beat registers
   logic [3:0] queue_room;
+
+  // first beats on their way to the MAC, defined with the beat registers
+  logic [3:0] first_late;
+  logic [3:0] first_class;
 
   // ---------------------------------------------------------------- read
   // A frame starts only once two of its words are staged. Starting on one
@@ -105,6 +111,9 @@ module oxb_egress_merge
   logic [1:0]       mux_slot_valid;
   logic [1:0]       mux_slot_epoch;
   logic [1:0][11:0] mux_slot_length;
+  logic [1:0][7:0]  mux_slot_slack;
+  logic             mux_late;
+  logic             mux_late_class;
   logic             mux_hold;
   logic             mux_tx_enable;
   logic [1:0]       mux_frag_size;
@@ -118,7 +127,6 @@ module oxb_egress_merge
   logic [1:0]       mux_epoch;
   logic [1:0]       mux_seen;
   logic             mux_paused;
-  logic             mux_owed;
   logic [5:0]       mux_frag_beats;
 
   always_comb begin
@@ -129,6 +137,9 @@ module oxb_egress_merge
     mux_slot_valid  = '0;
     mux_slot_epoch  = '0;
     mux_slot_length = '0;
+    mux_slot_slack  = '0;
+    mux_late        = 1'b0;
+    mux_late_class  = 1'b0;
     mux_hold        = 1'b0;
     mux_tx_enable   = 1'b0;
     mux_frag_size   = '0;
@@ -142,7 +153,6 @@ module oxb_egress_merge
     mux_epoch       = '0;
     mux_seen        = '0;
     mux_paused      = 1'b0;
-    mux_owed        = 1'b0;
     mux_frag_beats  = '0;
     for (int s = 0; s < 4; s++) begin
       mux_landed      |= {6{read_hot[s]}} & landed[s];
@@ -152,6 +162,9 @@ module oxb_egress_merge
       mux_slot_valid  |= {2{read_hot[s]}} & slot_valid[s];
       mux_slot_epoch  |= {2{read_hot[s]}} & slot_epoch[s];
       mux_slot_length |= {24{read_hot[s]}} & slot_length[s];
+      mux_slot_slack  |= {16{read_hot[s]}} & slot_slack[s];
+      mux_late        |= read_hot[s] & first_late[s];
+      mux_late_class  |= read_hot[s] & first_class[s];
       mux_hold        |= read_hot[s] & hold[s];
       mux_tx_enable   |= read_hot[s] & tx_enable[s];
       mux_frag_size   |= {2{read_hot[s]}} & frag_size[s];
@@ -165,7 +178,6 @@ module oxb_egress_merge
       mux_epoch       |= {2{read_hot[s]}} & st_epoch[s];
       mux_seen        |= {2{read_hot[s]}} & st_seen[s];
       mux_paused      |= read_hot[s] & st_paused[s];
-      mux_owed        |= read_hot[s] & st_owed[s];
       mux_frag_beats  |= {6{read_hot[s]}} & st_frag_beats[s];
     end
   end
@@ -183,7 +195,7 @@ module oxb_egress_merge
   logic [1:0] keep;
   logic [1:0] mux_go;
 
-  assign free_soon[0] = ~mux_slot_valid[1] & (mux_active[0] ? ~mux_paused & mux_near[0] : ~mux_active[1] | mux_near[1]);
+  assign free_soon[0] = ~(mux_slot_valid[1] & (mux_slot_epoch[1] != mux_epoch[1])) & (mux_active[0] ? ~mux_paused & mux_near[0] : ~mux_active[1] | mux_near[1]);
   assign free_soon[1] = mux_active[1] ? mux_near[1] : ~mux_active[0] | mux_paused | mux_near[0];
 
   assign keep[0] = mux_slot_usable[0] & free_soon[0] & mux_moving & mux_tx_enable & ~mux_hold;
@@ -197,6 +209,9 @@ module oxb_egress_merge
   logic [1:0]       in_slot_valid;
   logic [1:0]       in_slot_epoch;
   logic [1:0][11:0] in_slot_length;
+  logic [1:0][7:0]  in_slot_slack;
+  logic             in_late;
+  logic             in_late_class;
   logic             in_hold;
   logic             in_tx_enable;
   logic [1:0]       in_frag_size;
@@ -208,7 +223,6 @@ module oxb_egress_merge
   logic [1:0]       cur_epoch;
   logic [1:0]       cur_seen;
   logic             cur_paused;
-  logic             cur_owed;
   logic [5:1]       cur_frag_beats;
 
   always_ff @(posedge clk) begin
@@ -218,6 +232,9 @@ module oxb_egress_merge
     in_slot_valid  <= mux_slot_valid;
     in_slot_epoch  <= mux_slot_epoch;
     in_slot_length <= mux_slot_length;
+    in_slot_slack  <= mux_slot_slack;
+    in_late        <= mux_late;
+    in_late_class  <= mux_late_class;
     in_hold        <= mux_hold;
     in_tx_enable   <= mux_tx_enable;
     in_frag_size   <= mux_frag_size;
@@ -229,7 +246,6 @@ module oxb_egress_merge
     cur_epoch      <= mux_epoch;
     cur_seen       <= mux_seen;
     cur_paused     <= mux_paused;
-    cur_owed       <= mux_owed;
     cur_frag_beats <= mux_frag_beats[5:1];
   end
 
@@ -286,14 +302,13 @@ module oxb_egress_merge
     end
   end
 
-  // A cut made for an express frame is owed to that frame. The cut beat may
-  // already sit in the beat registers, so the frame starts in the next turn
-  // with room even when it has lost its eligibility or TX_ENABLE meanwhile,
-  // and it is never dropped.
-  assign discard[0] = settled[0] & ~in_go[0];
-  assign discard[1] = settled[1] & ~in_go[1] & ~cur_owed;
+  // A first beat that has waited too long is taken back in a turn of its
+  // own. An express frame that no longer fits after its cut is dropped like
+  // any other, and the cut frame resumes.
+  assign discard[0] = settled[0] & ~in_go[0] & ~in_late;
+  assign discard[1] = settled[1] & ~in_go[1] & ~in_late;
 
-  assign express_due   = decide[1] & in_primed[1] & ((in_go[1] & in_tx_enable) | cur_owed);
+  assign express_due   = decide[1] & in_primed[1] & in_go[1] & in_tx_enable;
   assign start_preempt = decide[0] & in_go[0] & in_primed[0] & in_tx_enable & ~in_hold;
   assign resume        = cur_active[0] & cur_paused & avail[0] & ~in_hold;
 
@@ -307,7 +322,7 @@ module oxb_egress_merge
   assign pick_resume        = ~express_busy & ~preempt_busy & ~express_due & resume;
   assign pick_preempt_start = ~express_busy & ~preempt_busy & ~express_due & start_preempt;
 
-  assign push = cur_room & (pick_express_next | pick_preempt_next | pick_express_start | pick_resume | pick_preempt_start);
+  assign push = cur_room & ~in_late & (pick_express_next | pick_preempt_next | pick_express_start | pick_resume | pick_preempt_start);
 
   // The last-beat flags of frames in progress come from the state table,
   // to keep the byte counts off this path.
@@ -330,7 +345,8 @@ module oxb_egress_merge
   logic             pipe_first;
   logic             pipe_resume;
   logic             pipe_cut;
-  logic             pipe_owe;
+  logic             pipe_withdraw;
+  logic             pipe_withdraw_class;
   logic             pipe_last;
   logic [1:0][31:0] pipe_data;
   logic [1:0]       pipe_discard;
@@ -340,13 +356,15 @@ module oxb_egress_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pipe_push    <= 1'b0;
-      pipe_discard <= '0;
-      pipe_fresh   <= '0;
+      pipe_push     <= 1'b0;
+      pipe_withdraw <= 1'b0;
+      pipe_discard  <= '0;
+      pipe_fresh    <= '0;
     end else begin
-      pipe_push    <= push;
-      pipe_discard <= discard;
-      pipe_fresh   <= fresh;
+      pipe_push     <= push;
+      pipe_withdraw <= in_late;
+      pipe_discard  <= discard;
+      pipe_fresh    <= fresh;
     end
   end
 
@@ -355,7 +373,7 @@ module oxb_egress_merge
     pipe_first       <= pick_express_start | pick_preempt_start;
     pipe_resume      <= pick_resume;
     pipe_cut         <= pick_preempt_next & (express_due | in_hold) & cut_ok;
-    pipe_owe         <= pick_preempt_next & express_due & cut_ok;
+    pipe_withdraw_class <= in_late_class;
     pipe_last        <= push_last;
     pipe_data        <= cur_data;
     pipe_slot_epoch  <= in_slot_epoch;
@@ -371,8 +389,6 @@ module oxb_egress_merge
   logic [1:0][2:0]  pipe_consumed;
   logic [1:0]       pipe_epoch;
   logic [1:0]       pipe_seen;
-  logic             pipe_owed;
-  logic [1:0]       pipe_start_toggle;
   logic [1:0]       pipe_discard_toggle;
   logic             pipe_paused;
   logic [5:0]       pipe_frag_beats;
@@ -385,8 +401,6 @@ module oxb_egress_merge
     pipe_consumed       = '0;
     pipe_epoch          = '0;
     pipe_seen           = '0;
-    pipe_owed           = 1'b0;
-    pipe_start_toggle   = '0;
     pipe_discard_toggle = '0;
     pipe_paused         = 1'b0;
     pipe_frag_beats     = '0;
@@ -398,8 +412,6 @@ module oxb_egress_merge
       pipe_consumed       |= {6{second_hot[s]}} & consumed[s];
       pipe_epoch          |= {2{second_hot[s]}} & st_epoch[s];
       pipe_seen           |= {2{second_hot[s]}} & st_seen[s];
-      pipe_owed           |= second_hot[s] & st_owed[s];
-      pipe_start_toggle   |= {2{second_hot[s]}} & start_toggle[s];
       pipe_discard_toggle |= {2{second_hot[s]}} & discard_toggle[s];
       pipe_paused         |= second_hot[s] & st_paused[s];
       pipe_frag_beats     |= {6{second_hot[s]}} & st_frag_beats[s];
@@ -418,8 +430,7 @@ module oxb_egress_merge
   logic [1:0][2:0]  nx_consumed;
   logic [1:0]       nx_epoch;
   logic [1:0]       nx_seen;
-  logic             nx_owed;
-  logic [1:0]       nx_start_toggle;
+  logic [1:0]       withdrawn;
   logic [1:0]       nx_discard_toggle;
   logic             nx_paused;
   logic [5:0]       nx_frag_beats;
@@ -431,25 +442,25 @@ module oxb_egress_merge
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      pushed[c]  = pipe_push & (pipe_class == 1'(c));
-      started[c] = pushed[c] & pipe_first;
+      pushed[c]    = pipe_push & (pipe_class == 1'(c));
+      started[c]   = pushed[c] & pipe_first;
+      withdrawn[c] = pipe_withdraw & (pipe_withdraw_class == 1'(c));
 
-      nx_active[c] = pushed[c] ? ~pipe_last : pipe_active[c];
-      nx_beat[c]   = pipe_beat[c];
+      nx_active[c] = pushed[c] ? ~pipe_last : pipe_active[c] & ~withdrawn[c];
+      nx_beat[c]   = withdrawn[c] ? 2'd0 : pipe_beat[c];
       if (pushed[c]) begin
         nx_beat[c] = word_done ? 2'd0 : pipe_beat[c] + 2'd1;
       end
 
       nx_consumed[c] = pipe_consumed[c] + 3'(pushed[c] & word_done);
 
-      nx_epoch[c]          = (started[c] | pipe_discard[c]) ? pipe_slot_epoch[c] : pipe_epoch[c];
-      nx_seen[c]           = ~started[c] & ~pipe_discard[c] & (pipe_seen[c] | pipe_fresh[c]);
-      nx_start_toggle[c]   = pipe_start_toggle[c] ^ started[c];
+      // A withdrawn frame is fresh and settled again, since its slot still
+      // holds it.
+      nx_epoch[c]          = (started[c] | pipe_discard[c]) ? pipe_slot_epoch[c] : pipe_epoch[c] ^ withdrawn[c];
+      nx_seen[c]           = withdrawn[c] | ~started[c] & ~pipe_discard[c] & (pipe_seen[c] | pipe_fresh[c]);
       nx_discard_toggle[c] = pipe_discard_toggle[c] ^ pipe_discard[c];
     end
   end
-
-  assign nx_owed = (pipe_owed | (pipe_push & pipe_owe)) & ~started[1];
 
   always_comb begin
     nx_paused     = pipe_paused;
@@ -478,8 +489,6 @@ module oxb_egress_merge
       consumed       <= '0;
       st_epoch       <= '0;
       st_seen        <= '0;
-      st_owed        <= '0;
-      start_toggle   <= '0;
       discard_toggle <= '0;
       st_paused      <= '0;
       st_frag_beats  <= '0;
@@ -492,8 +501,6 @@ module oxb_egress_merge
           consumed[s]       <= nx_consumed;
           st_epoch[s]       <= nx_epoch;
           st_seen[s]        <= nx_seen;
-          st_owed[s]        <= nx_owed;
-          start_toggle[s]   <= nx_start_toggle;
           discard_toggle[s] <= nx_discard_toggle;
           st_paused[s]      <= nx_paused;
           st_frag_beats[s]  <= nx_frag_beats;
@@ -549,6 +556,8 @@ module oxb_egress_merge
   // the head.
   logic [3:0] advance;
   logic [3:0] push_here;
+  logic [3:0] withdraw_here;
+  logic [3:0] head_first;
 
   for (genvar s = 0; s < 4; s++) begin : gen_beat
     logic        head_take_next;
@@ -562,8 +571,11 @@ module oxb_egress_merge
     logic [1:0]  next_bytes;
     logic        next_express;
 
-    assign advance[s]   = phase_zero & (beat_loaded[s] | ~beat_valid[s]);
-    assign push_here[s] = second_hot[s] & pipe_push;
+    assign advance[s]       = phase_zero & (beat_loaded[s] | ~beat_valid[s]);
+    assign push_here[s]     = second_hot[s] & pipe_push;
+    assign withdraw_here[s] = second_hot[s] & pipe_withdraw;
+    assign head_first[s]    = beat_valid[s] & beat_start[s] & ~beat_cont[s];
+    assign beat_block[s]    = first_late[s] & head_first[s];
 
     if (s < 2) begin : gen_single
       // Port 0 starts its turn in the cycle of the advance, so a loaded
@@ -591,7 +603,7 @@ module oxb_egress_merge
       logic next_take_push;
 
       assign queue_room[s]  = ~next_valid;
-      assign head_take_next = advance[s] & next_valid;
+      assign head_take_next = advance[s] & next_valid & ~withdraw_here[s];
       assign head_take_push = push_here[s] & (advance[s] ? ~next_valid : ~beat_valid[s]);
       assign next_take_push = push_here[s] & ~head_take_push;
 
@@ -600,7 +612,7 @@ module oxb_egress_merge
           next_valid <= 1'b0;
         end else if (next_take_push) begin
           next_valid <= 1'b1;
-        end else if (advance[s]) begin
+        end else if (advance[s] | withdraw_here[s]) begin
           next_valid <= 1'b0;
         end
       end
@@ -626,7 +638,7 @@ module oxb_egress_merge
         beat_valid[s] <= 1'b0;
       end else if (head_take_next | head_take_push) begin
         beat_valid[s] <= 1'b1;
-      end else if (advance[s]) begin
+      end else if (advance[s] | (withdraw_here[s] & head_first[s])) begin
         beat_valid[s] <= 1'b0;
       end
     end
@@ -650,6 +662,60 @@ module oxb_egress_merge
         beat_final[s]   <= x_final;
         beat_bytes[s]   <= x_bytes;
         beat_express[s] <= x_express;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- first beats
+  // The decided frame's slack is the number of port edges at which the MAC
+  // may still hold the beat ahead of its first beat. Past that the first
+  // beat is blocked, and the port's next turn takes the frame back while
+  // its slot still holds it. The slot learns of a start only once the
+  // first beat is taken.
+  logic [3:0]      first_wait;
+  logic [3:0][7:0] first_budget;
+  logic            first_decided;
+  logic [3:0]      first_taken;
+  logic [3:0]      first_stall;
+
+  assign first_decided = push & (pick_express_start | pick_preempt_start);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      first_taken[s] = phase_zero & beat_loaded[s] & head_first[s];
+      first_stall[s] = phase_zero & beat_held[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_wait   <= '0;
+      first_late   <= '0;
+      first_class  <= '0;
+      first_budget <= '0;
+      start_toggle <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (withdraw_here[s]) begin
+          first_wait[s] <= 1'b0;
+          first_late[s] <= 1'b0;
+        end else if (first_hot[s] & first_decided) begin
+          first_wait[s]   <= 1'b1;
+          first_class[s]  <= pick_express_start;
+          first_budget[s] <= in_slot_slack[pick_express_start];
+        end else if (first_taken[s]) begin
+          first_wait[s] <= 1'b0;
+        end else if (first_wait[s] & ~first_late[s] & first_stall[s]) begin
+          if (first_budget[s] == '0) begin
+            first_late[s] <= 1'b1;
+          end else begin
+            first_budget[s] <= first_budget[s] - 8'd1;
+          end
+        end
+
+        if (first_taken[s]) begin
+          start_toggle[s][beat_express[s]] <= ~start_toggle[s][beat_express[s]];
+        end
       end
     end
   end

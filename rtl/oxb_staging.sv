@@ -37,6 +37,7 @@ module oxb_staging
   output logic [1:0][2:0]        sel_queue,
   output logic [1:0]             eligible,
   output logic [1:0]             slot_usable,
+  output logic [1:0][7:0]        slot_slack,
   output logic [1:0][2:0]        landed,
   output logic [1:0][3:0][127:0] staged_words,
 
@@ -50,7 +51,9 @@ module oxb_staging
   input  logic                   beat_final,
   input  logic [1:0]             beat_bytes,
   input  logic                   beat_express,
+  input  logic                   beat_block,
   output logic                   beat_loaded,
+  output logic                   beat_held,
 
   // ---------------------------------------------------------------- MAC transmit
   input  logic                   tx_ready,
@@ -70,8 +73,9 @@ module oxb_staging
   // time_ns by less than 4.8 ns: 3 core cycles in the time input and 2
   // port cycles in the gate engine, less its 5 ns lead, and up to 1 ns
   // for whole ns. The first beat reaches mac_tx 3 port cycles after the
-  // check, or 4 for an express frame owed after a cut, which starts on
-  // the eligible bit of the turn before. The margin covers 4.8 + 12.8 ns.
+  // check, and one more for each edge at which the MAC holds the beat
+  // ahead of it, which the slack below pays for. The margin covers
+  // 4.8 + 12.8 ns, a port cycle more than a start takes.
   localparam logic [16:0] LINE_OVERHEAD = 17'd24;
   localparam logic [16:0] START_MARGIN  = 17'd22;
 
@@ -149,6 +153,24 @@ module oxb_staging
     end
   end
 
+  // ---------------------------------------------------------------- slack of the staged frames
+  // Whole port cycles that each slot's frame can still lose before its
+  // first beat and fit, beyond those the margin covers. A frame that
+  // runs into the next entry counts to that entry's end.
+  logic [1:0][7:0] slack;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [16:0] need;
+      logic [16:0] window;
+      logic [16:0] spare;
+      need     = {5'd0, queue_head_length[slot_queue[c]]} + 17'd1 + LINE_OVERHEAD + START_MARGIN;
+      window   = gate_next_open[slot_queue[c]] ? window_next : window_now;
+      spare    = window - need;
+      slack[c] = (spare[16:10] != '0) ? 8'hff : spare[9:2];
+    end
+  end
+
   // ---------------------------------------------------------------- queue selection
   // best: highest usable queue of the class; free: the same among queues
   // whose head frame is not staged
@@ -195,12 +217,14 @@ module oxb_staging
       sel_queue   <= '0;
       eligible    <= '0;
       slot_usable <= '0;
+      slot_slack  <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         sel_valid[c]   <= free_valid[c] & tx_enable & (free_queue[c] == best_queue[c]);
         sel_queue[c]   <= free_queue[c];
         eligible[c]    <= slot_valid[c] & best_valid[c] & (slot_queue[c] == best_queue[c]);
         slot_usable[c] <= slot_valid[c] & usable[slot_queue[c]] & (express_queues[slot_queue[c]] == 1'(c));
+        slot_slack[c]  <= slack[c];
       end
     end
   end
@@ -208,25 +232,28 @@ module oxb_staging
   // ---------------------------------------------------------------- transmit registers
   // mac_tx_ready is the hold enable of these registers, with nothing but
   // the valid bits in its way, so a refused beat holds at the same edge.
+  // beat_block keeps back a first beat that has waited too long to fit.
   logic load;
   logic take;
 
   assign load = tx_ready | ~tx_valid;
-  assign take = load & beat_valid;
+  assign take = load & beat_valid & ~beat_block;
 
   always_ff @(posedge clk or posedge rst_pre) begin
     if (rst_pre) begin
       tx_valid <= 1'b0;
     end else if (load) begin
-      tx_valid <= beat_valid;
+      tx_valid <= beat_valid & ~beat_block;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_loaded <= 1'b0;
+      beat_held   <= 1'b0;
     end else begin
       beat_loaded <= take;
+      beat_held   <= tx_valid & ~tx_ready;
     end
   end
 

@@ -210,6 +210,7 @@ module oxblood_fb
   logic [7:0][1:0][2:0]   sel_queue;
   logic [7:0][1:0]        eligible;
   logic [7:0][1:0]        slot_usable;
+  logic [7:0][1:0][7:0]   slot_slack;
   logic [7:0][1:0][2:0]   landed;
   logic [7:0][1:0][3:0][127:0] staged_words;
 
@@ -235,6 +236,8 @@ module oxblood_fb
   logic [7:0][1:0]        beat_bytes;
   logic [7:0]             beat_express;
   logic [7:0]             beat_loaded;
+  logic [7:0]             beat_block;
+  logic [7:0]             beat_held;
 
   // ---------------------------------------------------------------- gate states
   logic [7:0][7:0]        gate_open;
@@ -317,6 +320,7 @@ module oxblood_fb
       .sel_queue         (sel_queue[p]),
       .eligible          (eligible[p]),
       .slot_usable       (slot_usable[p]),
+      .slot_slack        (slot_slack[p]),
       .landed            (landed[p]),
       .staged_words      (staged_words[p]),
       .beat_valid        (beat_valid[p]),
@@ -328,7 +332,9 @@ module oxblood_fb
       .beat_final        (beat_final[p]),
       .beat_bytes        (beat_bytes[p]),
       .beat_express      (beat_express[p]),
+      .beat_block        (beat_block[p]),
       .beat_loaded       (beat_loaded[p]),
+      .beat_held         (beat_held[p]),
       .tx_ready          (mac_tx_ready[p]),
       .tx_valid          (mac_tx_valid[p]),
       .tx_data           (mac_tx_data[32*p +: 32]),
@@ -450,6 +456,7 @@ module oxblood_fb
       .landed         (landed[4*e +: 4]),
       .eligible       (eligible[4*e +: 4]),
       .slot_usable    (slot_usable[4*e +: 4]),
+      .slot_slack     (slot_slack[4*e +: 4]),
       .slot_valid     (slot_valid[4*e +: 4]),
       .slot_length    (slot_length[4*e +: 4]),
       .slot_epoch     (slot_epoch[4*e +: 4]),
@@ -457,6 +464,8 @@ module oxblood_fb
       .discard_toggle (discard_toggle[4*e +: 4]),
       .consumed       (consumed[4*e +: 4]),
       .beat_loaded    (beat_loaded[4*e +: 4]),
+      .beat_held      (beat_held[4*e +: 4]),
+      .beat_block     (beat_block[4*e +: 4]),
       .beat_valid     (beat_valid[4*e +: 4]),
       .beat_data      (beat_data[4*e +: 4]),
       .beat_start     (beat_start[4*e +: 4]),
