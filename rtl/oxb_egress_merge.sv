@@ -171,7 +171,7 @@ module oxb_egress_merge
       mux_active      |= {2{read_hot[s]}} & st_active[s];
       mux_last        |= {2{read_hot[s]}} & st_last[s];
       mux_near        |= {2{read_hot[s]}} & st_near[s];
-      mux_moving      |= read_hot[s] & (beat_loaded[s] | ~beat_valid[s]);
+      mux_moving      |= read_hot[s] & (beat_loaded[s] | ~beat_valid[s]) & ~beat_held[s];
       mux_tail_ok     |= read_hot[s] & st_tail_ok[s];
       mux_beat        |= {4{read_hot[s]}} & st_beat[s];
       mux_consumed    |= {6{read_hot[s]}} & consumed[s];
@@ -668,10 +668,11 @@ module oxb_egress_merge
 
   // ---------------------------------------------------------------- first beats
   // The decided frame's slack is the number of port edges at which the MAC
-  // may still hold the beat ahead of its first beat. Past that the first
-  // beat is blocked, and the port's next turn takes the frame back while
-  // its slot still holds it. The slot learns of a start only once the
-  // first beat is taken.
+  // may still hold the beat ahead of its first beat. Past that, or at a
+  // held edge where the frame is no longer eligible, the first beat is
+  // blocked, and the port's next turn takes the frame back while its slot
+  // still holds it. The slot learns of a start only once the first beat is
+  // taken.
   logic [3:0]      first_wait;
   logic [3:0][7:0] first_budget;
   logic            first_decided;
@@ -706,7 +707,7 @@ module oxb_egress_merge
         end else if (first_taken[s]) begin
           first_wait[s] <= 1'b0;
         end else if (first_wait[s] & ~first_late[s] & first_stall[s]) begin
-          if (first_budget[s] == '0) begin
+          if ((first_budget[s] == '0) | ~eligible[s][first_class[s]]) begin
             first_late[s] <= 1'b1;
           end else begin
             first_budget[s] <= first_budget[s] - 8'd1;
