@@ -512,9 +512,9 @@ express frame or a hold.
 
 The fit is tested in every port cycle with a margin of 22 byte times
 (17.6 ns). It covers the age of the window that the test reads, less than
-4.8 ns behind time_ns, and the port cycles from the test to the clk_port
-edge at which the first beat appears on the transmit port: three, or four
-for an express frame that follows the cut it caused. A frame that waits
+4.8 ns behind time_ns, and four port cycles from the test to the clk_port
+edge at which the first beat appears on the transmit port, one more than a
+start takes while the MAC takes every beat. A frame that waits
 for its gate starts in a window at least 40 ns longer than its
 transmission, and never in one less than 36 ns longer. When the window
 runs into the next entry, the frame never starts in one less than 43 ns
@@ -522,9 +522,17 @@ longer, and may wait in one up to 50 ns longer. A frame that fits when its
 gate opens offers its first beat at most 37 ns later, or at most 44 ns
 later when its window runs into the next entry. A frame paired while its
 gate is open starts when the window left is at least 43 ns longer than its
-transmission. These times hold while mac_tx_ready is 1. A beat that the
-MAC holds back also holds the first beat of a frame that has passed its
-fit test behind it, and the margin does not cover the cycles held.
+transmission. These times hold while mac_tx_ready is 1.
+
+The first beat of a frame that has passed the fit test can wait behind a
+beat that the MAC holds back. The test also gives the frame's spare time,
+the whole port cycles by which its window exceeds its transmission and
+the margin, counted up to 255. Each clk_port edge at which the MAC holds
+a beat while the first beat waits uses one of them. Once none is left,
+or at such an edge when the frame is no longer the next frame of its
+class (section 2.5), the first beat is not offered. The frame then stays
+at the head of its queue and is chosen again like any frame that has not
+started, so it waits for a window in which it fits.
 
 4.3 Hold and release
 --------------------
@@ -632,10 +640,12 @@ preemptable fragment is being sent, the fragment is cut at the first beat
 at which all of the following hold: at least 64 * (1 + addFragSize) - 4
 bytes of the fragment have been sent including that beat, and at least 60
 bytes of the frame remain after it. The cut beat carries end 1, final 0.
-The express frame follows, and the preemptable frame resumes afterwards
-with a continuation fragment. When the remaining tail is too short to
-cut, the preemptable frame runs to its end and the express frame starts
-in the next port cycle.
+The express frame follows and the preemptable frame resumes after it with
+a continuation fragment, or, when the express frame is no longer eligible
+by the time it can start (section 4.2), the express frame stays in its
+queue and the preemptable frame resumes without it. When the remaining
+tail is too short to cut, the preemptable frame runs to its end and the
+express frame starts in the next port cycle.
 
 The preemption latency is the number of clk_port cycles from the later of
 (a) the express frame becoming eligible and (b) the first beat at which a
@@ -681,8 +691,20 @@ classes.
 7 Releases
 ==========
 
-This datasheet describes release 1.4. Release 1.3 differs from it in the
-points below, which release 1.4 corrects.
+This datasheet describes release 1.5. Release 1.4 differs from it in the
+point below, which release 1.5 corrects.
+
+=====================================  ==============================================================
+Point                                  Release 1.4
+=====================================  ==============================================================
+first beat behind a held beat          a frame that had passed its fit test was offered whenever the
+(sections 4.2, 5.2)                    MAC took the beat ahead of it, however long the MAC held that
+                                       beat, so it could start after its gate had closed; an express
+                                       frame that followed its cut started even when it no longer fit
+=====================================  ==============================================================
+
+Release 1.3 differs from 1.4 in the points below, which release 1.4
+corrected.
 
 =====================================  ==============================================================
 Point                                  Release 1.3
