@@ -144,6 +144,13 @@ name  = "start_margin_of_release_1_3"
 patch = "tests/cases/release13_start_margin.patch"
 fails = "bench:run/test=gates,seed=1"
 
+# ---------------------------------------------------------------- repairs of release 1.5
+# The patch puts back the transmit start of release 1.4.
+[[fault]]
+name  = "first_beat_of_release_1_4"
+patch = "tests/cases/release14_first_beat.patch"
+fails = "bench:run/test=gates,seed=1"
+
 # ---------------------------------------------------------------- hand-off views
 # The views that chip integration reads without the tools are committed as
 # generated files, and must equal the ones that make views has just built.
