@@ -177,8 +177,8 @@ out, with their cover.
    * - P7
      - A cut decided for an express frame that was then dropped from staging left a cut with nothing between the fragments
      - medium
-     - The engine no longer drops an express frame once its cut is decided
-     - workload
+     - A cut is decided only for an eligible express frame. Since release 1.5 an express frame that is no longer eligible when it can start after its cut is dropped like any other, and the cut frame resumes at once with a continuation fragment, as after a hold (Interface Datasheet, section 5.2)
+     - workload; gates (MAC-hold cases, cut beat held past its express window)
    * - P8
      - With 32 completed frames of one ingress port waiting for descriptors, a frame whose descriptor then arrives is never sent, because pairing holds six frame reports per ingress port for both classes, and a report that finds no place is lost with its cells
      - medium
@@ -244,3 +244,8 @@ out, with their cover.
      - high
      - Release 1.4: the margin is 22 byte times, derived from a window count at most 4.8 ns old and at most four port cycles to the first beat (Interface Datasheet, section 4.2)
      - gates (gate-close rounds: one-entry, swept, two-entry and five-entry windows in both classes, each start timed exactly in the design's time)
+   * - P21
+     - Releases 1.3 and 1.4: a frame whose start was decided while its gate was open was offered whenever the MAC took the beat ahead of it, so a beat that the MAC held past the close let the frame start with its gate closed, and an express frame after its cut started even when it no longer fit; the mac_hold cases fail on the 1.4 RTL with first beats about 204 ns after the close and 4 to 11 random frames per seed over their close
+     - high
+     - Release 1.5: each decided frame carries its spare time in port cycles, one of which each edge at which the MAC holds a beat uses; once it is used up, or at a held edge where the frame is no longer its class's choice, the first beat is blocked and the frame taken back into its slot, which hears of a start only when the first beat is taken (Interface Datasheet, sections 4.2 and 5.2)
+     - gates (MAC-hold cases after the gate-close rounds: last beat held across a 2,000 ns window's close on a preemptable and an express port, a cut beat held past its express window, random schedules under holds of 20 to 300 port cycles on all ports); also alone as mac_hold
