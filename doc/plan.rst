@@ -283,10 +283,13 @@ Signal                    Owner        Meaning
 sel_valid, sel_queue      staging      best queue of the class, level
 landed                    staging      words landed in the slot, 3-bit count
 eligible                  staging      staged frame's queue is the best queue and fits, level
+slack                     staging      whole port cycles by which the staged frame's window exceeds its
+                                       transmission and the margin, saturating at 255, level
 fetch state, queue,       scheduler    frame staged and not yet started: valid, queue, length minus one,
 length, epoch                          epoch (toggles at every new staged frame)
 issued                    scheduler    words issued for the slot, 3-bit count
-start toggle              engine       staged frame started (commit: the queue manager dequeues it)
+start toggle              engine       staged frame's first beat taken by the transmit registers (commit:
+                                       the queue manager dequeues it)
 discard toggle            engine       staged frame dropped from staging
 consumed                  engine       words taken from the slot, 3-bit count
 rewind, base              scheduler    the dropped frame's reads are granted, and its first word's place
@@ -303,8 +306,9 @@ the dropped frame's base once the frame's reads are granted, and the
 staging sets landed to that base at the second port edge after, so the
 next frame's words take the dropped frame's places. A frame starts, and a
 cut for an express frame is decided, only once two of the frame's words
-are staged. An express frame for which a cut has been decided is always
-started. On a start the queue manager dequeues the frame and frees
+are staged. An express frame for which a cut has been decided starts only
+if it is still eligible in the next turn, and otherwise the cut frame
+resumes. On a start the queue manager dequeues the frame and frees
 each cell once all its words are read. On a discard the scheduler stops
 issuing, the slot is free again once the dropped frame's reads have been
 granted, and the frame stays at the head of its queue. A frame's words are
@@ -326,6 +330,15 @@ frame, else the start or resumption of a preemptable frame. The staging
 holds the transmit registers. They load the prepared beat at a clk_port
 edge when mac_tx_ready is 1 or nothing is offered, and the engine advances
 only past a beat that was loaded.
+
+A decided start keeps its slot's slack until its first beat is loaded,
+and each clk_port edge at which the MAC refuses a beat spends one unit.
+Once the slack is spent, or at a refused edge where the frame is no
+longer eligible, the engine blocks the first beat at the transmit
+registers and takes the frame back in the port's next turn. Its beats
+leave the beat registers, its class is idle again and the frame is fresh
+in its slot, which has not seen the start toggle, so no word or cell has
+to be returned.
 
 3.7 Gate engines
 ----------------
