@@ -156,14 +156,17 @@ proc trim_stages {prefix} {
 
 # A stage goes in, or comes out, just ahead of the input pin that a chain
 # delays, so the net that feeds the chain keeps its pins after the first.
-proc add_trim_stage {input prefix} {
+proc add_trim_stage {input prefix {master ""}} {
+  if {$master eq ""} {
+    set master $::branch_trim_buffer
+  }
   set block [ord::get_db_block]
   set index 0
   while {[$block findInst ${prefix}_trim_$index] ne "NULL"} {
     incr index
   }
   set name  ${prefix}_trim_$index
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_trim_buffer] $name]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net   [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   set feed  [$input getNet]

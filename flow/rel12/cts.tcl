@@ -369,6 +369,14 @@ set late_time [tcl::mathfunc::max {*}[pin_arrivals $core_pins]]
 puts [format "Clock tree: latest core gate register from %.1f to %.1f ps, %d buffers removed on late paths" \
   $late_before $late_time $late_removed]
 
+# ---------------------------------------------------------------- core branch trim
+set core_gate [$block findInst [lindex $clock_root_cells 1]]
+lassign [core_crossing $core_gate] pair_worst pair_count core_latest
+lassign [trim_core_branch $core_gate [expr {$pair_worst - $core_pair_target}]] core_stages core_delay
+estimate_parasitics -placement
+puts [format "Core branch: %d pairs, worst %.1f ps, latest core register %.1f ps, %d trim stages adding %.1f ps" \
+  $pair_count $pair_worst $core_latest $core_stages $core_delay]
+
 # ---------------------------------------------------------------- divider enable registers
 # The divider enable registers are clocked by the mux itself, ahead of the
 # root gates. The tree builder balances them against the whole tree, whose

@@ -27,6 +27,17 @@ global_route -start_incremental
 foreach root [macro_branch_roots] {
   trim_macro_branch $root extracted
 }
+
+# ---------------------------------------------------------------- core branch trim
+# On extracted wires the worst crossing pair and the latest core register
+# are given equal room under their limits, with stages added only.
+set core_gate [$block findInst [lindex $clock_root_cells 1]]
+lassign [core_crossing $core_gate] pair_worst pair_count core_latest
+set core_aim [expr {($core_insertion_limit - $core_latest + $pair_worst - $core_pair_limit) / 2.0}]
+lassign [trim_core_branch $core_gate $core_aim] core_stages core_delay
+puts [format "Core branch: %d pairs, worst %.1f ps, latest core register %.1f ps, aim %.1f ps, %d trim stages adding %.1f ps" \
+  $pair_count $pair_worst $core_latest $core_aim $core_stages $core_delay]
+
 if {[llength $branch_cells] + [llength $branch_nets] > 0} {
   # Only the new stages may move while they are legalized.
   set held {}
@@ -58,8 +69,12 @@ if {[llength $branch_nets] > 0} {
 # Each round extracts the routed wires, repairs setup, hold and limits,
 # and routes the changed nets again. A round that loses is undone. The
 # first round also gives setup slack beyond 1% of the period to area.
+# With setup met, the worst paths are asked for 2% of the period more:
+# the core trim delays the launch of the core to port paths, whose hold
+# buffers were sized before it.
 repair_routed_timing \
   -recover \
+  -level \
   -rounds       $eco_rounds \
   -setup_margin 0 \
   -hold_margin  $routed_hold_margin \
