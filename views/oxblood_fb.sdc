@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1688.5 $mac_inputs
-  set_input_delay  -clock clk_port -min   180.1 $mac_inputs
-  set_output_delay -clock clk_port -max  1259.9 $mac_outputs
-  set_output_delay -clock clk_port -min  -248.5 $mac_outputs
-  set_input_delay  -clock clk_core -max   667.0 $fwd_inputs
-  set_input_delay  -clock clk_core -min   258.7 $fwd_inputs
-  set_output_delay -clock clk_core -max   101.3 $fwd_outputs
-  set_output_delay -clock clk_core -min  -307.0 $fwd_outputs
-  set_input_delay  -clock clk_core -max   707.0 $time_inputs
-  set_input_delay  -clock clk_core -min   258.7 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5143.2 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   122.2 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4877.8 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -143.2 $apb_outputs
+  set_input_delay  -clock clk_port -max  1709.5 $mac_inputs
+  set_input_delay  -clock clk_port -min   204.5 $mac_inputs
+  set_output_delay -clock clk_port -max  1235.5 $mac_outputs
+  set_output_delay -clock clk_port -min  -269.5 $mac_outputs
+  set_input_delay  -clock clk_core -max   671.8 $fwd_inputs
+  set_input_delay  -clock clk_core -min   263.6 $fwd_inputs
+  set_output_delay -clock clk_core -max    96.4 $fwd_outputs
+  set_output_delay -clock clk_core -min  -311.8 $fwd_outputs
+  set_input_delay  -clock clk_core -max   711.8 $time_inputs
+  set_input_delay  -clock clk_core -min   263.6 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5181.8 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   155.5 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4844.5 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -181.8 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1606.0 $mac_inputs
-  set_input_delay  -clock clk_port -min   123.7 $mac_inputs
-  set_output_delay -clock clk_port -max  1316.3 $mac_outputs
-  set_output_delay -clock clk_port -min  -166.0 $mac_outputs
-  set_input_delay  -clock clk_core -max   569.9 $fwd_inputs
-  set_input_delay  -clock clk_core -min   179.7 $fwd_inputs
-  set_output_delay -clock clk_core -max   180.3 $fwd_outputs
-  set_output_delay -clock clk_core -min  -209.9 $fwd_outputs
-  set_input_delay  -clock clk_core -max   609.9 $time_inputs
-  set_input_delay  -clock clk_core -min   179.7 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5095.7 $apb_inputs
-  set_input_delay  -clock clk_apb  -min    82.0 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4918.0 $apb_outputs
-  set_output_delay -clock clk_apb  -min   -95.7 $apb_outputs
+  set_input_delay  -clock clk_port -max  1619.6 $mac_inputs
+  set_input_delay  -clock clk_port -min   136.2 $mac_inputs
+  set_output_delay -clock clk_port -max  1303.8 $mac_outputs
+  set_output_delay -clock clk_port -min  -179.6 $mac_outputs
+  set_input_delay  -clock clk_core -max   573.1 $fwd_inputs
+  set_input_delay  -clock clk_core -min   183.4 $fwd_inputs
+  set_output_delay -clock clk_core -max   176.6 $fwd_outputs
+  set_output_delay -clock clk_core -min  -213.1 $fwd_outputs
+  set_input_delay  -clock clk_core -max   613.1 $time_inputs
+  set_input_delay  -clock clk_core -min   183.4 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5125.7 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   108.3 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4891.7 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -125.7 $apb_outputs
 }
 
 # ============================================================================
