@@ -20,7 +20,6 @@ module oxb_egress_merge
   input  logic [3:0][1:0]             eligible,
   input  logic [3:0][1:0]             slot_valid,
   input  logic [3:0][1:0]             slot_usable,
-  input  logic [3:0][1:0][7:0]        slot_slack,
   input  logic [3:0][1:0][11:0]       slot_length,
   input  logic [3:0][1:0]             slot_epoch,
   output logic [3:0][1:0]             start_toggle,
@@ -111,7 +110,6 @@ module oxb_egress_merge
   logic [1:0]       mux_slot_valid;
   logic [1:0]       mux_slot_epoch;
   logic [1:0][11:0] mux_slot_length;
-  logic [1:0][7:0]  mux_slot_slack;
   logic             mux_late;
   logic             mux_late_class;
   logic             mux_hold;
@@ -137,7 +135,6 @@ module oxb_egress_merge
     mux_slot_valid  = '0;
     mux_slot_epoch  = '0;
     mux_slot_length = '0;
-    mux_slot_slack  = '0;
     mux_late        = 1'b0;
     mux_late_class  = 1'b0;
     mux_hold        = 1'b0;
@@ -162,7 +159,6 @@ module oxb_egress_merge
       mux_slot_valid  |= {2{read_hot[s]}} & slot_valid[s];
       mux_slot_epoch  |= {2{read_hot[s]}} & slot_epoch[s];
       mux_slot_length |= {24{read_hot[s]}} & slot_length[s];
-      mux_slot_slack  |= {16{read_hot[s]}} & slot_slack[s];
       mux_late        |= read_hot[s] & first_late[s];
       mux_late_class  |= read_hot[s] & first_class[s];
       mux_hold        |= read_hot[s] & hold[s];
@@ -209,7 +205,6 @@ module oxb_egress_merge
   logic [1:0]       in_slot_valid;
   logic [1:0]       in_slot_epoch;
   logic [1:0][11:0] in_slot_length;
-  logic [1:0][7:0]  in_slot_slack;
   logic             in_late;
   logic             in_late_class;
   logic             in_hold;
@@ -232,7 +227,6 @@ module oxb_egress_merge
     in_slot_valid  <= mux_slot_valid;
     in_slot_epoch  <= mux_slot_epoch;
     in_slot_length <= mux_slot_length;
-    in_slot_slack  <= mux_slot_slack;
     in_late        <= mux_late;
     in_late_class  <= mux_late_class;
     in_hold        <= mux_hold;
@@ -667,14 +661,12 @@ module oxb_egress_merge
   end
 
   // ---------------------------------------------------------------- first beats
-  // The decided frame's slack is the number of port edges at which the MAC
-  // may still hold the beat ahead of its first beat. Past that, or at a
-  // held edge where the frame is no longer eligible, the first beat is
-  // blocked, and the port's next turn takes the frame back while its slot
-  // still holds it. The slot learns of a start only once the first beat is
-  // taken.
+  // At every edge at which the MAC holds a beat back, a decided frame whose
+  // first beat has not been taken must still be eligible, which tests its
+  // fit again. Otherwise its first beat is blocked, and the port's next
+  // turn takes the frame back while its slot still holds it. The slot
+  // learns of a start only once the first beat is taken.
   logic [3:0]      first_wait;
-  logic [3:0][7:0] first_budget;
   logic            first_decided;
   logic [3:0]      first_taken;
   logic [3:0]      first_stall;
@@ -693,7 +685,6 @@ module oxb_egress_merge
       first_wait   <= '0;
       first_late   <= '0;
       first_class  <= '0;
-      first_budget <= '0;
       start_toggle <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
@@ -701,17 +692,12 @@ module oxb_egress_merge
           first_wait[s] <= 1'b0;
           first_late[s] <= 1'b0;
         end else if (first_hot[s] & first_decided) begin
-          first_wait[s]   <= 1'b1;
-          first_class[s]  <= pick_express_start;
-          first_budget[s] <= in_slot_slack[pick_express_start];
+          first_wait[s]  <= 1'b1;
+          first_class[s] <= pick_express_start;
         end else if (first_taken[s]) begin
           first_wait[s] <= 1'b0;
-        end else if (first_wait[s] & ~first_late[s] & first_stall[s]) begin
-          if ((first_budget[s] == '0) | ~eligible[s][first_class[s]]) begin
-            first_late[s] <= 1'b1;
-          end else begin
-            first_budget[s] <= first_budget[s] - 8'd1;
-          end
+        end else if (first_wait[s] & first_stall[s] & ~eligible[s][first_class[s]]) begin
+          first_late[s] <= 1'b1;
         end
 
         if (first_taken[s]) begin

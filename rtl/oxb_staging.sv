@@ -37,7 +37,6 @@ module oxb_staging
   output logic [1:0][2:0]        sel_queue,
   output logic [1:0]             eligible,
   output logic [1:0]             slot_usable,
-  output logic [1:0][7:0]        slot_slack,
   output logic [1:0][2:0]        landed,
   output logic [1:0][3:0][127:0] staged_words,
 
@@ -73,8 +72,8 @@ module oxb_staging
   // time_ns by less than 4.8 ns: 3 core cycles in the time input and 2
   // port cycles in the gate engine, less its 5 ns lead, and up to 1 ns
   // for whole ns. The first beat reaches mac_tx 3 port cycles after the
-  // check, and one more for each edge at which the MAC holds the beat
-  // ahead of it, which the slack below pays for. The margin covers
+  // check, or after the last edge at which the MAC held the beat ahead of
+  // it, where the engine reads eligible again. The margin covers
   // 4.8 + 12.8 ns, a port cycle more than a start takes.
   localparam logic [16:0] LINE_OVERHEAD = 17'd24;
   localparam logic [16:0] START_MARGIN  = 17'd22;
@@ -153,24 +152,6 @@ module oxb_staging
     end
   end
 
-  // ---------------------------------------------------------------- slack of the staged frames
-  // Whole port cycles that each slot's frame can still lose before its
-  // first beat and fit, beyond those the margin covers. A frame that
-  // runs into the next entry counts to that entry's end.
-  logic [1:0][7:0] slack;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      logic [16:0] need;
-      logic [16:0] window;
-      logic [16:0] spare;
-      need     = {5'd0, queue_head_length[slot_queue[c]]} + 17'd1 + LINE_OVERHEAD + START_MARGIN;
-      window   = gate_next_open[slot_queue[c]] ? window_next : window_now;
-      spare    = window - need;
-      slack[c] = (spare[16:10] != '0) ? 8'hff : spare[9:2];
-    end
-  end
-
   // ---------------------------------------------------------------- queue selection
   // best: highest usable queue of the class; free: the same among queues
   // whose head frame is not staged
@@ -217,14 +198,12 @@ module oxb_staging
       sel_queue   <= '0;
       eligible    <= '0;
       slot_usable <= '0;
-      slot_slack  <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         sel_valid[c]   <= free_valid[c] & tx_enable & (free_queue[c] == best_queue[c]);
         sel_queue[c]   <= free_queue[c];
         eligible[c]    <= slot_valid[c] & best_valid[c] & (slot_queue[c] == best_queue[c]);
         slot_usable[c] <= slot_valid[c] & usable[slot_queue[c]] & (express_queues[slot_queue[c]] == 1'(c));
-        slot_slack[c]  <= slack[c];
       end
     end
   end

@@ -210,7 +210,6 @@ module oxblood_fb
   logic [7:0][1:0][2:0]   sel_queue;
   logic [7:0][1:0]        eligible;
   logic [7:0][1:0]        slot_usable;
-  logic [7:0][1:0][7:0]   slot_slack;
   logic [7:0][1:0][2:0]   landed;
   logic [7:0][1:0][3:0][127:0] staged_words;
 
@@ -320,7 +319,6 @@ module oxblood_fb
       .sel_queue         (sel_queue[p]),
       .eligible          (eligible[p]),
       .slot_usable       (slot_usable[p]),
-      .slot_slack        (slot_slack[p]),
       .landed            (landed[p]),
       .staged_words      (staged_words[p]),
       .beat_valid        (beat_valid[p]),
@@ -456,7 +454,6 @@ module oxblood_fb
       .landed         (landed[4*e +: 4]),
       .eligible       (eligible[4*e +: 4]),
       .slot_usable    (slot_usable[4*e +: 4]),
-      .slot_slack     (slot_slack[4*e +: 4]),
       .slot_valid     (slot_valid[4*e +: 4]),
       .slot_length    (slot_length[4*e +: 4]),
       .slot_epoch     (slot_epoch[4*e +: 4]),
