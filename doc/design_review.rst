@@ -247,5 +247,5 @@ out, with their cover.
    * - P21
      - Releases 1.3 and 1.4: a frame whose start was decided while its gate was open was offered whenever the MAC took the beat ahead of it, so a beat that the MAC held past the close let the frame start with its gate closed, and an express frame after its cut started even when it no longer fit; the mac_hold cases fail on the 1.4 RTL with first beats about 204 ns after the close and 4 to 11 random frames per seed over their close
      - high
-     - Release 1.5: each decided frame carries its spare time in port cycles, one of which each edge at which the MAC holds a beat uses; once it is used up, or at a held edge where the frame is no longer its class's choice, the first beat is blocked and the frame taken back into its slot, which hears of a start only when the first beat is taken (Interface Datasheet, sections 4.2 and 5.2)
+     - Release 1.5: at every edge at which the MAC holds a beat, a decided frame whose first beat waits must still be eligible, which tests its fit again; otherwise the first beat is blocked and the frame taken back into its slot, which hears of a start only when the first beat is taken (Interface Datasheet, sections 4.2 and 5.2)
      - gates (MAC-hold cases after the gate-close rounds: last beat held across a 2,000 ns window's close on a preemptable and an express port, a cut beat held past its express window, random schedules under holds of 20 to 300 port cycles on all ports); also alone as mac_hold

@@ -525,13 +525,11 @@ gate is open starts when the window left is at least 43 ns longer than its
 transmission. These times hold while mac_tx_ready is 1.
 
 The first beat of a frame that has passed the fit test can wait behind a
-beat that the MAC holds back. The test also gives the frame's spare time,
-the whole port cycles by which its window exceeds its transmission and
-the margin, counted up to 255. Each clk_port edge at which the MAC holds
-a beat while the first beat waits uses one of them. Once none is left,
-or at such an edge when the frame is no longer the next frame of its
-class (section 2.5), the first beat is not offered. The frame then stays
-at the head of its queue and is chosen again like any frame that has not
+beat that the MAC holds back. At every clk_port edge at which the MAC
+holds a beat while the first beat waits, the frame must still be the next
+frame of its class (section 2.5), and so must still fit with the margin
+above. Otherwise the first beat is not offered. The frame then stays at
+the head of its queue and is chosen again like any frame that has not
 started, so it waits for a window in which it fits.
 
 4.3 Hold and release

@@ -283,8 +283,6 @@ Signal                    Owner        Meaning
 sel_valid, sel_queue      staging      best queue of the class, level
 landed                    staging      words landed in the slot, 3-bit count
 eligible                  staging      staged frame's queue is the best queue and fits, level
-slack                     staging      whole port cycles by which the staged frame's window exceeds its
-                                       transmission and the margin, saturating at 255, level
 fetch state, queue,       scheduler    frame staged and not yet started: valid, queue, length minus one,
 length, epoch                          epoch (toggles at every new staged frame)
 issued                    scheduler    words issued for the slot, 3-bit count
@@ -331,11 +329,11 @@ holds the transmit registers. They load the prepared beat at a clk_port
 edge when mac_tx_ready is 1 or nothing is offered, and the engine advances
 only past a beat that was loaded.
 
-A decided start keeps its slot's slack until its first beat is loaded,
-and each clk_port edge at which the MAC refuses a beat spends one unit.
-Once the slack is spent, or at a refused edge where the frame is no
-longer eligible, the engine blocks the first beat at the transmit
-registers and takes the frame back in the port's next turn. Its beats
+Until a decided start's first beat is loaded, the engine reads the
+slot's eligible bit at every clk_port edge at which the MAC refuses a
+beat. Where the frame is no longer eligible, the engine blocks the first
+beat at the transmit registers and takes the frame back in the port's
+next turn. Its beats
 leave the beat registers, its class is idle again and the frame is fresh
 in its slot, which has not seen the start toggle, so no word or cell has
 to be returned.
