@@ -91,35 +91,35 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdat
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 if {$::handoff_corner eq "SS"} {
-  set_input_delay  -clock clk_port -max  1709.5 $mac_inputs
-  set_input_delay  -clock clk_port -min   204.5 $mac_inputs
-  set_output_delay -clock clk_port -max  1235.5 $mac_outputs
-  set_output_delay -clock clk_port -min  -269.5 $mac_outputs
-  set_input_delay  -clock clk_core -max   671.8 $fwd_inputs
-  set_input_delay  -clock clk_core -min   263.6 $fwd_inputs
-  set_output_delay -clock clk_core -max    96.4 $fwd_outputs
-  set_output_delay -clock clk_core -min  -311.8 $fwd_outputs
-  set_input_delay  -clock clk_core -max   711.8 $time_inputs
-  set_input_delay  -clock clk_core -min   263.6 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5181.8 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   155.5 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4844.5 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -181.8 $apb_outputs
+  set_input_delay  -clock clk_port -max  1672.4 $mac_inputs
+  set_input_delay  -clock clk_port -min   167.8 $mac_inputs
+  set_output_delay -clock clk_port -max  1272.2 $mac_outputs
+  set_output_delay -clock clk_port -min  -232.4 $mac_outputs
+  set_input_delay  -clock clk_core -max   652.9 $fwd_inputs
+  set_input_delay  -clock clk_core -min   248.8 $fwd_inputs
+  set_output_delay -clock clk_core -max   111.2 $fwd_outputs
+  set_output_delay -clock clk_core -min  -292.9 $fwd_outputs
+  set_input_delay  -clock clk_core -max   692.9 $time_inputs
+  set_input_delay  -clock clk_core -min   248.8 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5141.6 $apb_inputs
+  set_input_delay  -clock clk_apb  -min   120.2 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4879.8 $apb_outputs
+  set_output_delay -clock clk_apb  -min  -141.6 $apb_outputs
 } elseif {$::handoff_corner eq "FF"} {
-  set_input_delay  -clock clk_port -max  1619.6 $mac_inputs
-  set_input_delay  -clock clk_port -min   136.2 $mac_inputs
-  set_output_delay -clock clk_port -max  1303.8 $mac_outputs
-  set_output_delay -clock clk_port -min  -179.6 $mac_outputs
-  set_input_delay  -clock clk_core -max   573.1 $fwd_inputs
-  set_input_delay  -clock clk_core -min   183.4 $fwd_inputs
-  set_output_delay -clock clk_core -max   176.6 $fwd_outputs
-  set_output_delay -clock clk_core -min  -213.1 $fwd_outputs
-  set_input_delay  -clock clk_core -max   613.1 $time_inputs
-  set_input_delay  -clock clk_core -min   183.4 $time_inputs
-  set_input_delay  -clock clk_apb  -max  5125.7 $apb_inputs
-  set_input_delay  -clock clk_apb  -min   108.3 $apb_inputs
-  set_output_delay -clock clk_apb  -max  4891.7 $apb_outputs
-  set_output_delay -clock clk_apb  -min  -125.7 $apb_outputs
+  set_input_delay  -clock clk_port -max  1595.8 $mac_inputs
+  set_input_delay  -clock clk_port -min   115.6 $mac_inputs
+  set_output_delay -clock clk_port -max  1324.4 $mac_outputs
+  set_output_delay -clock clk_port -min  -155.8 $mac_outputs
+  set_input_delay  -clock clk_core -max   562.1 $fwd_inputs
+  set_input_delay  -clock clk_core -min   173.0 $fwd_inputs
+  set_output_delay -clock clk_core -max   187.0 $fwd_outputs
+  set_output_delay -clock clk_core -min  -202.1 $fwd_outputs
+  set_input_delay  -clock clk_core -max   602.1 $time_inputs
+  set_input_delay  -clock clk_core -min   173.0 $time_inputs
+  set_input_delay  -clock clk_apb  -max  5095.5 $apb_inputs
+  set_input_delay  -clock clk_apb  -min    81.9 $apb_inputs
+  set_output_delay -clock clk_apb  -max  4918.1 $apb_outputs
+  set_output_delay -clock clk_apb  -min   -95.5 $apb_outputs
 }
 
 # ============================================================================
