@@ -37,10 +37,12 @@ are in views/oxblood_fb_eco1/.
 
 Release 1.3 repaired seven functional defects of 1.1 and was a new
 layout from synthesis, with the pins and outline of 1.1 (section 13).
-Release 1.4 repairs two functional defects of 1.3 and is again a new
-layout from synthesis with the same pins and outline. Its hand-off views
-are those in views/, and section 14 gives what it changes for the chip.
-Section 2.1 gives the outline of release 1.4.
+Release 1.4 repaired two functional defects of 1.3 and was again a new
+layout from synthesis with the same pins and outline (section 14).
+Release 1.5 repairs one functional defect of 1.4 and is a new layout from
+synthesis with the same pins, outline and core rows. Its hand-off views
+are those in views/, and section 15 gives what it changes for the chip.
+Section 2.1 gives the outline of release 1.5.
 
 2 Outline and pins
 ==================
@@ -52,7 +54,7 @@ The outline was sized from the synthesized cell area at 52% starting
 utilization, with a width of 1.6 times the height (Design Plan, section
 5), and was frozen with the RTL. The core rows reach to 0.27 um of the
 die edge. The figures below are read from logs/floorplan.log and
-final.def of the release 1.4 layout (run 017).
+final.def of the release 1.5 layout (run 018).
 
 ==============================  ================================================
 Item                            Value
@@ -61,7 +63,7 @@ Die                             374.112 x 233.820 um (87,475 um2)
 Core                            373.572 x 233.280 um, 0.270 um inside the die
 Rows                            864 rows of 0.270 um and 6,918 sites, cut into
                                 4,018 around the macros and the keep-out
-Standard cells (scan size)      24,974.9 um2
+Standard cells (scan size)      25,011.5 um2
 Macros                          20,950.2 um2
 Starting utilization            52.7% of a core area of 87,146.9 um2
 Top routing layer               M7 (signals and supplies)
@@ -596,6 +598,11 @@ For release 1.4 its own sign-off holds (Run 017: Release 1.4, section
 4), with these differences: the release bars were not run; and global
 routing left 1 gcell edge over capacity by one track.
 
+For release 1.5 its own sign-off holds (Run 018: Release 1.5, section
+4), with these differences: the release bars were not run; and global
+routing left 4 gcell edges over capacity by one track each, before
+detailed routing, which ended with no violation.
+
 11 Release 1.1
 ==============
 
@@ -906,4 +913,81 @@ Worst crossing pair            50.9 -> 56.0    37.5 -> 37.4    80
 =============================  ==============  ==============  ==========
 
 clk_core's latest arrival at SS is 9.3 ps under its limit. The chip
+should balance to the insertion of the models rather than to the limits.
+
+15 Release 1.5
+==============
+
+Release 1.5 is the 1.4 RTL with one functional defect repaired
+(Interface Datasheet, section 7), laid out again from synthesis by ``make
+gds`` and ``make views`` in the core rows of 1.4. The LEF abstract is byte
+for byte that of 1.4, 1.3 and 1.1 (``make check-pins``), so the block
+drops into the same place. What the chip sees is listed below.
+
+=================================  ===========================================================
+Item                               Release 1.5 against release 1.4
+=================================  ===========================================================
+Outline, pins, pin order, layers   unchanged (LEF abstract identical)
+Core rows, starting utilization    unchanged, 52.7% (standard cells 25,011.5 um2 at scan size)
+Ports and registers                unchanged in name, width and address
+MAC transmit port                  a frame whose first beat waits behind a beat that the MAC
+                                   holds is given up at a held edge where it no longer fits or
+                                   is no longer the next frame of its class; its first beat is
+                                   then not offered, mac_tx_valid can fall, and the frame
+                                   waits in its queue (datasheet section 4.2)
+Preemption                         an express frame that is no longer eligible when it could
+                                   start after its cut is not sent, and the cut frame resumes
+                                   with a continuation fragment at once (datasheet section 5.2)
+Transmit with mac_tx_ready at 1    unchanged: line rate, start bands and first-beat times of
+                                   sections 4.2 and 6
+Hand-off SDC                       the plain port budgets move as below
+Timing models                      rebuilt from the new layout at SS and FF
+Clock tree                         new; the core branch is trimmed against its crossing pairs
+                                   (one stage ahead of the core gate in this layout), and the
+                                   divider enable registers sit at the core window's early end
+Power                              103.54 mW at SS on the workload against 103.43 (standard
+                                   cells 32.17 mW against 32.07, SRAMs unchanged); static IR
+                                   drop 1.63% at the same feed points
+Power and supplies                 same grid and pins
+=================================  ===========================================================
+
+The clock insertion of the hand-off models, in ps from the clock's edge
+at its pin (insertion reports written with the Liberty models), is given
+against 1.4:
+
+=========  ==========================  ==========================
+Clock      SS mean / latest            FF mean / latest
+           1.4 -> 1.5                  1.4 -> 1.5
+=========  ==========================  ==========================
+clk_core   282.8 / 321.0 -> 270.8 /    194.8 / 222.3 -> 187.6 /
+           310.9                       218.2
+clk_buf    296.5 / 335.1 -> 299.9 /    197.3 / 222.0 -> 201.9 /
+           335.0                       226.2
+clk_port   311.4 / 348.2 -> 296.2 /    210.2 / 238.3 -> 201.0 /
+           332.5                       226.6
+clk_apb    132.7 / 145.8 -> 130.9 /    88.8 / 97.8 -> 88.7 /
+           143.6                       97.1
+=========  ==========================  ==========================
+
+The plain budgets of the hand-off SDC move with the registers' mean
+arrivals: at SS the MAC ports' by 12.3 to 16.1 ps, the forwarding and
+time ports' by 9.9 to 14.1 ps and the APB ports' by 1.6 to 2.0 ps, the
+input budgets down and the output budgets up; at FF by at most 10.2, 7.8
+and 0.2 ps. A chip closed on 1.4
+should time its MAC, forwarding and time interfaces again with the 1.5
+models. The clock report of the new layout passes at both corners:
+
+=============================  ==============  ==============  ==========
+Figure                         SS 1.4 -> 1.5   FF 1.4 -> 1.5   Limit (ps)
+=============================  ==============  ==============  ==========
+clk_core latest arrival        340.7 -> 330.6  230.6 -> 226.5  350
+clk_buf latest arrival         354.7 -> 354.7  230.3 -> 234.5  420
+clk_port latest arrival        367.9 -> 352.2  246.6 -> 235.0  420
+clk_core skew                  37.2 -> 40.2    30.7 -> 38.7    80
+clk_buf skew                   31.4 -> 29.7    20.5 -> 21.0    80
+clk_port skew                  25.9 -> 27.1    22.7 -> 20.6    80
+Worst crossing pair            56.0 -> 57.8    37.4 -> 43.4    80
+=============================  ==============  ==============  ==========
+
+clk_core's latest arrival at SS is 19.4 ps under its limit. The chip
 should balance to the insertion of the models rather than to the limits.

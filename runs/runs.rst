@@ -37,6 +37,7 @@ Run    Commit    Stage      WNS core    WNS buf     WNS      TNS       Hold WNS 
 015    d258ab6   sign-off   +15.4       +20.0       +110.7   0         +7.4       3 edges      0          145,523 / 175,299, 26,121; release 1.2: SIGNOFF FAIL on the power and area goals (the aims), 29 checks passing
 016    8eca46c   sign-off   +61.4       +131.6      +204.2   0         +5.0       4 edges      0          148,320 / 167,712 cells, 26,899; release 1.3, seven repairs of 1.1, new layout: SIGNOFF PASS, 30 checks; ten layout trials
 017    27a504e   sign-off   +49.8       +104.6      +180.3   0         +8.7       1 edge       0          148,029 / 174,788, 26,937; release 1.4, two repairs of 1.3, 52.7% start: SIGNOFF PASS, 30 checks; seven layout trials
+018    b6adb5b   sign-off   +4.6        +10.6       +122.9   0         +5.6       4 edges      0          148,184 / 175,249, 26,868; release 1.5, first beats held behind the MAC: SIGNOFF PASS, 30 checks; seven layout trials, core branch trim
 =====  ========  =========  ==========  ==========  =======  ========  =========  ===========  =========  ==========================
 
 RTL freeze
@@ -103,3 +104,14 @@ case that failed on 1.3, and starts its floorplan at 52.7% in the outline
 and pins of 1.1, with a clock stage that keeps clk_core's insertion
 under its limit in the larger core (run 017). Synthesis gives 148,029
 cells.
+
+
+Release 1.5
+===========
+
+Release 1.5 repairs one functional defect of 1.4, a frame started after
+its gate had closed when the MAC held back the beat ahead of its first
+beat, with a bench case that failed on 1.4. Its layout keeps the outline,
+pins and 52.7% start of 1.4, and its clock stage trims the core branch
+against its crossing pairs, since the tree builder's depth moves between
+layouts (run 018). Synthesis gives 148,184 cells.

@@ -2,19 +2,19 @@ name,figure,value
 oxblood_fb,bench_cycles,17929
 oxblood_fb,bench_line_rate_pct,100
 oxblood_fb,bench_preempt_latency_cycles,1
-oxblood_fb,cell_area_um2,26937.4
+oxblood_fb,cell_area_um2,26867.7
 oxblood_fb,core_area_um2,87146.9
 oxblood_fb,die_area_um2,87474.9
-oxblood_fb,excepted_endpoints,442
+oxblood_fb,excepted_endpoints,438
 oxblood_fb,exceptions,18
-oxblood_fb,hold_slack_ns,0.007838
+oxblood_fb,hold_slack_ns,0.006245
 oxblood_fb,max_delays_ns,12.4
 oxblood_fb,period_ns,0.8
-oxblood_fb,power_mw,103.428
-oxblood_fb,setup_slack_ns,0.054956
-oxblood_fb,synth_cells,148009
-oxblood_fb,timed_endpoints,151080
-oxblood_fb,wire_length_um,1.63936e+06
+oxblood_fb,power_mw,103.536
+oxblood_fb,setup_slack_ns,0.012404
+oxblood_fb,synth_cells,148164
+oxblood_fb,timed_endpoints,151192
+oxblood_fb,wire_length_um,1.62057e+06
 oxblood_fb_eco1,bench_cycles,17929
 oxblood_fb_eco1,bench_line_rate_pct,100
 oxblood_fb_eco1,bench_preempt_latency_cycles,2
