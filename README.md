@@ -106,7 +106,8 @@ Closed for release 1.5:
   cut frame does when its express frame can no longer start (section
   5.2) and what 1.4 did (section 7); the integration notes give what 1.5
   changes for the chip (section 15).
-- `make ci`: CI_LINE
+- `make ci`: a rehearsal of commit 86b9da5 in a clean clone with an
+  empty HOME passed 15 of 15 steps in 645 s.
 
 Open:
 
